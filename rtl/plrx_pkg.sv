@@ -1,0 +1,46 @@
+//------------------------------------------------------------------------------
+// plrx_pkg.sv
+// Shared sizes and field positions
+//------------------------------------------------------------------------------
+package plrx_pkg;
+
+  // Sizing
+  parameter int VIT_ACS = 16;
+  localparam int PHASES = 3;
+  localparam int TONES = 256;
+
+  // AFE word
+  localparam int SAMPLE_BITS = 16;
+  localparam int GAIN_BITS = 4;
+  localparam int WORD_BITS = 20;
+
+  // Channel word fields
+  localparam int W_BITS = 20;
+  localparam int MAP_LSB = 40;
+  localparam int MAP_ACTIVE = 7;
+  localparam int MAP_MOD_LSB = 5;
+  localparam int MAP_WEIGHT_BITS = 5;
+
+  // Modulation codes
+  localparam logic [1:0] MOD_BPSK = 2'd0;
+  localparam logic [1:0] MOD_QPSK = 2'd1;
+  localparam logic [1:0] MOD_8PSK = 2'd2;
+
+  // Symbol kinds carried with each symbol
+  localparam logic [1:0] SYMBOL_TRAIN_FIRST = 2'd0;
+  localparam logic [1:0] SYMBOL_TRAIN_SECOND = 2'd1;
+  localparam logic [1:0] SYMBOL_DATA_FIRST = 2'd2;
+  localparam logic [1:0] SYMBOL_DATA = 2'd3;
+
+  // Channel array fields seen by the host
+  localparam logic [1:0] FIELD_MAP = 2'd0;
+  localparam logic [1:0] FIELD_W_REAL = 2'd1;
+  localparam logic [1:0] FIELD_W_IMAG = 2'd2;
+
+  // Code block
+  localparam int CODED_BITS = 4092;
+  localparam int TRELLIS_STEPS = 2046;
+  localparam int CODEWORD_BYTES = 255;
+  localparam int DATA_BYTES = 239;
+
+endpackage
