@@ -1,0 +1,189 @@
+..
+   ===========================================================================
+   design_review.rst
+   Faults found in the plan and their fixes
+   ===========================================================================
+
+==========================
+Awaji-PLRX Design Review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it. Findings R1 to R12 come from that review, and S1 to S6 from a second
+reading of the plan that worked timing drift, memory schedules and resets
+step by step. Every finding below held for the plan as written, and the
+plan was changed as the fix column says. The fixes are rules of the
+Awaji-PLRX Block Specification and the Block Interface.
+
+The findings are listed in this table. A covering test or run marked
+planned has not been run yet. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - afe_rst_n alone resets a FIFO's write pointer while the read
+       pointer stays put, so the read side sees 15 words in an 8-word FIFO.
+       rst_core_n alone lets the write side keep 8 stale words.
+     - Either reset clears the whole FIFO, each side synchronously in its
+       own domain. Delivery restarts at the first whole framed word after
+       both sides are out of reset.
+     - test=reset_afe, test=reset_core (planned)
+   * - R2
+     - high
+     - An AHB read during a long core reset stalls the bus for the whole
+       reset. hresetn in mid-handshake can clear held address and data
+       after the core has sampled them, giving a write of 0 to address 0.
+     - A synchronized core-ready flag makes the slave answer ERROR and
+       start nothing. Held address and data have no reset, and the core
+       side completes its handshake (S4).
+     - test=reset_core, test=reset_ahb (planned)
+   * - R3
+     - high
+     - With hresetn through a synchronizer, a NONSEQ write in the first
+       cycle after reset completes with OKAY but does nothing.
+     - hresetn resets the hclk logic directly, timed as an hclk input with
+       the 7.0 ns budget, and is synchronized only into clk_core.
+     - test=reset_ahb, test=reset_core (planned). Sign-off recovery and
+       removal on hresetn (planned)
+   * - R4
+     - medium
+     - dec_ready low for more than about 1.0 ms at 8PSK leaves no free
+       bank half, so unsent bytes are overwritten or samples lost without
+       record.
+     - Whole-block drop with a per-phase lost-block counter, sticky bit
+       and interrupt. No partial block, and dec_data holds while stalled.
+     - test=stream_stall (planned)
+   * - R5
+     - medium
+     - A read pointer crossing bounded at 20.833 ns can advance on
+       consecutive 8.333 ns edges, so a skewed capture reads a code that is
+       neither value and a full FIFO is overwritten.
+     - Every crossing is bounded at 8.333 ns in both directions and
+       excluded for hold.
+     - Sign-off constraint and crossing checks in func (planned)
+   * - R6
+     - medium
+     - Excluding same-edge pairs of the DDR link removes the one hold check
+       that binds.
+     - Same-edge pairs are excluded for setup only, opposite-edge pairs
+       for hold only.
+     - Sign-off slack at both corners and the lane report's hold columns
+       (planned)
+   * - R7
+     - high
+     - A rotate stage with a sine table and a 16-bit complex multiply
+       needs about 9.6 ns at the slow corner against 8.333 ns.
+     - The ring carries the phasor from the loop-filter stage. A polar
+       loop with a CORDIC outside the ring is the fallback.
+     - Run: placed timing of the equalizer ring at the slow corner, then
+       of the whole block (planned)
+   * - R8
+     - high
+     - With one FFT per 2,100 cycles, phases are never ready together,
+       every sweep serves one phase and throughput falls to a third.
+     - A sweep starts when every running phase is ready or the oldest
+       ready symbol reaches its deadline. The workload aligns the phases.
+     - test=workload (eq_tones_per_cycle at least 1.0), test=offset_phases
+       (planned)
+   * - R9
+     - medium
+     - At 8PSK a tone's three soft values straddle a bank word for tones 5
+       and 10 of every 16, so one masked write per tone is impossible.
+     - A 64-bit packing register per phase writes whole words and flushes
+       at block end.
+     - test=mixed_maps (planned)
+   * - R10
+     - medium
+     - At VIT_ACS = 32 a step every two cycles needs more bank and
+       survivor accesses than single-port macros give.
+     - VIT_ACS is chosen nearest the planned size among values whose
+       schedules sustain the step rate. The planned size is corrected
+       rather than padded.
+     - Run: first synthesis count with the chosen value (planned). Slot
+       tables in the specification, sections 4.8 and 5.2. Trellis rate in
+       test=workload (planned)
+   * - R11
+     - high
+     - With clk_core entering mid-south, the trunk detours round the macro
+       wall, about 3,160 um, for 3.27 ns of insertion against 3.0 ns.
+     - clk_core enters on the east edge at the channel mouth, with a
+       hand-placed trunk, for about 2.4 ns.
+     - Run: clock measurement script after the clock tree, slow corner
+       (planned)
+   * - R12
+     - medium
+     - Row C1 with a west column and the channel fits a 2,150 um core with
+       1.55 um to spare and fails below 0.638 mm2 of cells.
+     - C1 starts at the west core edge and the east channel carries all
+       traffic between the bands. The plan holds for a core of at least
+       2,060 um, and the rows are split again below that.
+     - Run: floorplan target script on the first placed design (planned)
+   * - S1
+     - high
+     - After a drift of 0.25 decimated sample, the tone-to-tone loop ends a
+       sweep about 90 degrees from where the next sweep's first tone
+       needs it, so a whole 8PSK symbol decodes wrongly. Errors start at a
+       drift of 0.06 sample.
+     - Tones are swept in frequency order, and before each sweep's first
+       tone the phase that the slope term added over the previous sweep
+       is subtracted from each phase's loop state.
+     - test=drift, the drift case of the model (planned)
+   * - S2
+     - high
+     - Decoded bits must leave traceback long before the block's last
+       soft value is read, but the plan stores them only in a half that
+       has already been read, so the block cannot be decoded.
+     - survivor_ram keeps a 192-word traceback window and 64 words of
+       decoded bits, 32 per codeword. They are copied into the half after
+       its last soft value is read.
+     - test=workload, test=mixed_maps (planned)
+   * - S3
+     - high
+     - A sweep that starts at its deadline, with other phases a symbol
+       behind, reads tones 128 and 192 after the refill has overwritten
+       their addresses with samples 1 and 3.
+     - The deadline lies 800 cycles before the refill, covering the
+       768-cycle sweep and the read pipeline. deadline_miss flags a
+       refill of an unread half.
+     - test=offset_phases with one phase 277 samples behind, and
+       deadline_miss checked 0 in every run (planned)
+   * - S4
+     - high
+     - hresetn clears the bridge's core-side strobe asynchronously near a
+       clk_core edge, so a register stores a mixed value or a channel
+       RAM's enables change in its setup window. afe_rst_n does the same
+       to a FIFO read side.
+     - A reset never clears another running domain's flops
+       asynchronously. hresetn clears only the hclk side, the core side
+       completes its handshake, and FIFO sides are cleared synchronously
+       by synchronized copies, assertion included.
+     - test=reset_ahb, test=reset_afe, test=reset_core (planned). Sign-off
+       crossing check (planned)
+   * - S5
+     - high
+     - With phases 26,000 cycles apart, a sweep reads one half of an
+       fft_ram while the FFT fills both ports on the other half, and one
+       of them gets wrong data.
+     - Equalizer reads take port B, which decimator writes do not use,
+       and stall the FFT for that cycle, as decimator writes do on port A.
+     - test=offset_phases with one phase 260 samples behind (planned)
+   * - S6
+     - medium
+     - The equalizer writes back the whole word it read, so a host map
+       update made between its read and write-back is lost without an
+       error.
+     - Write-back changes only the 40 W bits through the bit mask, and a
+       map write only the 8 map bits. A host W write during a sweep can be
+       overwritten by the later write-back, so W is written while idle.
+     - test=ahb_access, map writes during a running frame (planned)

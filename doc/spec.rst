@@ -1,0 +1,856 @@
+..
+   ===========================================================================
+   spec.rst
+   Awaji-PLRX block specification and implementation plan
+   ===========================================================================
+
+==============================
+Awaji-PLRX Block Specification
+==============================
+
+1. Design
+=========
+
+Awaji-PLRX is the three-phase narrowband power-line OFDM receiver of the
+data-concentrator modem chip. It is implemented flat in IHP SG13G2 as one
+level, top module ``plrx``, with about 32,000 standard-cell instances and ten
+SRAM macros. An external AFE sends each mains phase's 16-bit samples and four
+gain bits at 4.8 MSPS over a source-synchronous DDR link. After capture and
+one asynchronous FIFO per phase, a single datapath on clk_core is shared by
+the three phases. It decimates, transforms, equalizes, demaps, deinterleaves
+and decodes, and the decoded bytes leave on a 32-bit valid/ready stream. A
+32-bit AHB-Lite slave carries configuration, tone maps and status.
+
+Ports, formats and registers are given in the Awaji-PLRX Block Interface.
+The targets that the block is built and signed off against are listed in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Target
+   * - clk_core
+     - 120 MHz (8.333 ns) at slow_1p08V_125C, setup uncertainty 0.25 ns,
+       insertion delay at most 3.0 ns, skew at most 0.6 ns
+   * - afe_clk
+     - 48 MHz (20.833 ns), forwarded, both edges, asynchronous, setup
+       uncertainty 0.5 ns, skew at most 0.5 ns
+   * - hclk
+     - 64 MHz (15.625 ns), asynchronous, setup uncertainty 0.5 ns
+   * - scan_clk
+     - 25 MHz (40.0 ns), scan shift only
+   * - Hold uncertainty
+     - 0.05 ns on every clock at every corner
+   * - AFE lanes
+     - Valid 3.0 ns before to 3.0 ns after each edge, pin-to-capture
+       delay within 0.5 ns of the clock's, lanes within 0.3 ns of one
+       another
+   * - AHB-Lite
+     - Input and output delay 7.0 ns on hclk
+   * - Decoded stream
+     - Input and output delay 3.3 ns on clk_core
+   * - Outline
+     - About 1.4:1 at 56% starting utilization
+   * - Layers
+     - Metal1 to Metal5 for signals, Metal5 and TopMetal1 for the grid,
+       TopMetal2 left to the chip
+   * - Static IR drop
+     - At most 3% per rail
+   * - Throughput
+     - The equalizer sustains one tone per cycle
+       (bench_eq_tones_per_cycle at least 1.0)
+
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+Four clocks enter on ports of the same names, and none is divided or
+generated inside the block. Each functional clock passes a clock
+multiplexer (``plrx_clock_mux``) at its root, which selects scan_clk while
+test_mode is 1. The three functional domains are mutually asynchronous, and
+every crossing between them is an asynchronous converter, so that no clock
+tree is balanced against another. The domains are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Clock
+     - Period
+     - Logic
+   * - clk_core
+     - 8.333 ns
+     - Datapath, register file, read sides of the sample FIFOs, core side
+       of the AHB bridge, all ten macros
+   * - afe_clk
+     - 20.833 ns
+     - Lane capture, deserializers, write sides of the sample FIFOs
+   * - hclk
+     - 15.625 ns
+     - AHB-Lite slave, hclk side of the bridge, irq synchronizer
+   * - scan_clk
+     - 40.0 ns
+     - Every register in shift mode
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset input. rst_core_n and afe_rst_n
+are asserted asynchronously and released through a two-stage reset
+synchronizer (``plrx_reset_sync``) in their own domain. hresetn is released
+synchronously to hclk by the system, as AHB-Lite requires, so it resets the
+hclk logic directly and is timed as an hclk input. The slave can therefore
+accept a transfer in the first cycle after hresetn rises. While test_mode is
+1 the synchronized resets are held inactive.
+
+A reset of one domain never clears flops of another running domain
+asynchronously. Where a reset must act in another domain, a copy of it is
+synchronized into that domain, assertion and release both, and acts
+synchronously there. The following table gives what a reset of each domain
+alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Action when asserted alone
+   * - rst_core_n
+     - Clears the datapath, the register file (every register to its reset
+       value), the read sides of the sample FIFOs and the core side of the
+       AHB bridge. The write side of each sample FIFO is cleared
+       synchronously in afe_clk by a synchronized copy of the core reset.
+       The AHB slave learns through a synchronized core-ready flag that the
+       core is in reset, then answers every transfer with ERROR and starts
+       no request. A request that the core had already taken also ends with
+       ERROR. dec_valid is 0. Macro contents are not cleared.
+   * - afe_rst_n
+     - Clears lane capture, the deserializers and the write sides of the
+       sample FIFOs. The read side of each FIFO is cleared synchronously in
+       clk_core by a synchronized copy of afe_rst_n, which must reach it no
+       later than the cleared write pointer does, so that the read side
+       never compares its pointer with a write pointer from the other side
+       of the reset. The rest of the core keeps running.
+   * - hresetn
+     - Clears the AHB slave and the hclk side of the bridge only. The core
+       side completes the handshake that it is in, so a request that it has
+       taken is done in full, and it takes a new request only after its
+       acknowledge has returned low. The hclk side of the irq synchronizer
+       is cleared, so irq is 0.
+
+After any reset, delivery of samples restarts at the first whole word
+framed by afe_frame after both sides of the FIFO are out of reset. No port
+accepts a transfer while the logic behind it is in reset: AFE words are
+discarded while either FIFO side is in reset, AHB transfers get ERROR
+while the core is in reset, and the stream offers nothing. The outcome of a
+reset that meets a transfer is given in the Block Interface, section 11.
+
+2.3 Modes
+---------
+
+Two sign-off modes are defined in the table below. Their constraints are
+``constraints/plrx_func.sdc`` and ``constraints/plrx_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - test_mode 0, scan_en 0
+     - clk_core, afe_clk and hclk at their periods
+   * - shift
+     - test_mode 1, scan_en 1
+     - scan_clk only, reaching every register through the root
+       multiplexers
+
+
+3. Ports
+========
+
+Ports are grouped by interface and placed on the edge that this table
+gives. The full port list is in the Block Interface, section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Interface
+     - Edge
+     - Ports
+   * - AFE link
+     - west, at band B1
+     - afe_clk, afe_rst_n, afe_data[2:0], afe_frame
+   * - AHB-Lite slave
+     - north, in the opening at the east end of row N
+     - hclk, hresetn, hsel, haddr[15:0], htrans[1:0], hwrite, hsize[2:0],
+       hwdata[31:0], hready, hreadyout, hrdata[31:0], hresp, irq
+   * - Decoded stream
+     - east, beside band B2 and row C2
+     - dec_data[31:0], dec_keep[3:0], dec_phase[1:0], dec_last, dec_error,
+       dec_valid, dec_ready
+   * - Core clock and reset
+     - east, at the mouth of the channel
+     - clk_core, rst_core_n, scan_clk
+   * - Test
+     - south, in the gap of row S
+     - test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+
+
+4. Units and Pipeline
+=====================
+
+4.1 Overview
+------------
+
+The datapath runs on clk_core. One decimated sample arrives per phase every
+100 cycles, and one OFDM symbol period of 278 samples lasts 27,800 cycles.
+Every unit is a module in a file of its own. The units, their throughput
+and their latency budgets are listed in this table. Latencies are planned
+figures, and the testbench measures the ones that the ports show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 33 30
+
+   * - Unit
+     - Module
+     - Throughput
+     - Latency
+   * - Lane capture
+     - plrx_afe_capture
+     - One 20-bit word per lane per 10 afe_clk periods
+     - One word plus 2 afe_clk cycles
+   * - Sample FIFOs
+     - plrx_sample_fifo
+     - Depth 8, 20-bit words
+     - 3 clk_core cycles through the Gray pointer synchronizer
+   * - Decimator
+     - plrx_decimator
+     - One output per phase per 100 cycles, 33 cycles of work each
+     - Filter group delay plus 33 cycles
+   * - FFT
+     - plrx_fft
+     - One butterfly per 2 cycles, about 2,100 cycles per phase symbol
+     - About 2,100 cycles plus one per stall cycle
+   * - Equalizer
+     - plrx_equalizer
+     - One tone per cycle, phases interleaved, 768 cycles per sweep
+     - About 12 cycles from FFT RAM read to soft value
+   * - Demapper
+     - plrx_demapper
+     - One tone per cycle, 1 to 3 soft values
+     - 2 cycles
+   * - Deinterleaver
+     - plrx_deinterleaver
+     - One bank write per 16 soft values
+     - Block available at its last soft value
+   * - Viterbi decoder
+     - plrx_viterbi
+     - 64/VIT_ACS cycles per trellis step (4 at VIT_ACS = 16)
+     - 8,184 cycles per block plus final traceback and copy (about 300)
+   * - RS decoder
+     - plrx_rs_decoder
+     - One codeword per block
+     - About 1,000 cycles to the first output byte
+   * - Stream output
+     - plrx_stream_out
+     - One word per cycle while dec_ready is 1
+     - 2 cycles
+   * - AHB-Lite slave
+     - plrx_ahb_slave
+     - One transfer at a time
+     - Wait states until the core completes
+   * - AHB bridge
+     - plrx_ahb_bridge
+     - Four-phase request and acknowledge
+     - 2 to 3 cycles each way
+   * - Register file
+     - plrx_registers
+     - One request at a time
+     - 1 cycle, or up to 5 for a channel RAM
+
+VIT_ACS is 16. The first synthesis can change it within 8 to 32 (section
+4.8), and the count chosen and its reason are recorded in runs/.
+
+4.2 Decimator
+-------------
+
+The decimator compensates the gain code (x = sample * 2^(7-g)), mixes by
+exp(-j pi n / 4), filters with a 4:1 low-pass FIR and saturates I and Q to
+16 bits. It is time-shared over the three phases, taking 33 cycles per
+output sample, so it needs 99 of every 100 cycles. It reads each FIFO as
+words arrive, also while the phase is idle, so that no FIFO fills. It counts
+the start offset after an arm, skips the first prefix_length - 8 samples of
+every symbol period and writes the next 256 into the filling half of
+fft_ram p, sample n at address {half, bitrev8(n)}. When a symbol is
+complete it hands the half to the FFT and switches to the other half.
+
+4.3 FFT
+-------
+
+The FFT is a 256-point radix-2 decimation-in-time transform, computed in
+place in the phase's half, scaled by 1/2 at each of its 8 stages, with
+twiddles from a ROM of 16-bit values. It leaves tone k at address
+{half, k}. One butterfly per two cycles reads two words and writes two
+words, which fills both ports of the macro. Between stages the FFT waits
+for its pipeline to drain, so that no read overtakes the previous stage's
+write. Decimator writes (port A) and equalizer reads (port B) take
+precedence and stall the FFT for the cycle in which they use the macro.
+Symbols are transformed in the order in which they complete, one at a time.
+
+4.4 Equalizer and tracking loop
+-------------------------------
+
+A sweep equalizes the 256 tones of up to three phases in 768 cycles. Cycle
+n of a sweep serves phase n mod 3 at sweep position n div 3, and position
+t is tone (t + 128) mod 256, so the tones are visited in frequency order,
+from the most negative frequency to the most positive. For each tone the
+equalizer reads Y[k] from fft_ram p (port B) and the channel word from
+channel_ram p in the same cycle, and computes Z[k] = W[k] Y[k] / 2^16.
+
+The phase tracking loop is a second-order loop that runs from tone to tone
+along the sweep. Its state per phase is a phase estimate and a slope (phase
+change per tone). For every active tone the loop:
+
+#. rotates Z[k] by the phasor of the current phase estimate,
+#. slices the result to the nearest constellation point (during training
+   the known PRBS9 point is used instead) and detects the phase error,
+#. adds the error shifted right by loop_kp, plus the slope, to the phase,
+   adds the error shifted right by loop_ki to the slope, and forms the
+   phasor for the next tone of that phase.
+
+These three steps are three registered stages, and the three phases'
+states travel around this ring, so each phase's update closes in exactly
+three cycles. No stage may be added to the ring. The ring carries the
+phasor (cosine and sine), which the loop-filter stage computes, so the
+rotate stage holds only the complex multiply. If that stage misses timing
+at the slow corner, the loop is built in polar form instead, with angle and
+magnitude from a pipelined CORDIC outside the ring, so that rotation becomes
+a subtraction. An inactive tone leaves the phase and slope unchanged.
+
+A timing drift between a meter and the concentrator gives a phase that
+grows linearly with frequency, which the slope term follows across the
+sweep. Before the first tone of the next sweep, the phase that the slope
+term added over the sweep is taken back from each phase's estimate, so that
+the most negative frequency starts from the phase it had one symbol
+earlier. The ring does this in the update of the sweep's last tone and
+needs no extra stage. Without this step the estimate would carry the phase
+of the highest tone into the lowest one, an error of about 90 degrees at a
+drift of 0.25 decimated sample.
+
+The LMS update adapts W[k] on every active tone. The error is the decision
+rotated back by the phase estimate minus Z[k], multiplied by the conjugate
+of Y[k] and shifted right by lms_step_train during the two training symbols
+and by lms_step_data during data symbols. The new W is written back through
+the macro's bit mask, which changes bits [39:0] only, in the write-back slot
+of the same phase. Training symbols give no soft values.
+
+4.5 Sweep start and deadline
+----------------------------
+
+A symbol is ready when its FFT has finished. A sweep starts when every
+running phase has a ready symbol, or when the oldest ready symbol reaches
+its deadline. A phase that is not ready at the start leaves its slots empty,
+and its loop state passes unchanged.
+
+The deadline of a symbol lies 8 decimated samples, 800 cycles at the
+nominal sample rate, before the decimator begins to refill that symbol's
+half. That is at least the 768-cycle sweep plus the read pipeline, so every
+read of the symbol is done before the first sample of the refill is
+written. Because the in-place FFT leaves samples and tones at bit-reversed
+addresses of each other, a sweep that started later would read some tones
+(tone 128 shares an address with sample 1) after they were overwritten.
+With the reset prefix length the refill begins 300 samples (30,000 cycles)
+after the symbol's last sample, so the deadline is at 29,200 cycles. The FFT
+of the last of three queued phases ends within about 6,600 cycles, so the
+deadline is reached only when phases are far apart.
+
+If the decimator begins a refill while the half's symbol has not been read
+in full, deadline_miss is set for the phase. This cannot happen with legal
+settings, and the testbench checks that it stays 0 in every run.
+
+4.6 Demapper and deinterleaver
+------------------------------
+
+The demapper turns each active data tone into 1, 2 or 3 soft values by its
+modulation and scales them by its weight. The soft values cross the east
+channel to band B2, where a 64-bit packing register per phase collects them
+in arrival order and writes a whole bank word when sixteen have arrived,
+flushing at the end of a block. A tone's three 8PSK values can straddle two
+words, which the packing register absorbs. Arrival position a is stored in
+the phase's bank half at word a div 16, bits [4 (a mod 16) +: 4].
+
+When the first soft value of a block arrives, the deinterleaver takes a
+free half of the phase's bank. If neither half is free, the whole block of
+4,092 values is dropped, lost_block is set for the phase and its LOST_COUNT
+is incremented. When frame_blocks blocks have been taken, frame_done is set
+and the rest of the symbol is discarded.
+
+4.7 Viterbi decoder and survivor memory
+---------------------------------------
+
+The Viterbi decoder takes full halves in the order in which their blocks
+completed. It reads soft values in coded order, coded bit c at arrival
+position (c mod 66) * 62 + (c div 66), which needs at most two bank words
+per trellis step. It has VIT_ACS add-compare-select units and takes
+64/VIT_ACS cycles per step, and it writes the 64 decisions of each step as
+one survivor word.
+
+A block has 2,046 trellis steps, but decoded bits must leave traceback long
+before the last soft value of the block is read, and they cannot be written
+into the half while unread soft values lie spread through its words.
+survivor_ram is therefore split. Words 0 to 191 are a circular traceback
+window of three 64-step segments: one is being written, one serves as the
+merge length and one is being decoded. Every 64 steps a traceback of 128
+steps runs over the two older segments and yields 64 decoded bits, which
+are written as one word. Words 192 to 255 hold the decoded bits of two
+codewords, 32 words each, one filling while the other is copied. At the end
+of a block the tail has returned the trellis to state 0, and the final
+traceback starts there. Once the block's last soft value has been read and
+its last bits decoded, the 32 words (2,046 decoded bits, which are the 255
+bytes and the six tail bits, followed by two zero bits) are copied into
+words 0 to 31 of the block's half, and the half then holds the
+decoded bytes until they have been sent. No codeword is held in
+flip-flops.
+
+4.8 VIT_ACS
+-----------
+
+VIT_ACS is set within 8 to 32, nearest the planned size among the values
+whose bank and survivor schedules sustain 64/VIT_ACS cycles per step
+(section 5). At 16 a step takes four cycles: one survivor write and two
+traceback reads per step, and one decoded-bit write per 64 steps, fill 193
+of 256 survivor cycles, and the bank carries at most two reads per step.
+With one single-port survivor RAM, 32 does not qualify, because a step of
+two cycles leaves no room for the traceback reads. Nothing is padded to
+reach a size.
+
+4.9 RS decoder and stream output
+--------------------------------
+
+The RS decoder takes decoded halves in order. A first pass over the 32
+words computes the syndromes, then Berlekamp-Massey and a Chien search with
+Forney's formula find up to 8 byte errors. A second pass reads the 239 data
+bytes, applies the corrections and hands them to the stream output, which
+packs them into 60 words. A codeword with more than 8 byte errors is sent
+uncorrected with dec_error on every word. The half is freed when its last
+byte has been handed over. dec_data holds while dec_valid is 1 and dec_ready
+is 0, and a partial block is never sent.
+
+4.10 Frame timing and throughput
+--------------------------------
+
+The host sets start offset, prefix length and blocks per frame per phase,
+because the concentrator schedules the meters that answer it. At 8PSK on
+every tone a phase produces 768 soft values per symbol, so a block takes
+5.33 symbols (1.24 ms). The Viterbi decoder needs 8,184 cycles per block,
+which is 17% of its time with three phases at that rate.
+
+The sustained workload of the testbench runs all three phases at 8PSK on
+every tone with aligned symbols, and prints ``FIGURE eq_tones_per_cycle``,
+the tones equalized divided by the cycles of the sweeps in which every phase
+had a symbol ready. It must be at least 1.0.
+
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+Every macro sits behind a wrapper (``rtl/plrx_sram_*.sv``) that ties the
+BIST inputs inactive and A_DLY and B_DLY to 1, and forces the memory
+enables off while scan_en is 1. Each macro's read data goes straight into a
+flip-flop with no logic in between (section 6.1). The macros are listed in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 16 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - fft_ram0..2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - Per-phase ping-pong, two halves of 256 words {I, Q}
+   * - channel_ram0..2
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - Per-phase tone map and W, one word per tone
+   * - deinterleave_ram0..2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - Per-phase bank, two halves of 256 words of sixteen soft values
+   * - survivor_ram
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - Traceback window (192 words) and decoded bits (64 words)
+
+The ten macros cover 3 x 150,650 + 3 x 70,850 + 3 x 150,102 + 93,181 =
+1,207,988 um2.
+
+5.2 Access schedules
+--------------------
+
+The users of each macro and the order of precedence between them are given
+in this table. Agents that never meet on one half or one address are
+ordered by the schedule alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Macro
+     - Schedule
+   * - fft_ram p
+     - Port A: decimator writes (one per 100 cycles) over FFT accesses.
+       Port B: equalizer reads (one per 3 cycles during a sweep) over FFT
+       accesses. The FFT stalls for any cycle in which either is served,
+       and both can be served in the same cycle. The decimator fills one
+       half while the FFT and then the equalizer use the other, and the
+       deadline keeps the equalizer's reads ahead of the refill. The FFT
+       never reads and writes one address in the same cycle.
+   * - channel_ram p
+     - A fixed rotation of three cycles: equalizer read, equalizer
+       write-back of bits [39:0], host access. A host write of the map
+       changes bits [47:40] only. The host waits at most three cycles.
+   * - deinterleave_ram p
+     - The packing write of a complete word takes the next cycle. Then, in
+       order of precedence: Viterbi reads, the copy of decoded bits, RS
+       decoder reads. Packing fills one half while the others use the other
+       half. A Viterbi read that loses a cycle stalls the trellis by one
+       cycle. The load is at most 1/16 + 1/2 of the cycles at VIT_ACS = 16.
+   * - survivor_ram
+     - Per trellis step of four cycles: one decision write, two traceback
+       reads, and one decoded-bit write per 64 steps or an idle cycle. The
+       order of precedence is decision write, decoded-bit write, traceback
+       read, then the copy's reads of the decoded area, which take the idle
+       cycles.
+
+A host W write during a sweep of the same phase can be overwritten by that
+sweep's write-back of the same tone, and the later write wins. Software
+writes W while the phase is idle, and map writes are safe at any time.
+
+
+6. Timing Budgets
+=================
+
+6.1 Macro read path
+-------------------
+
+At the slow corner the slowest macro read takes 6.70 ns. With the 5% late
+derate that is 6.70 x 1.05 = 7.04 ns, of the 8.333 - 0.25 = 8.08 ns left
+after setup uncertainty. The remaining 1.04 ns must hold the capture flop's
+setup time, the clock skew between the macro and the flop and the wire, so
+the capture flop sits at the macro's pins with no logic before it. The
+reviewed estimate is about 0.8 ns of slack.
+
+Macro inputs need up to 1.06 ns of hold at the slow corner and 0.41 ns at
+the fast corner. Every macro input path is planned with hold buffers and
+repaired with a hold margin of 0.1 ns.
+
+6.2 AFE link
+------------
+
+The link is timed against the afe_clk pin on both edges. The half period is
+20.833 / 2 = 10.4165 ns, and data is valid from 3.0 ns before to 3.0 ns
+after each edge. The maximum input delay is therefore 10.4165 - 3.0 = 7.416
+ns, and the minimum is 3.0 ns, for the rising and the falling edge. A bit
+launched at one edge is captured at the opposite edge, so the same-edge
+pairs are excluded for setup only. The binding hold check is the data that
+changes 3.0 ns after an edge against the flop that captures at that same
+edge, so the opposite-edge pairs are excluded for hold only, and the
+same-edge hold check stays in.
+
+Setup then has 3.0 - 0.5 = 2.5 ns before matching and flop setup, about
+1.7 ns of slack, and hold has about 2.4 ns. Slack is large, so the binding
+requirement is matching. The capture flops sit within 100 um of their
+pins, and each data lane carries delay cells that bring its pin-to-D delay
+within 0.5 ns of the clock's pin-to-CK delay at both corners, and within
+0.3 ns of the other lanes.
+
+6.3 Clock crossings
+-------------------
+
+Every crossing between clk_core, afe_clk and hclk is bounded with
+set_max_delay -ignore_clock_latency at 8.333 ns and excluded for hold. The
+bound is the smallest functional period, clk_core's, in both directions,
+because a Gray pointer can advance on consecutive clk_core edges. A bound at
+the slower clock's period (20.833 ns for afe_clk) would let the pointer's
+bits skew past one code, so the far side could read a value that is
+neither the old nor the new pointer. The asynchronous reset inputs
+rst_core_n and afe_rst_n are bounded in the same way. No clock groups and
+no blanket false paths are used.
+
+6.4 Port budgets
+----------------
+
+AHB-Lite inputs and outputs, hresetn included, have 7.0 ns on hclk, which
+leaves 15.625 - 7.0 - 0.5 = 8.1 ns for the path inside the block. The
+stream has 3.3 ns on clk_core, leaving 8.333 - 3.3 - 0.25 = 4.78 ns, so
+the stream outputs come straight from flops and dec_ready reaches its flops
+through shallow logic. The scan ports have 10.0 ns on scan_clk in
+shift mode. Every input is driven by sg13g2_buf_4 and every output loads
+10 fF. The maximum fanout is 8.
+
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The macros block Metal1 to Metal4 and have their pins on one long edge, so
+each macro is placed only in R0 or MX with its pins facing a logic band.
+Signals cross a macro only on Metal5 and only horizontally, so all
+north-south traffic needs a gap between macros.
+
+The core area is (macro area + standard-cell area) / 0.56, with an aspect
+ratio of 1.4. With the planned 0.64 mm2 of standard cells this gives
+(1.208 + 0.640) / 0.56 = 3.300 mm2, or 2,150 by 1,535 um. The exact outline
+is computed by the floorplan script from the first synthesized area by the
+same formula, rounded to the 0.48 um site and the 3.78 um row, and the die
+adds a 10 um margin on every side. The outline used is recorded in runs/.
+
+7.2 Rows and bands
+------------------
+
+The macros form four rows with two logic bands between them, as this table
+shows from north to south. R0 faces a macro's pins south and MX north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Row or band
+     - Height (um)
+     - Contents
+   * - Row N
+     - 219.77
+     - channel_ram0, fft_ram1, fft_ram2 from the west core edge, R0 (pins
+       south), AHB pins in the opening at the east end
+   * - Band B1
+     - about 428
+     - AFE capture and decimator at the west end, FFT and equalizer in the
+       middle, demapper, AHB slave, bridge and register file at the east end
+   * - Row C1
+     - 219.77
+     - channel_ram1, channel_ram2, fft_ram0 from the west core edge, MX
+       (pins north), east channel beyond
+   * - Row C2
+     - 191.34
+     - deinterleave_ram0, deinterleave_ram1 from the west core edge, back
+       to back with C1, R0 (pins south)
+   * - Band B2
+     - about 285
+     - Packing registers, deinterleaver, Viterbi and RS decoders, stream
+       output at the east end
+   * - Row S
+     - 191.34
+     - deinterleave_ram2 at the west core edge and survivor_ram at the east
+       core edge, MX (pins north), test pins in the gap between them
+
+The rows take 219.77 + 219.77 + 191.34 + 191.34 = 822.22 um of the
+1,535 um height, which leaves 712.78 um for the bands. The 40 um halo on the
+pin side of each facing row takes 80 um from each band. Band B1 holds about
+60% of the logic, so it gets 60% of the band height, 428 um, and B2 gets
+285 um, rounded to whole rows. B1 also reaches into the AHB opening and the
+east channel beside C1 (about 0.08 mm2), and B2 into the free ends of rows
+C2 and S (about 0.22 mm2). With 0.384 mm2 of cells in B1 and 0.256 mm2 in
+B2, the free area of B1 is 348 um x 2,150 um + 0.08 mm2 = 0.83 mm2, at 46%
+cell density, and that of B2 is 205 um x 2,150 um + 0.22 mm2 = 0.66 mm2, at
+39%.
+
+7.3 Widths and the east channel
+-------------------------------
+
+The row widths, with 20 um between macros in a row, are given in this
+table for the planned core width of 2,150 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Row
+     - Macros and gaps
+     - Width (um)
+     - East of the row (um)
+   * - N
+     - 596.48 + 2 x 685.49 + 2 x 20
+     - 2,007.46
+     - 142.54 (AHB opening)
+   * - C1
+     - 2 x 596.48 + 685.49 + 2 x 20
+     - 1,918.45
+     - 231.55 (east channel)
+   * - C2
+     - 2 x 784.48 + 20
+     - 1,588.96
+     - 561.04
+   * - S
+     - 784.48 + 784.48, split
+     - 1,568.96
+     - 581.04 (gap between the two)
+
+Row C1 starts at the west core edge and the east channel beside it carries
+all traffic between the bands: the demapper's soft values (about 20
+signals), configuration and status between the register file and band B2
+(about 80), and the clk_core trunk and resets. A 130 um channel offers about
+270 tracks on each of Metal2 and Metal4 at 0.48 um pitch, several times what
+these signals need. The channel must be at least 130 um, so the row plan
+holds for a core at least 1,918.45 + 130 = 2,048.45 um wide, taken as 2,060
+um to leave room for rounding and the pin keep-out at the east edge. At
+1.4:1 that core is 2,060 by 1,471 um, 3.031 mm2, which at 56% holds 1.697
+mm2, so the first synthesis must give at least about 0.49 mm2 of standard
+cells. Below that, the rows are split again.
+
+The 20 um gaps inside a row carry soft placement blockages and only
+north-south wiring between the bands. Hard halos of 40 um lie on the pin
+side of every macro.
+
+7.4 Pins
+--------
+
+The 93 AHB pins sit in the 142.5 um opening at the east end of row N, on
+Metal2 at 1.5 um pitch on average. The six AFE pins sit on the west edge at
+the middle of band B1, with afe_clk among the data lanes. clk_core,
+rst_core_n and scan_clk sit on the east edge at the mouth of the channel.
+The 42 stream pins sit on the east edge beside band B2 and row C2. The 18
+test pins sit on the south edge in the gap of row S. Horizontal pins use
+Metal3 and vertical pins Metal2.
+
+
+8. Power Grid
+=============
+
+The grid uses Metal1 rails along the standard-cell rows, horizontal Metal5
+straps, and vertical TopMetal1 straps. The TopMetal1 straps are the block's
+VDD and VSS pins, and the chip connects to them from above. TopMetal2 stays
+empty. Metal5 straps run across the macros and cross each macro's upright
+Metal4 supply pins (VDD!, VDDARRAY! and VSS!), where they connect by vias.
+VDDARRAY! joins VDD. The Metal1 rails connect to the TopMetal1 straps by
+via stacks where they cross.
+
+Static IR drop is at most 3% per rail, measured from the TopMetal1 pins
+with the sustained workload's activity. This is the block's share of the
+chip's drop, and the chip's own grid above TopMetal1 is budgeted by the
+chip. Strap widths and pitches are set in the power grid script and
+recorded in runs/ with the measured drop.
+
+
+9. Clock Trees
+==============
+
+9.1 clk_core
+------------
+
+clk_core enters on the east edge at the mouth of the channel between the
+bands. A hand-placed trunk of strong buffers, about 400 um apart, runs up
+and down the channel to the middle of each band and then west along it, and
+feeds local trees of fanout 8. The longest trunk, to the west end of B2, is
+about 450 um along the channel plus 2,100 um along the band. The slow-corner
+insertion budget is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Stage
+     - Delay (ns)
+   * - Root multiplexer
+     - 0.27
+   * - Trunk, six to seven segments of 400 um
+     - 1.2 to 1.3
+   * - Clock gate
+     - 0.24
+   * - Three fanout-8 levels
+     - 0.65
+   * - Total, against 3.0 ns
+     - 2.36 to 2.46
+
+The tree drives every register and the 13 macro clock pins. Gated branches
+are balanced with free ones, and the maximum fanout is 8. Skew must stay
+within 0.6 ns. Skew and insertion delay, macro pins included, are measured
+by the project's own script, because sign-off counts only registers.
+
+9.2 afe_clk and hclk
+--------------------
+
+afe_clk drives a small tree at the west end of band B1 for the capture
+flops and the FIFO write sides, with skew at most 0.5 ns. The lane matching
+of section 6.2 is measured against this tree's insertion delay. hclk drives
+the AHB slave, the hclk side of the bridge and the irq synchronizer at the
+east end of B1.
+
+
+10. Test
+========
+
+Every flop is a scan flop, in 8 chains of balanced length driven by
+scan_clk through the three root multiplexers. Chains 0 to 5 hold clk_core
+flops only. Chain 6 starts with every afe_clk flop and chain 7 with every
+hclk flop, and each is completed with clk_core flops behind a lockup latch,
+so that all 8 chains are within one flop of the same length. No chain
+crosses a domain except through a lockup latch, which is transparent while
+scan_clk is low and so holds the last bit of the earlier segment for half a
+period.
+
+Clock gates are sg13g2_slgcp_1 behind ``plrx_clock_gate``, with scan_en on
+their test input, so that every gated register shifts. While scan_en is 1
+the macro wrappers force the memory enables off. Synchronizers, clock
+gates, clock multiplexers and SRAMs are used only through their wrappers.
+scan_out is tied low in the RTL, and the chains are stitched by location
+after the first global placement.
+
+
+11. Sign-off
+============
+
+The sign-off configuration ``signoff/plrx.toml`` includes the locked limits
+``signoff/plrx.limits.toml`` and defines the modes func and shift with
+their constraint files. The sign-off command checks the testbench, coverage
+and mutants, equivalence, crossings, timing in both modes at both corners,
+electrical rules, the layout, the power grid and IR drop, DRC and LVS.
+
+The project's own scripts cover what the command does not measure. They are
+listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Checks
+   * - Scan shift simulation
+     - A pattern shifted through every chain of the netlist arrives intact
+       at its scan_out
+   * - Four-state check
+     - A short four-state simulation of the netlist in which no control
+       output is unknown after reset
+   * - Lane report
+     - For each AFE lane, data and clock arrivals at the capture flops and
+       setup and hold slack on both edges at both corners
+   * - Utilization
+     - Starting utilization of the placed design is 56%
+   * - Skew and insertion
+     - Skew and insertion delay per clock, macro clock pins included
+   * - Floorplan and scan targets
+     - Utilization, halos and keep-outs, pin sides, macro orientation and
+       pin facing, routing layers Metal1 to Metal5, and the chains once
+       stitched
+
+The block is flat, so no timing across levels is needed. The specification
+and the reference model come before the RTL, and the self-checking
+top-level testbench is written from this specification and the Block
+Interface by a developer other than the RTL's author.
