@@ -173,6 +173,8 @@ module plrx
   logic             block_decoded;
   logic             block_corrected;
   logic             block_uncorrectable;
+  logic             sweep_tone;
+  logic             sweep_cycle;
 
   logic             chan_request;
   logic             chan_write;
@@ -305,7 +307,9 @@ module plrx
     .eq_map            (eq_map),
     .eq_kind           (eq_kind),
     .eq_first_tone     (eq_first_tone),
-    .eq_last_tone      (eq_last_tone)
+    .eq_last_tone      (eq_last_tone),
+    .sweep_tone        (sweep_tone),
+    .sweep_cycle       (sweep_cycle)
   );
 
   logic            soft_valid;
@@ -524,7 +528,6 @@ module plrx
     .core_ready    (core_ready),
     .irq_core      (irq_core),
     .irq           (irq),
-    .test_mode     (test_mode),
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .reg_request   (reg_request),
@@ -564,6 +567,10 @@ module plrx
     .block_decoded      (block_decoded),
     .block_corrected    (block_corrected),
     .block_uncorrectable(block_uncorrectable),
+    .sweep_tone         (sweep_tone),
+    .sweep_cycle        (sweep_cycle),
+    .sample_read        (fifo_read),
+    .sample_word        (fifo_data),
     .chan_request       (chan_request),
     .chan_write         (chan_write),
     .chan_phase         (chan_phase),
