@@ -287,6 +287,7 @@ module plrx
     .eq_read_address   (eq_read_address),
     .eq_read_data      (eq_read_data),
     .cfg_phase_enable  (cfg_phase_enable),
+    .phase_running     (phase_running),
     .cfg_loop_kp       (cfg_loop_kp),
     .cfg_loop_ki       (cfg_loop_ki),
     .cfg_lms_step_train(cfg_lms_step_train),

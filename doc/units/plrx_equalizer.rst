@@ -1,0 +1,360 @@
+..
+   ===========================================================================
+   plrx_equalizer.rst
+   Equalizer unit notes
+   ===========================================================================
+
+===============
+Equalizer Notes
+===============
+
+1. Design
+=========
+
+plrx_equalizer equalizes one tone per cycle for the three phases, which it
+interleaves tone by tone. For every tone it multiplies the FFT output Y[k]
+by the channel weight W[k], rotates the product by the phase that the
+tracking loop holds for that phase, slices it, feeds the phase error back
+into the loop and updates W[k] by a decision-directed LMS step. The rotated
+value goes to the demapper with the tone map byte.
+
+The tracking loop sits in its own module, plrx_equalizer_ring. It closes in
+exactly three registered stages (rotate, slice and phase detect, loop filter
+and phasor lookup), so the state of phase p leaves the loop-filter stage in
+the cycle before phase p's next tone enters the rotate stage. The ring
+carries the phasor (cosine and sine of the tracked phase) that the
+loop-filter stage looks up, so the rotate stage holds only the complex
+multiply. Everything else, W[k]·Y[k] and the LMS update included, is
+pipelined outside the ring.
+
+The unit instantiates channel_ram0, channel_ram1 and channel_ram2
+(plrx_sram_1p_256x48), one per phase, and u_ring (plrx_equalizer_ring).
+
+2. Ports
+========
+
+The ports are those of rtl/plrx.sv. They are listed in this table. All are
+synchronous to clk (clk_core).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk, rst_n, scan_en
+     - in
+     - 1
+     - Core clock, synchronized reset, scan shift (macros off)
+   * - xform_valid, xform_phase, xform_half, xform_kind
+     - in
+     - 1, 2, 1, 2
+     - A transformed symbol waits in fft_ram[phase] half ``half``
+   * - symbol_urgent
+     - in
+     - 3
+     - The decimator starts to refill a waiting half within 800 cycles
+   * - half_release
+     - out
+     - 3
+     - Pulse when the sweep's last read of the phase has returned
+   * - eq_read, eq_read_phase, eq_read_address
+     - out
+     - 1, 2, 9
+     - Tone read, address {half, bin}
+   * - eq_read_data
+     - in
+     - 32
+     - {I, Q} of the tone, two cycles after eq_read
+   * - cfg_phase_enable
+     - in
+     - 3
+     - Phases that the sweep start waits for
+   * - cfg_loop_kp, cfg_loop_ki
+     - in
+     - 4, 4
+     - Proportional and integral shifts of the loop
+   * - cfg_lms_step_train, cfg_lms_step_data
+     - in
+     - 4, 4
+     - LMS step shifts for training and data symbols
+   * - chan_request ... chan_write_data
+     - in
+     - 1, 1, 2, 8, 2, 20
+     - Host access to a channel word field, held until chan_ack
+   * - chan_ack, chan_read_data
+     - out
+     - 1, 20
+     - End of the host access and its read data
+   * - eq_valid ... eq_last_tone
+     - out
+     - 1, 2, 8, 16, 16, 8, 2, 1, 1
+     - One equalized tone per served slot
+
+3. Number Formats
+=================
+
+The formats are given in this table. Angles are unsigned fractions of a turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Format
+     - Scale
+   * - Y[k] (eq_read_data)
+     - 16-bit signed I and Q
+     - FFT output, DFT / 256
+   * - W[k]
+     - 20-bit signed, Q6.14
+     - 16384 = 1.0
+   * - Z = W·Y (ring input)
+     - 14-bit signed
+     - round(W·Y / 2^14), limited to ±8191, unit circle 2048
+   * - Phasor (cos, sin)
+     - 11-bit register p
+     - p + 0.5, unit 1024 (the multiplier takes 2p + 1, unit 2048)
+   * - Rotated R, eq_real, eq_imag
+     - 15-bit signed, sign-extended to 16
+     - unit circle 2048
+   * - Tracked phase, slope
+     - 16-bit, modulo 2^16
+     - 2^16 = one turn, slope per tone
+   * - Phase error e
+     - 20-bit signed
+     - phase units, about 5.09 per unit of Im(R·conj(D)) / 2048
+
+The phasor register holds p and stands for p + 0.5, so the sign of a table
+entry changes by inverting its bits and needs no carry. The quarter-wave
+table holds floor(1024 sin(2π(j + 0.5)/512)) for j = 0..127, limited to
+1023, and is addressed by bits 15:7 of the phase. The half-step offset of
+the table (0.35 degree) is a constant phase that the loop absorbs.
+
+4. Sweep
+========
+
+4.1 Start rule
+--------------
+
+A phase is waiting when its oldest transformed symbol has not been swept.
+Up to two symbols per phase are queued in arrival order. A sweep starts on
+a cycle with slot counter 2, when no sweep runs or the running one ends in
+that cycle, and when either of these holds:
+
+- every phase enabled in cfg_phase_enable is waiting, and one phase at
+  least is waiting;
+- a waiting phase has symbol_urgent.
+
+At the start the oldest symbol of every waiting phase is taken from its
+queue, and cfg_loop_kp, cfg_loop_ki and both LMS shifts are sampled for the
+whole sweep.
+
+The contract asks for "every enabled running phase", but phase_running
+does not reach this unit. An enabled phase that is idle therefore holds
+sweeps back until symbol_urgent. The result stays correct, because every
+sweep still starts before its deadline, but the aligned-phase throughput
+is only reached while every enabled phase runs.
+
+4.2 Schedule
+------------
+
+A sweep lasts 768 cycles. Cycle n issues phase n mod 3 at position
+t = n div 3, bin (t + 128) mod 256. A free-running slot counter counts
+0, 1, 2, and a sweep starts on slot 0, so phase p always reads in slot p.
+A phase without a symbol in the sweep leaves its slots empty, issues no
+read and passes its loop state unchanged.
+
+Each channel RAM has three accesses per tone, as this table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slot
+     - Access to channel_ram p
+   * - p
+     - Equalizer read of W[k] and the tone map, with the FFT read
+   * - p + 1 (mod 3)
+     - Write-back of W[k], 13 cycles after its read, through the bit mask
+       on bits 39:0
+   * - p + 2 (mod 3)
+     - Host access
+
+4.3 Pipeline
+------------
+
+The pipeline is listed in this table, in cycles after the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - eq_read and the channel RAM read
+   * - 2
+     - Y and the channel word leave the wrapper flops and are captured
+   * - 3
+     - Four products of W and Y
+   * - 4
+     - Complex sums, rounding constant added
+   * - 5
+     - Scaling by 2^-16, limit to ±8191 (ring input Z)
+   * - 6
+     - Ring, rotate: R = Z·conj(phasor)
+   * - 7
+     - Ring, slice and phase detect; output register
+   * - 8
+     - Ring, loop filter and phasor lookup; eq_valid and its fields; LMS
+       relative error
+   * - 9, 10
+     - LMS products and complex sums
+   * - 11
+     - Shift by 11 + step, add to W, limit to ±524287
+   * - 12
+     - Write-back register, RAM write in cycle 13
+
+eq_valid therefore follows eq_read by 8 cycles. half_release[p] pulses 3
+cycles after the read of position 255 of phase p.
+
+5. Tracking Loop
+================
+
+5.1 Slicing and phase detection
+-------------------------------
+
+The decision is a point index m of exp(jmπ/4). BPSK takes m = 0 or 4 from
+the sign of the real part, QPSK takes the quadrant (m = 1, 3, 5, 7), and
+8PSK takes the nearest of eight points, using tan(22.5°) = 106/256 for the
+axis sectors. Training symbols (kinds 0 and 1) use the PRBS9 reference
+point instead. The PRBS9 register restarts at 0x1FF on every sweep, and
+position t takes two steps, b0 then b1 (new bit = r[8] xor r[4], shifted in
+at r[0]), which select ((1 - 2b0) + j(1 - 2b1))/√2.
+
+The phase error is Im(R·exp(-jmπ/4)) in phase units: 5 times the axis
+component for even m and 4 times the difference of the components for odd
+m. The sign is applied by inverting bits, which reads one unit (0.006
+degree) low. A tone updates the loop only when it is active, its modulation
+is not 3 and its weight is 8 or more. The four candidate terms are shifted
+by cfg_loop_kp and cfg_loop_ki before the point is known, so the slicer
+and the shifters work side by side.
+
+5.2 Loop filter
+---------------
+
+With e_p = e >>> kp and e_i = e >>> ki, every tone of a served symbol
+updates its phase's state as follows:
+
+- slope: ν ← ν + e_i;
+- phase, tones 0 to 254: θ ← θ + ν + e_i + e_p;
+- phase, tone 255: θ ← θ - 255ν + e_p.
+
+An inactive tone has e = 0, so the phase advances by the slope alone. The
+first tone of a first training symbol (kind 0) starts from θ = 0, ν = 0. The
+loop-filter stage sees the next slot of the same phase one stage ahead and
+loads this start state there, so the rotate stage needs no multiplexer.
+
+The last-tone rule takes the phase back along the fitted line, so the next
+sweep starts at the phase the loop holds for tone position 0. It replaces
+the subtraction of the slope accumulated over the sweep. The loop corrects a
+phase step mainly through an excursion of the slope, whose sum over the
+sweep is then the step itself, so that subtraction undid every correction of
+the start phase. Under the testbench's timing drift (0.05 degree per tone
+more every symbol) it let the start error grow to 29 degrees by the third
+symbol and gave 3,193 wrong decisions in six data symbols. With the line rule
+there were none, and the worst error was 16.8 degrees.
+
+5.3 Ring timing
+---------------
+
+Each stage of the ring met 8.333 ns at the slow corner after placement, with
+0.25 ns uncertainty and 5% derate. runs/ring_trial.rst records the run.
+
+6. LMS Update
+=============
+
+The update uses the relative error of the rotated value against the
+decision D, which lies on the 2048 circle:
+
+W ← W + 2^-step · W · (1 - R/D)
+
+with step = cfg_lms_step_train on training symbols and cfg_lms_step_data on
+data symbols. R/D is Q/2048 with Q = R·exp(-jmπ/4), so 2048(1 - R/D) =
+(2048 - Q_re) - jQ_im, limited to ±4095, and the rotation by a multiple of
+45 degrees uses 181/256 for 1/√2. To first order this equals the
+zero-forcing form W·(D/R - 1) without a divider. Only active tones are
+written back, and only bits 39:0.
+
+7. Host Access
+==============
+
+A request is served in the host slot of channel_ram[chan_phase], which comes
+within three cycles. chan_ack pulses two cycles later with the read data
+(the field given in the table below, zero-extended for the map). A write
+changes only its field through the bit mask, so a map write during a sweep
+survives the write-back of the same tone. A W write between the
+equalizer's read and write-back of that tone is overwritten by the
+write-back. chan_phase = 3 is never served.
+
+The fields are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chan_field
+     - Word bits
+     - chan_read_data
+   * - FIELD_MAP (0)
+     - 47:40
+     - {12'd0, map}
+   * - FIELD_W_REAL (1)
+     - 19:0
+     - W real
+   * - FIELD_W_IMAG (2)
+     - 39:20
+     - W imaginary
+   * - 3
+     - none
+     - 0
+
+8. Resets and Registers
+=======================
+
+Control registers (slot counter, queues, sweep state, settings, PRBS, slot
+descriptors, ring state, outputs, write-back command, host handshake) have
+the asynchronous reset. The datapath registers (Y, W and map copies,
+products, sums, LMS terms) have none, because every value is written by
+the slot it belongs to before a valid flag uses it. The unit has no clock
+gate. Its datapath is busy for 781 of every 27,800 cycles, so gating it
+between sweeps would save switching. The ring must then stop for a
+multiple of three cycles, to keep each phase's state in step with the slot
+counter.
+
+9. Verification
+===============
+
+tb/unit/plrx_equalizer_tb.sv runs a frame of eight symbols on three aligned
+phases (phase 0 8PSK, phase 1 QPSK, phase 2 a mix of masked, BPSK, QPSK at
+weight 4 and 8PSK tones). The channel adds a phase slope across the tones
+that grows by 0.05 degree per tone every symbol, to 90 degrees across the
+band, and W starts as the inverse of the first symbol's channel, written
+through the host port. The bench checks that every data tone is decided
+correctly and that every field of every eq_valid record is right. It also
+checks 256 records and one half_release per phase and symbol, and that each
+channel RAM access uses its slot. It writes a map byte between a tone's read
+and its write-back and reads it back after the sweep. It checks that an
+active tone's W was adapted and a masked tone's W was not. It checks that
+768 tones take 768 cycles, and that a lone symbol waits while the other
+phases are enabled and starts on symbol_urgent. The bench passes in
+Verilator and in the four-state simulator (seed 1).
+
+Not covered by the bench: noise, a host W write during a sweep, a frame
+restart in the middle of a running loop, two queued symbols of one phase,
+the effect of the one's-complement and truncation biases over long frames,
+and agreement with the reference model, whose loop uses the sum of slopes
+and an exact angle detector.
