@@ -731,12 +731,12 @@ channel_ram p, with the fields in this table.
      - Soft-value scale 0 to 31, 16 is unity
    * - [39:20]
      - W imaginary
-     - Signed Q4.16 (1.0 = 65536)
+     - Signed Q6.14 (1.0 = 16384)
    * - [19:0]
      - W real
-     - Signed Q4.16
+     - Signed Q6.14
 
-The equalized value of tone k is Z[k] = W[k] Y[k] / 2^16, where Y[k] is the
+The equalized value of tone k is Z[k] = W[k] Y[k] / 2^14, where Y[k] is the
 FFT output. W is chosen so that a transmitted constellation point of unit
 magnitude gives Z[k] of magnitude 2048. The equalizer adapts W on every active tone and
 writes back only bits [39:0]. A tone that is inactive, or has modulation 3,

@@ -314,7 +314,7 @@ n of a sweep serves phase n mod 3 at sweep position n div 3, and position
 t is tone (t + 128) mod 256, so the tones are visited in frequency order,
 from the most negative frequency to the most positive. For each tone the
 equalizer reads Y[k] from fft_ram p (port B) and the channel word from
-channel_ram p in the same cycle, and computes Z[k] = W[k] Y[k] / 2^16.
+channel_ram p in the same cycle, and computes Z[k] = W[k] Y[k] / 2^14.
 
 The phase tracking loop is a second-order loop that runs from tone to tone
 along the sweep. Its state per phase is a phase estimate and a slope (phase

@@ -17,9 +17,9 @@ AFE_RATE = 4.8e6
 SAMPLE_BITS = 16
 GAIN_MAX = 7
 
-# Equalized unit circle and W format (signed Q4.16 in 20 bits)
+# Equalized unit circle and W format (signed Q6.14 in 20 bits)
 UNIT = 2048.0
-W_ONE = 1 << 16
+W_ONE = 1 << 14
 W_LIMIT = (1 << 19) - 1
 
 # Tone amplitude at the decimator output for a channel gain of one
