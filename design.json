@@ -14,6 +14,7 @@
     "rtl/plrx_sample_fifo.sv",
     "rtl/plrx_decimator.sv",
     "rtl/plrx_fft.sv",
+    "rtl/plrx_equalizer_ring.sv",
     "rtl/plrx_equalizer.sv",
     "rtl/plrx_demapper.sv",
     "rtl/plrx_deinterleaver.sv",

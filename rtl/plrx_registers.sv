@@ -105,6 +105,7 @@ module plrx_registers
   logic       register_mapped;
   logic       channel_access;
   logic       register_access;
+  logic       response_sent;
 
   assign phase_index = access_address[6:5];
   assign phase_offset = access_address[4:0];
@@ -374,7 +375,6 @@ module plrx_registers
   //============================================================================
   // Channel array requests and completion
   //============================================================================
-  logic response_sent;
 
   assign chan_request = channel_access & ~response_sent;
   assign chan_write = access_write;
