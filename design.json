@@ -69,7 +69,7 @@
   ],
   "bench": null,
   "spec": "doc/spec.rst",
-  "model": "model/plrx_model.py",
+  "model": "model/plrx_modem.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",

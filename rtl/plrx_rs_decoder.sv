@@ -7,6 +7,7 @@ module plrx_rs_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Bank side
   input  logic        rs_block_ready,
@@ -379,9 +380,26 @@ module plrx_rs_decoder
   end
 
   //============================================================================
+  // Datapath clock
+  //============================================================================
+  // Open from the start of a block to its last byte. No register below loads
+  // while the sequencer is idle.
+  logic datapath_clk;
+  logic datapath_enable;
+
+  assign datapath_enable = state != STATE_IDLE;
+
+  plrx_clock_gate u_datapath_clock_gate (
+    .clk      (clk),
+    .enable   (datapath_enable),
+    .scan_en  (scan_en),
+    .clk_gated(datapath_clk)
+  );
+
+  //============================================================================
   // Word buffer
   //============================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (rs_read_valid) begin
       buffer <= rs_read_data;
     end else if (byte_take) begin
@@ -392,7 +410,7 @@ module plrx_rs_decoder
   //============================================================================
   // Syndromes, later the evaluator
   //============================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == STATE_START) begin
       syndrome <= '0;
     end else if ((byte_take && (state == STATE_SYNDROME)) || chien_step) begin
@@ -407,7 +425,7 @@ module plrx_rs_decoder
   //============================================================================
   // Berlekamp-Massey without inversion
   //============================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (summing) begin
       sum <= (index == 4'd0) ? 8'h00 : (sum ^ product_main);
       operand_a <= term_of(locator, index);
@@ -425,7 +443,7 @@ module plrx_rs_decoder
   end
 
   // Locator and correction polynomials, then the Chien registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (syndrome_done) begin
       locator <= UNIT_POLYNOMIAL;
       correction <= UNIT_POLYNOMIAL;

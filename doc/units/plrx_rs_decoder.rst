@@ -161,8 +161,10 @@ Each arithmetic step is one register to register path:
 - The Chien root test (two XOR trees and an 8-bit compare) feeds only the
   sequencer and the operand registers.
 
-Synthesis estimates 0.71 ns of slack at 8.333 ns on the slow corner, with
-its longest path from the state register to a locator register.
+Synthesis estimates 0.21 ns of slack at 8.333 ns on the slow corner, with
+its longest path from the state register to a locator register. This
+estimate does not credit the clock gate's delay to the gated capture
+registers.
 
 6. Registers and Reset
 ======================
@@ -200,17 +202,46 @@ The register counts are given in this table.
      - 52
      - asynchronous
 
-Synthesis maps the unit to 3,234 cells, 411 of them registers, and 48,240
-um2 at the slow corner.
+Synthesis maps the unit to 3,239 cells, 411 of them registers and one clock
+gate, and 48,184 um2 at the slow corner.
 
 7. Clock Gating
 ===============
 
-The unit is busy for under 2,000 of every 46,000 cycles, so its datapath
-registers would suit a gated clock. The port list has no scan_en, which a
-plrx_clock_gate needs on its test input, so the unit is not gated. The
-registers without reset hold their values through enables while idle and
-do not toggle.
+The word buffer, syndromes, locator, correction polynomial, sum and
+operand registers (360 bits) run on a clock gated by one plrx_clock_gate,
+u_datapath_clock_gate. Its enable is state != STATE_IDLE, so the gated
+clock runs from the cycle after rs_block_start until the cycle in which
+the last data byte is taken. None of these registers loads in STATE_IDLE,
+because no bank read is outstanding there and every other load is
+qualified by a busy state. The sequencer, counters, flags and pulses stay
+on the free clock, because they must see rs_block_ready while idle.
+
+A block keeps the gate open for at most 1,820 cycles with R = 4 and no
+stalls, and longer while the stream is stalled. Blocks arrive no faster than about one per 46,000
+cycles, so the gated registers are clocked in under 5% of all cycles in
+use. The enable comes from the state register alone, so the gate adds no
+path from the unit's inputs.
+
+The unit's ports are given in this table, besides those of the bank side,
+the byte stream and the status pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Port
+     - Direction
+     - Use
+   * - clk
+     - input
+     - clk_core, free and through the gate
+   * - rst_n
+     - input
+     - Asynchronous reset of the control registers
+   * - scan_en
+     - input
+     - Test input of the clock gate, which it holds open while 1
 
 8. Verification
 ===============
@@ -226,6 +257,10 @@ third of the blocks carry 0 to 8 errors in turn, and the rest carry 9, 10,
 The bank model answers every accepted read in order after 1 to 4 cycles,
 with rs_read_ready low a quarter of the time. The stream sink drops
 dec_ready at random and holds it low for 200 to 3,000 cycles now and then.
+Every fourth block is offered only after the previous one has been
+released, so the gate closes for 1 to 21 cycles. The other blocks are
+offered while the previous one is still being decoded, so the gated clock
+runs in over 99% of the cycles of a run.
 
 The testbench checks the following:
 
@@ -243,6 +278,10 @@ The testbench checks the following:
   error value.
 - Stream words hold while dec_valid is high and dec_ready low.
 - No control output is unknown after reset.
+- In every cycle the gate's enable is 1 exactly while a block is in hand,
+  from rs_block_start up to rs_block_release, and the number of gated
+  clock edges equals the number of such cycles.
+- With scan_en at 1 the gate opens while the unit is idle.
 
 The runs are listed in this table.
 
@@ -271,7 +310,14 @@ length test 2L <= r made 2L < r, one term dropped from Lambda_odd, six
 squarings in the division instead of seven, a wrong field polynomial in the
 multiplier, the flag forced to 0, corrections applied to a flagged block,
 the syndrome pass ended one byte early, evaluator terms 0 to 6 only,
-block_corrected forced to 0, the phase not captured and no release.
+block_corrected forced to 0, the phase not captured and no release. That
+list was first run before the clock gate was added, and four of it (the
+length test, six squarings, the flag forced to 0 and no release) were run
+again with the gate in place and still fail. Four changes to the gate fail
+as well: the enable tied to 1, the enable also off in STATE_START or in
+STATE_OFFER, and scan_en disconnected from the gate. The STATE_START and
+STATE_OFFER cases also fail on the decoded bytes alone, without the check
+of the enable.
 
 9. Untested or Weak
 ===================
@@ -281,3 +327,9 @@ block_corrected forced to 0, the phase not captured and no release.
   path of the checker has not run.
 - The top-level cases give few or no uncorrectable blocks, so the flag
   paths rely on this unit bench for coverage.
+- The gate stays open while the stream is stalled during a block,
+  although only a taken byte loads a register then.
+- The unit bench offers blocks almost back to back, so it does not show
+  the idle fraction of real use. The gate check reads the enable inside
+  the unit and uses the behavioural model of sg13g2_slgcp_1 in
+  tb/unit/cells_model.sv, not the kit's cell.

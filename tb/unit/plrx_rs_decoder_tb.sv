@@ -52,6 +52,7 @@ module plrx_rs_decoder_tb;
   //============================================================================
   // Device under test
   //============================================================================
+  logic        scan_en = 1'b0;
   logic        rs_block_ready = 1'b0;
   logic [1:0]  rs_block_phase = 2'd0;
   logic        rs_block_start;
@@ -81,6 +82,7 @@ module plrx_rs_decoder_tb;
   plrx_rs_decoder dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rs_block_ready     (rs_block_ready),
     .rs_block_phase     (rs_block_phase),
     .rs_block_start     (rs_block_start),
@@ -303,7 +305,11 @@ module plrx_rs_decoder_tb;
     rst_n <= 1'b1;
 
     // Driven and sampled on the falling edge, away from the design's edge
+    // Every fourth block waits for an idle decoder, so the clock gate closes
     for (int block = 0; block < block_total; block++) begin
+      if (block % 4 == 3) begin
+        wait (status_seen[block - 1]);
+      end
       repeat ($urandom_range(20) + 1) @(negedge clk);
       rs_block_ready = 1'b1;
       rs_block_phase = block_phase[block];
@@ -392,6 +398,17 @@ module plrx_rs_decoder_tb;
   longint      latency_max = 0;
   longint      block_cycles_max = 0;
   logic        first_out_seen;
+  logic        gate_expected;
+  longint      open_cycles = 0;
+  longint      checked_cycles = 0;
+  longint      gated_edges = 0;
+  logic        scan_check = 1'b0;
+
+  always @(posedge dut.datapath_clk) begin
+    if (rst_n && !scan_check) begin
+      gated_edges++;
+    end
+  end
 
   // Weight of the distance between the received word and the re-encoded output
   function automatic int output_distance(input int block);
@@ -466,6 +483,16 @@ module plrx_rs_decoder_tb;
       if ($isunknown({rs_block_start, rs_read, rs_block_release, out_valid, dec_valid, block_decoded, block_corrected, block_uncorrectable})) begin
         fail("control output unknown after reset");
       end
+
+      // Datapath clock open exactly while a block is in hand
+      gate_expected = rs_block_start || (block_open && !rs_block_release);
+      if (dut.datapath_enable != gate_expected) begin
+        fail($sformatf("datapath clock enable %0b, expected %0b", dut.datapath_enable, gate_expected));
+      end
+      if (gate_expected) begin
+        open_cycles++;
+      end
+      checked_cycles++;
 
       // Bank handshake and status
       if (rs_block_start) begin
@@ -579,9 +606,30 @@ module plrx_rs_decoder_tb;
     if (dec_valid || rs_read || (request_word.size() != 0)) begin
       fail("activity after the last block");
     end
+    if (gated_edges != open_cycles) begin
+      fail($sformatf("%0d datapath clock edges in %0d cycles with a block in hand", gated_edges, open_cycles));
+    end
+
+    // scan_en opens the idle gate
+    @(negedge clk);
+    scan_check = 1'b1;
+    scan_en = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge dut.datapath_clk);
+      end
+      begin
+        repeat (8) @(posedge clk);
+        fail("datapath clock stays off with scan_en high");
+      end
+    join_any
+    disable fork;
+    @(negedge clk);
+    scan_en = 1'b0;
     $display("blocks %0d, corrected %0d, flagged %0d, decoded to another codeword %0d", blocks_done, corrected_blocks, flagged_blocks, miscorrected);
     $display("FIGURE rs_start_to_first_byte_cycles %0d", latency_max);
     $display("FIGURE rs_start_to_release_cycles %0d", block_cycles_max);
+    $display("datapath clock open in %0.2f%% of cycles", 100.0 * real'(open_cycles) / real'(checked_cycles));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
