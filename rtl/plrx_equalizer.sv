@@ -556,11 +556,16 @@ module plrx_equalizer
   logic signed [12:0] error_real;
   logic signed [12:0] error_imag;
 
+  // Diagonal terms are scaled from the ring's rotate register while the
+  // slicer decides, so the error cycle holds only the selection and limit.
   // 1/sqrt(2) taken as 181/256
-  assign diagonal_sum        = 16'(eq_real) + 16'(eq_imag);
-  assign diagonal_difference = 16'(eq_imag) - 16'(eq_real);
-  assign scaled_sum          = 16'((24'(diagonal_sum) * 24'sd181) >>> 8);
-  assign scaled_difference   = 16'((24'(diagonal_difference) * 24'sd181) >>> 8);
+  assign diagonal_sum        = 16'(rotated_real) + 16'(rotated_imag);
+  assign diagonal_difference = 16'(rotated_imag) - 16'(rotated_real);
+
+  always_ff @(posedge clk) begin
+    scaled_sum        <= 16'((24'(diagonal_sum) * 24'sd181) >>> 8);
+    scaled_difference <= 16'((24'(diagonal_difference) * 24'sd181) >>> 8);
+  end
 
   always_comb begin
     case (decision)

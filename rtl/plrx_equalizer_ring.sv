@@ -71,9 +71,7 @@ module plrx_equalizer_ring (
   logic [15:0]        rotate_slope;
 
   // Slice stage output
-  logic               slice_tone;
-  logic               slice_last;
-  logic [15:0]        slice_proportional;
+  logic [15:0]        slice_step;
   logic [15:0]        slice_integral;
   logic [15:0]        slice_base_phase;
   logic [15:0]        slice_slope;
@@ -179,33 +177,41 @@ module plrx_equalizer_ring (
   logic signed [19:0] detect [4];
   logic signed [19:0] proportional_term [4];
   logic signed [19:0] integral_term [4];
+  logic [15:0]        step_term [4];
+  logic               integral_in_phase;
 
   assign detect[0] = (20'(rotated_imag) <<< 2) + 20'(rotated_imag);
   assign detect[1] = (20'(rotated_imag) - 20'(rotated_real)) <<< 2;
   assign detect[2] = (20'(rotated_real) <<< 2) + 20'(rotated_real);
   assign detect[3] = (20'(rotated_imag) + 20'(rotated_real)) <<< 2;
 
+  // The phase step of each candidate is summed here, beside the slicer, so
+  // that the loop-filter stage adds only two words before its table.
+  assign integral_in_phase = !rotate_last;
+
   for (genvar term = 0; term < 4; term++) begin : g_term
     assign proportional_term[term] = detect[term] >>> cfg_loop_kp;
     assign integral_term[term]     = detect[term] >>> cfg_loop_ki;
+    assign step_term[term]         = proportional_term[term][15:0]
+                                   + (integral_in_phase ? integral_term[term][15:0] : 16'd0);
   end
 
   // Points 2, 3, 4 and 5 take the negated term. The one's complement is one
   // LSB (0.006 degree) low, which the integral path absorbs.
   logic        detect_negate;
   logic        detect_used;
-  logic [15:0] proportional_step;
+  logic [15:0] phase_step;
   logic [15:0] integral_step;
 
   assign detect_negate = point[2] ^ point[1];
   assign detect_used   = rotate_tone && rotate_tracked;
 
-  assign proportional_step = detect_used
-                           ? (proportional_term[point[1:0]][15:0] ^ {16{detect_negate}})
-                           : 16'd0;
-  assign integral_step     = detect_used
-                           ? (integral_term[point[1:0]][15:0] ^ {16{detect_negate}})
-                           : 16'd0;
+  assign phase_step    = detect_used
+                       ? (step_term[point[1:0]] ^ {16{detect_negate}})
+                       : 16'd0;
+  assign integral_step = detect_used
+                       ? (integral_term[point[1:0]][15:0] ^ {16{detect_negate}})
+                       : 16'd0;
 
   // Phase advance known before the error: the slope between tones, or on the
   // last tone of a sweep 255 slopes taken back, so the next sweep starts from
@@ -228,17 +234,13 @@ module plrx_equalizer_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision           <= '0;
-      slice_tone         <= 1'b0;
-      slice_last         <= 1'b0;
-      slice_proportional <= '0;
+      slice_step         <= '0;
       slice_integral     <= '0;
       slice_base_phase   <= '0;
       slice_slope        <= '0;
     end else begin
       decision           <= point;
-      slice_tone         <= rotate_tone;
-      slice_last         <= rotate_last;
-      slice_proportional <= proportional_step;
+      slice_step         <= phase_step;
       slice_integral     <= integral_step;
       slice_base_phase   <= base_phase;
       slice_slope        <= rotate_slope;
@@ -250,11 +252,9 @@ module plrx_equalizer_ring (
   //============================================================================
   logic [15:0] next_phase;
   logic [15:0] next_slope;
-  logic [15:0] integral_advance;
 
-  assign integral_advance = (slice_tone && !slice_last) ? slice_integral : 16'd0;
-  assign next_phase       = slice_base_phase + slice_proportional + integral_advance;
-  assign next_slope       = slice_slope + slice_integral;
+  assign next_phase = slice_base_phase + slice_step;
+  assign next_slope = slice_slope + slice_integral;
 
   logic [1:0]         quadrant;
   logic [6:0]         offset;

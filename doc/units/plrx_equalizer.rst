@@ -68,10 +68,10 @@ synchronous to clk (clk_core).
      - in
      - 32
      - {I, Q} of the tone, two cycles after eq_read
-   * - cfg_phase_enable
+   * - cfg_phase_enable, phase_running
      - in
-     - 3
-     - Phases that the sweep start waits for
+     - 3, 3
+     - Phases that the sweep start waits for, if also running
    * - cfg_loop_kp, cfg_loop_ki
      - in
      - 4, 4
@@ -92,6 +92,10 @@ synchronous to clk (clk_core).
      - out
      - 1, 2, 8, 16, 16, 8, 2, 1, 1
      - One equalized tone per served slot
+   * - sweep_tone, sweep_cycle
+     - out
+     - 1, 1
+     - Tone issued and sweep cycle, in sweeps that serve all three phases
 
 3. Number Formats
 =================
@@ -144,19 +148,17 @@ Up to two symbols per phase are queued in arrival order. A sweep starts on
 a cycle with slot counter 2, when no sweep runs or the running one ends in
 that cycle, and when either of these holds:
 
-- every phase enabled in cfg_phase_enable is waiting, and one phase at
-  least is waiting;
+- every phase that is enabled in cfg_phase_enable and running
+  (phase_running) is waiting, and one phase at least is waiting;
 - a waiting phase has symbol_urgent.
 
 At the start the oldest symbol of every waiting phase is taken from its
 queue, and cfg_loop_kp, cfg_loop_ki and both LMS shifts are sampled for the
 whole sweep.
 
-The contract asks for "every enabled running phase", but phase_running
-does not reach this unit. An enabled phase that is idle therefore holds
-sweeps back until symbol_urgent. The result stays correct, because every
-sweep still starts before its deadline, but the aligned-phase throughput
-is only reached while every enabled phase runs.
+sweep_tone and sweep_cycle count for the throughput figure. They follow
+the issued tone and the running sweep, but only in sweeps whose start took
+a symbol of every phase.
 
 4.2 Schedule
 ------------
@@ -203,14 +205,15 @@ The pipeline is listed in this table, in cycles after the read.
    * - 4
      - Complex sums, rounding constant added
    * - 5
-     - Scaling by 2^-16, limit to ±8191 (ring input Z)
+     - Scaling by 2^-14, limit to ±8191 (ring input Z)
    * - 6
      - Ring, rotate: R = Z·conj(phasor)
    * - 7
-     - Ring, slice and phase detect; output register
+     - Ring, slice and phase detect; output register; diagonal terms of
+       the LMS error scaled by 181/256
    * - 8
      - Ring, loop filter and phasor lookup; eq_valid and its fields; LMS
-       relative error
+       relative error selected by the decision and limited
    * - 9, 10
      - LMS products and complex sums
    * - 11
@@ -237,11 +240,12 @@ at r[0]), which select ((1 - 2b0) + j(1 - 2b1))/√2.
 
 The phase error is Im(R·exp(-jmπ/4)) in phase units: 5 times the axis
 component for even m and 4 times the difference of the components for odd
-m. The sign is applied by inverting bits, which reads one unit (0.006
-degree) low. A tone updates the loop only when it is active, its modulation
-is not 3 and its weight is 8 or more. The four candidate terms are shifted
-by cfg_loop_kp and cfg_loop_ki before the point is known, so the slicer
-and the shifters work side by side.
+m. A tone updates the loop only when it is active, its modulation is not 3
+and its weight is 8 or more. The four candidate terms are shifted by
+cfg_loop_kp and cfg_loop_ki, and each candidate's phase step e_p + e_i is
+summed, before the point is known, so the slicer and this arithmetic work
+side by side. The selected step and e_i are negated by inverting bits,
+which reads one unit (0.006 degree) low.
 
 5.2 Loop filter
 ---------------
@@ -253,7 +257,9 @@ updates its phase's state as follows:
 - phase, tones 0 to 254: θ ← θ + ν + e_i + e_p;
 - phase, tone 255: θ ← θ - 255ν + e_p.
 
-An inactive tone has e = 0, so the phase advances by the slope alone. The
+The slice stage registers the phase step (e_p + e_i, or e_p alone on tone
+255) and e_i, so the loop-filter stage adds two words before its table. An
+inactive tone has e = 0, so the phase advances by the slope alone. The
 first tone of a first training symbol (kind 0) starts from θ = 0, ν = 0. The
 loop-filter stage sees the next slot of the same phase one stage ahead and
 loads this start state there, so the rotate stage needs no multiplexer.
@@ -271,8 +277,50 @@ there were none, and the worst error was 16.8 degrees.
 5.3 Ring timing
 ---------------
 
-Each stage of the ring met 8.333 ns at the slow corner after placement, with
-0.25 ns uncertainty and 5% derate. runs/ring_trial.rst records the run.
+The ring alone met 8.333 ns at the slow corner after placement in its first
+form. In the first synthesis of the whole block its stages missed by about
+1.05 ns, so the phase-step sum was moved from the loop-filter stage into the
+slice stage and the diagonal scaling of the LMS error into cycle 7. The unit
+was then synthesized alone at the slow corner, against clk_core at 8.333 ns
+with 0.25 ns uncertainty and 5% late derate. The worst slack per group is
+given in this table, in ns, for the synthesis settings of the block and
+for the same settings with the aim of synthesis at 0.85 of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Registers
+     - Before
+     - After
+     - Before, aim 0.85
+     - After, aim 0.85
+   * - Rotate (rotated_real, rotated_imag)
+     - -0.557
+     - -0.526
+     - +0.699
+     - +0.839
+   * - Slice (step, integral)
+     - -0.334
+     - -0.349
+     - +0.738
+     - +0.845
+   * - Loop filter (phasor_cos, phasor_sin)
+     - -0.606
+     - -0.884
+     - +0.786
+     - +0.825
+   * - LMS error (error_real, error_imag)
+     - -0.646
+     - +0.991
+     - +0.687
+     - +1.271
+
+The block's settings aim at the whole period by the estimate of synthesis,
+and synthesis spends the time left on area, so the ring's arithmetic is
+built slower than it can be and its slack at these settings does not follow
+its depth. The error path, which is now short, has slack at both settings.
+No unit synthesis was placed.
 
 6. LMS Update
 =============
@@ -342,15 +390,17 @@ tb/unit/plrx_equalizer_tb.sv runs a frame of eight symbols on three aligned
 phases (phase 0 8PSK, phase 1 QPSK, phase 2 a mix of masked, BPSK, QPSK at
 weight 4 and 8PSK tones). The channel adds a phase slope across the tones
 that grows by 0.05 degree per tone every symbol, to 90 degrees across the
-band, and W starts as the inverse of the first symbol's channel, written
-through the host port. The bench checks that every data tone is decided
+band, and W starts as the inverse of the first symbol's channel in Q6.14,
+written through the host port. The bench checks that every data tone is decided
 correctly and that every field of every eq_valid record is right. It also
 checks 256 records and one half_release per phase and symbol, and that each
 channel RAM access uses its slot. It writes a map byte between a tone's read
 and its write-back and reads it back after the sweep. It checks that an
-active tone's W was adapted and a masked tone's W was not. It checks that
-768 tones take 768 cycles, and that a lone symbol waits while the other
-phases are enabled and starts on symbol_urgent. The bench passes in
+active tone's W was adapted (real or imaginary part) and a masked tone's W
+was not. It checks that 768 tones take 768 cycles, that sweep_tone and
+sweep_cycle count exactly the sweeps of all three phases, that a lone
+symbol waits while the other phases are enabled and running and starts on
+symbol_urgent, and that it starts at once when they are not running. The bench passes in
 Verilator and in the four-state simulator (seed 1).
 
 Not covered by the bench: noise, a host W write during a sweep, a frame

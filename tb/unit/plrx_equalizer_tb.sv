@@ -35,6 +35,7 @@ module plrx_equalizer_tb;
   logic [8:0]  eq_read_address;
   logic [31:0] eq_read_data;
   logic [2:0]  cfg_phase_enable = 3'b111;
+  logic [2:0]  phase_running = 3'b111;
   logic        chan_request = 1'b0;
   logic        chan_write = 1'b0;
   logic [1:0]  chan_phase = '0;
@@ -52,6 +53,8 @@ module plrx_equalizer_tb;
   logic [1:0]  eq_kind;
   logic        eq_first_tone;
   logic        eq_last_tone;
+  logic        sweep_tone;
+  logic        sweep_cycle;
 
   always #4.1665 clk = ~clk;
 
@@ -70,6 +73,7 @@ module plrx_equalizer_tb;
     .eq_read_address   (eq_read_address),
     .eq_read_data      (eq_read_data),
     .cfg_phase_enable  (cfg_phase_enable),
+    .phase_running     (phase_running),
     .cfg_loop_kp       (4'd2),
     .cfg_loop_ki       (4'd6),
     .cfg_lms_step_train(4'd3),
@@ -90,7 +94,9 @@ module plrx_equalizer_tb;
     .eq_map            (eq_map),
     .eq_kind           (eq_kind),
     .eq_first_tone     (eq_first_tone),
-    .eq_last_tone      (eq_last_tone)
+    .eq_last_tone      (eq_last_tone),
+    .sweep_tone        (sweep_tone),
+    .sweep_cycle       (sweep_cycle)
   );
 
   //============================================================================
@@ -327,6 +333,17 @@ module plrx_equalizer_tb;
     end
   end
 
+  // Throughput counts of the sweeps that serve all three phases
+  int  full_tones;
+  int  full_cycles;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      full_tones  += int'(sweep_tone);
+      full_cycles += int'(sweep_cycle);
+    end
+  end
+
   task automatic deliver_symbols(input int index, input int half, input int kind);
     for (int phase = 0; phase < 3; phase++) begin
       make_symbol(phase, half, kind, index);
@@ -346,6 +363,8 @@ module plrx_equalizer_tb;
   //============================================================================
   logic [19:0] read_value;
   logic [19:0] w_real [3][256];
+  logic [19:0] w_imag [3][256];
+  logic [19:0] adapted_real;
   int          host_tone;
   logic [7:0]  host_map;
 
@@ -361,9 +380,10 @@ module plrx_equalizer_tb;
         real inverse;
         host_access(1'b1, phase, k, FIELD_MAP, 20'(tone_map[phase][k]), read_value);
         inverse = -channel_angle(phase, (k + 128) % 256, SLOPE) * PI / 180.0;
-        w_real[phase][k] = 20'($rtoi(65536.0 * $cos(inverse)));
+        w_real[phase][k] = 20'($rtoi(16384.0 * $cos(inverse)));
         host_access(1'b1, phase, k, FIELD_W_REAL, w_real[phase][k], read_value);
-        host_access(1'b1, phase, k, FIELD_W_IMAG, 20'($rtoi(65536.0 * $sin(inverse))), read_value);
+        w_imag[phase][k] = 20'($rtoi(16384.0 * $sin(inverse)));
+        host_access(1'b1, phase, k, FIELD_W_IMAG, w_imag[phase][k], read_value);
       end
     end
     host_access(1'b0, 2, 77, FIELD_MAP, '0, read_value);
@@ -412,8 +432,10 @@ module plrx_equalizer_tb;
       $display("ERROR map written during the sweep reads %h", read_value);
       errors++;
     end
-    host_access(1'b0, 0, 5, FIELD_W_REAL, '0, read_value);
-    if (read_value == w_real[0][5]) begin
+    // Near the band centre the real part of W moves by less than an LSB
+    host_access(1'b0, 0, 5, FIELD_W_REAL, '0, adapted_real);
+    host_access(1'b0, 0, 5, FIELD_W_IMAG, '0, read_value);
+    if (adapted_real == w_real[0][5] && read_value == w_imag[0][5]) begin
       $display("ERROR W of an active tone was not adapted");
       errors++;
     end
@@ -431,6 +453,10 @@ module plrx_equalizer_tb;
     end
     if (decision_errors != 0) begin
       $display("ERROR %0d wrong decisions on data symbols", decision_errors);
+      errors++;
+    end
+    if (full_tones != 768 * SYMBOLS || full_cycles != 768 * SYMBOLS) begin
+      $display("ERROR throughput counts %0d tones in %0d cycles", full_tones, full_cycles);
       errors++;
     end
 
@@ -462,8 +488,31 @@ module plrx_equalizer_tb;
       $display("ERROR urgent sweep read %0d tones", read_count);
       errors++;
     end
+    if (full_tones != 768 * SYMBOLS || full_cycles != 768 * SYMBOLS) begin
+      $display("ERROR a one-phase sweep counted for throughput");
+      errors++;
+    end
 
-    $display("FIGURE eq_tones_per_cycle %0.3f", 768.0 / sweep_cycles);
+    // Enabled phases that are not running do not hold a sweep back
+    read_count = 0;
+    phase_running <= 3'b001;
+    make_symbol(0, 1, 3, SYMBOLS + 1);
+    @(posedge clk);
+    xform_valid <= 1'b1;
+    xform_phase <= 2'd0;
+    xform_half  <= 1'b1;
+    xform_kind  <= 2'd3;
+    @(posedge clk);
+    xform_valid <= 1'b0;
+    repeat (6) @(posedge clk);
+    if (read_count == 0) begin
+      $display("ERROR sweep held back by phases that are not running");
+      errors++;
+    end
+    wait (half_release[0]);
+    repeat (40) @(posedge clk);
+
+    $display("FIGURE eq_tones_per_cycle %0.3f", real'(full_tones) / real'(full_cycles));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
