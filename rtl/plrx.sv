@@ -202,6 +202,7 @@ module plrx
   plrx_decimator u_decimator (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fifo_empty       (fifo_empty),
     .fifo_data        (fifo_data),
     .fifo_read        (fifo_read),
@@ -435,6 +436,7 @@ module plrx
   plrx_rs_decoder u_rs_decoder (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .rs_block_ready     (rs_block_ready),
     .rs_block_phase     (rs_block_phase),
     .rs_block_start     (rs_block_start),

@@ -7,6 +7,7 @@ module plrx_decimator
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [2:0]       fifo_empty,
   input  logic [2:0][19:0] fifo_data,
@@ -38,8 +39,8 @@ module plrx_decimator
   localparam int HISTORY_BITS = 18;
   localparam int PRE_BITS = 20;
   localparam int COEFFICIENT_BITS = 15;
-  localparam int PRODUCT_BITS = 35;
-  localparam int ACCUMULATOR_BITS = 36;
+  localparam int DIGITS = 8;
+  localparam int SUM_BITS = 36;
   localparam int OUTPUT_SHIFT = 18;
   localparam int SYMBOL_SAMPLES = 256;
   // Outputs ahead of a refill at which symbol_urgent rises: ten samples leave
@@ -101,7 +102,8 @@ module plrx_decimator
   logic [2:0]       job_done;
   logic [2:0]       output_odd;
   logic [2:0]       take_word;
-  logic [2:0][TAPS-1:0][HISTORY_BITS-1:0] history;
+  logic [2:0][HISTORY_BITS-1:0] newest;
+  logic [2:0][HISTORY_BITS-1:0] oldest;
 
   always_comb begin
     for (int phase = 0; phase < 3; phase++) begin
@@ -117,39 +119,67 @@ module plrx_decimator
   // While a job runs, the phase's history turns as two rings so that the
   // operands of tap t sit at entries 0 and 64: entries 0 to 32 against the
   // load direction, entries 33 to 64 with it. After the job both rings are
-  // back in order.
+  // back in order. Each ring has its own clock gate, so a held ring needs no
+  // hold multiplexer, and the back ring loads and turns the same way.
+  logic [2:0] load;
   logic [2:0] turn_front;
   logic [2:0] turn_back;
+  logic [2:0] front_enable;
+  logic [2:0] back_enable;
 
   always_comb begin
     for (int phase = 0; phase < 3; phase++) begin
+      load[phase] = priming | take_word[phase];
       turn_front[phase] = engine_busy & (engine_phase == 2'(phase));
       turn_back[phase] = turn_front[phase] & (engine_tap != 6'(LAST_TAP));
+      front_enable[phase] = load[phase] | turn_front[phase];
+      back_enable[phase] = load[phase] | turn_back[phase];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int phase = 0; phase < 3; phase++) begin
-      if (priming || take_word[phase]) begin
-        for (int index = TAPS - 1; index > 0; index--) begin
-          history[phase][index] <= history[phase][index - 1];
+  for (genvar phase = 0; phase < 3; phase++) begin : g_history
+    logic                                        front_clk;
+    logic                                        back_clk;
+    logic [LAST_TAP:0][HISTORY_BITS-1:0]         front;
+    logic [TAPS-1:LAST_TAP+1][HISTORY_BITS-1:0]  back;
+
+    plrx_clock_gate u_front_clock_gate (
+      .clk      (clk),
+      .enable   (front_enable[phase]),
+      .scan_en  (scan_en),
+      .clk_gated(front_clk)
+    );
+
+    plrx_clock_gate u_back_clock_gate (
+      .clk      (clk),
+      .enable   (back_enable[phase]),
+      .scan_en  (scan_en),
+      .clk_gated(back_clk)
+    );
+
+    always_ff @(posedge front_clk) begin
+      if (load[phase]) begin
+        for (int index = LAST_TAP; index > 0; index--) begin
+          front[index] <= front[index - 1];
         end
-        history[phase][0] <= priming ? '0 : compensate(fifo_data[phase]);
+        front[0] <= priming ? '0 : compensate(fifo_data[phase]);
       end else begin
-        if (turn_front[phase]) begin
-          for (int index = 0; index < LAST_TAP; index++) begin
-            history[phase][index] <= history[phase][index + 1];
-          end
-          history[phase][LAST_TAP] <= history[phase][0];
+        for (int index = 0; index < LAST_TAP; index++) begin
+          front[index] <= front[index + 1];
         end
-        if (turn_back[phase]) begin
-          for (int index = TAPS - 1; index > LAST_TAP + 1; index--) begin
-            history[phase][index] <= history[phase][index - 1];
-          end
-          history[phase][LAST_TAP + 1] <= history[phase][TAPS - 1];
-        end
+        front[LAST_TAP] <= front[0];
       end
     end
+
+    always_ff @(posedge back_clk) begin
+      for (int index = TAPS - 1; index > LAST_TAP + 1; index--) begin
+        back[index] <= back[index - 1];
+      end
+      back[LAST_TAP + 1] <= load[phase] ? front[LAST_TAP] : back[TAPS - 1];
+    end
+
+    assign newest[phase] = front[0];
+    assign oldest[phase] = back[TAPS - 1];
   end
 
   // A job starts when four words have been taken. The history is frozen
@@ -228,6 +258,40 @@ module plrx_decimator
   //============================================================================
   // Filter pipeline
   //============================================================================
+  // Mixer with the 1/sqrt(2) of odd n folded into the coefficients.
+  // cos(pi n / 4) and -sin(pi n / 4) as {nonzero, negative}.
+  function automatic logic [1:0] factor_real(input logic [2:0] mix);
+    case (mix)
+      3'd0, 3'd1, 3'd7: factor_real = 2'b10;
+      3'd3, 3'd4, 3'd5: factor_real = 2'b11;
+      default:          factor_real = 2'b00;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] factor_imag(input logic [2:0] mix);
+    case (mix)
+      3'd5, 3'd6, 3'd7: factor_imag = 2'b10;
+      3'd1, 3'd2, 3'd3: factor_imag = 2'b11;
+      default:          factor_imag = 2'b00;
+    endcase
+  endfunction
+
+  // The pre-add forms a + b, a - b, a, b or 0, and a common sign is left
+  // to the multiplier, so that the adder never negates.
+  typedef struct packed {
+    logic use_a;
+    logic use_b;
+    logic invert;
+    logic negate;
+  } mix_t;
+
+  function automatic mix_t mix_control(input logic [1:0] factor_a, input logic [1:0] factor_b);
+    mix_control.use_a = factor_a[1];
+    mix_control.use_b = factor_b[1];
+    mix_control.invert = factor_a[1] & factor_b[1] & (factor_a[0] ^ factor_b[0]);
+    mix_control.negate = factor_a[1] ? factor_a[0] : factor_b[0];
+  endfunction
+
   // Tap t pairs history samples t and 64 - t, which share a coefficient. The
   // newest word of a job has n = 4m + 3, so n mod 8 is {m[0], 2'b11} and the
   // mixer phase of sample k is (n - k) mod 8.
@@ -236,8 +300,8 @@ module plrx_decimator
   logic                           fetch_last;
   logic [1:0]                     fetch_phase;
   logic [5:0]                     fetch_tap;
-  logic [2:0]                     fetch_mix_a;
-  logic [2:0]                     fetch_mix_b;
+  mix_t                           fetch_mix_real;
+  mix_t                           fetch_mix_imag;
   logic signed [HISTORY_BITS-1:0] fetch_a;
   logic signed [HISTORY_BITS-1:0] fetch_b;
   logic [2:0]                     newest_mix;
@@ -251,43 +315,26 @@ module plrx_decimator
       fetch_last <= 1'b0;
       fetch_phase <= '0;
       fetch_tap <= '0;
-      fetch_mix_a <= '0;
-      fetch_mix_b <= '0;
+      fetch_mix_real <= '0;
+      fetch_mix_imag <= '0;
     end else begin
       fetch_valid <= engine_busy;
       fetch_first <= engine_busy & (engine_tap == 6'd0);
       fetch_last <= engine_last;
       fetch_phase <= engine_phase;
       fetch_tap <= engine_tap;
-      fetch_mix_a <= newest_mix - engine_tap[2:0];
-      fetch_mix_b <= newest_mix + engine_tap[2:0];
+      fetch_mix_real <= mix_control(factor_real(newest_mix - engine_tap[2:0]),
+                                    factor_real(newest_mix + engine_tap[2:0]));
+      fetch_mix_imag <= mix_control(factor_imag(newest_mix - engine_tap[2:0]),
+                                    factor_imag(newest_mix + engine_tap[2:0]));
     end
   end
 
   // Operand registers hold data only and have no reset
   always_ff @(posedge clk) begin
-    fetch_a <= history[engine_phase][0];
-    fetch_b <= (engine_tap == 6'(LAST_TAP)) ? '0 : history[engine_phase][TAPS - 1];
+    fetch_a <= newest[engine_phase];
+    fetch_b <= (engine_tap == 6'(LAST_TAP)) ? '0 : oldest[engine_phase];
   end
-
-  // Mixer with the 1/sqrt(2) of odd n folded into the coefficients
-  function automatic logic signed [HISTORY_BITS:0] mix_real(input logic [2:0] mix,
-                                                            input logic signed [HISTORY_BITS-1:0] value);
-    case (mix)
-      3'd0, 3'd1, 3'd7: mix_real = (HISTORY_BITS + 1)'(value);
-      3'd3, 3'd4, 3'd5: mix_real = -(HISTORY_BITS + 1)'(value);
-      default:          mix_real = '0;
-    endcase
-  endfunction
-
-  function automatic logic signed [HISTORY_BITS:0] mix_imag(input logic [2:0] mix,
-                                                            input logic signed [HISTORY_BITS-1:0] value);
-    case (mix)
-      3'd5, 3'd6, 3'd7: mix_imag = (HISTORY_BITS + 1)'(value);
-      3'd1, 3'd2, 3'd3: mix_imag = -(HISTORY_BITS + 1)'(value);
-      default:          mix_imag = '0;
-    endcase
-  endfunction
 
   // Coefficients at 2^16 for unity gain. Even taps hold odd n and are
   // divided by sqrt(2).
@@ -330,14 +377,64 @@ module plrx_decimator
     endcase
   endfunction
 
+  // Radix-4 Booth digits of a coefficient, {negative, two, one} per digit
+  function automatic logic [DIGITS-1:0][2:0] booth_digits(input logic signed [COEFFICIENT_BITS-1:0] value);
+    logic [COEFFICIENT_BITS+1:0] bits;
+    bits = {value[COEFFICIENT_BITS-1], value, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      case (bits[2 * digit +: 3])
+        3'b001, 3'b010: booth_digits[digit] = 3'b001;
+        3'b011:         booth_digits[digit] = 3'b010;
+        3'b100:         booth_digits[digit] = 3'b110;
+        3'b101, 3'b110: booth_digits[digit] = 3'b101;
+        default:        booth_digits[digit] = 3'b000;
+      endcase
+    end
+  endfunction
+
+  // Partial product row before its shift. A negative digit inverts the row,
+  // and the missing one is added at the digit's weight in a separate row.
+  function automatic logic [SUM_BITS-1:0] booth_row(input logic [2:0] digit,
+                                                    input logic signed [PRE_BITS-1:0] value);
+    logic [SUM_BITS-1:0] magnitude;
+    case (digit[1:0])
+      2'b01:   magnitude = SUM_BITS'(value);
+      2'b10:   magnitude = SUM_BITS'(value) << 1;
+      default: magnitude = '0;
+    endcase
+    booth_row = digit[2] ? ~magnitude : magnitude;
+  endfunction
+
+  // Carry-save adder, {carry, sum}
+  function automatic logic [2*SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] first,
+                                                     input logic [SUM_BITS-1:0] second,
+                                                     input logic [SUM_BITS-1:0] third);
+    logic [SUM_BITS-2:0] carry;
+    carry = (first[SUM_BITS-2:0] & second[SUM_BITS-2:0]) | (first[SUM_BITS-2:0] & third[SUM_BITS-2:0])
+          | (second[SUM_BITS-2:0] & third[SUM_BITS-2:0]);
+    compress = {carry, 1'b0, first ^ second ^ third};
+  endfunction
+
   // Pre-add
+  function automatic logic signed [PRE_BITS-1:0] pre_add(input mix_t                           mix,
+                                                         input logic signed [HISTORY_BITS-1:0] value_a,
+                                                         input logic signed [HISTORY_BITS-1:0] value_b);
+    logic [PRE_BITS-1:0] operand_a;
+    logic [PRE_BITS-1:0] operand_b;
+    operand_a = mix.use_a ? PRE_BITS'(value_a) : '0;
+    operand_b = (mix.use_b ? PRE_BITS'(value_b) : '0) ^ {PRE_BITS{mix.invert}};
+    pre_add = operand_a + operand_b + PRE_BITS'(mix.invert);
+  endfunction
+
   logic                               pre_valid;
   logic                               pre_first;
   logic                               pre_last;
   logic [1:0]                         pre_phase;
   logic signed [PRE_BITS-1:0]         pre_real;
   logic signed [PRE_BITS-1:0]         pre_imag;
-  logic signed [COEFFICIENT_BITS-1:0] pre_coefficient;
+  logic [DIGITS-1:0][2:0]             pre_digits;
+  logic                               pre_negate_real;
+  logic                               pre_negate_imag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,63 +442,57 @@ module plrx_decimator
       pre_first <= 1'b0;
       pre_last <= 1'b0;
       pre_phase <= '0;
-      pre_coefficient <= '0;
     end else begin
       pre_valid <= fetch_valid;
       pre_first <= fetch_first;
       pre_last <= fetch_last;
       pre_phase <= fetch_phase;
-      pre_coefficient <= coefficient(fetch_tap);
     end
   end
 
   always_ff @(posedge clk) begin
-    pre_real <= PRE_BITS'(mix_real(fetch_mix_a, fetch_a)) + PRE_BITS'(mix_real(fetch_mix_b, fetch_b));
-    pre_imag <= PRE_BITS'(mix_imag(fetch_mix_a, fetch_a)) + PRE_BITS'(mix_imag(fetch_mix_b, fetch_b));
+    pre_real <= pre_add(fetch_mix_real, fetch_a, fetch_b);
+    pre_imag <= pre_add(fetch_mix_imag, fetch_a, fetch_b);
+    pre_negate_real <= fetch_mix_real.negate;
+    pre_negate_imag <= fetch_mix_imag.negate;
+    pre_digits <= booth_digits(coefficient(fetch_tap));
   end
 
-  // Multiply, split into an upper and a lower coefficient byte
-  logic                                     part_valid;
-  logic                                     part_first;
-  logic                                     part_last;
-  logic [1:0]                               part_phase;
-  logic signed [PRE_BITS+6:0]               part_real_high;
-  logic signed [PRE_BITS+8:0]               part_real_low;
-  logic signed [PRE_BITS+6:0]               part_imag_high;
-  logic signed [PRE_BITS+8:0]               part_imag_low;
-  logic signed [COEFFICIENT_BITS-9:0]       coefficient_high;
-  logic signed [8:0]                        coefficient_low;
-
-  assign coefficient_high = pre_coefficient[COEFFICIENT_BITS-1:8];
-  assign coefficient_low = $signed({1'b0, pre_coefficient[7:0]});
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      part_valid <= 1'b0;
-      part_first <= 1'b0;
-      part_last <= 1'b0;
-      part_phase <= '0;
-    end else begin
-      part_valid <= pre_valid;
-      part_first <= pre_first;
-      part_last <= pre_last;
-      part_phase <= pre_phase;
+  // Multiply: eight Booth rows and their corrections reduced to two rows.
+  // The mixer's sign flips every digit, a zero digit included, whose
+  // inverted row and correction cancel.
+  function automatic logic [2*SUM_BITS-1:0] multiply(input logic [DIGITS-1:0][2:0] digits,
+                                                     input logic                   negate,
+                                                     input logic signed [PRE_BITS-1:0] value);
+    logic [DIGITS:0][SUM_BITS-1:0] rows;
+    logic [2*SUM_BITS-1:0] level_a;
+    logic [2*SUM_BITS-1:0] level_b;
+    logic [2*SUM_BITS-1:0] level_c;
+    logic [2*SUM_BITS-1:0] level_d;
+    logic [2*SUM_BITS-1:0] level_e;
+    logic [2*SUM_BITS-1:0] level_f;
+    rows[DIGITS] = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[digit] = booth_row({digits[digit][2] ^ negate, digits[digit][1:0]}, value) << (2 * digit);
+      rows[DIGITS][2 * digit] = digits[digit][2] ^ negate;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    part_real_high <= pre_real * coefficient_high;
-    part_real_low <= pre_real * coefficient_low;
-    part_imag_high <= pre_imag * coefficient_high;
-    part_imag_low <= pre_imag * coefficient_low;
-  end
+    // Nine rows to six, four, three and two
+    level_a = compress(rows[0], rows[1], rows[2]);
+    level_b = compress(rows[3], rows[4], rows[5]);
+    level_c = compress(rows[6], rows[7], rows[8]);
+    level_d = compress(level_a[SUM_BITS-1:0], level_a[2*SUM_BITS-1:SUM_BITS], level_b[SUM_BITS-1:0]);
+    level_e = compress(level_b[2*SUM_BITS-1:SUM_BITS], level_c[SUM_BITS-1:0], level_c[2*SUM_BITS-1:SUM_BITS]);
+    level_f = compress(level_d[SUM_BITS-1:0], level_d[2*SUM_BITS-1:SUM_BITS], level_e[SUM_BITS-1:0]);
+    multiply = compress(level_f[SUM_BITS-1:0], level_f[2*SUM_BITS-1:SUM_BITS], level_e[2*SUM_BITS-1:SUM_BITS]);
+  endfunction
 
-  logic                           product_valid;
-  logic                           product_first;
-  logic                           product_last;
-  logic [1:0]                     product_phase;
-  logic signed [PRODUCT_BITS-1:0] product_real;
-  logic signed [PRODUCT_BITS-1:0] product_imag;
+  logic                      product_valid;
+  logic                      product_first;
+  logic                      product_last;
+  logic [1:0]                product_phase;
+  logic [2*SUM_BITS-1:0]     product_real;
+  logic [2*SUM_BITS-1:0]     product_imag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,50 +501,102 @@ module plrx_decimator
       product_last <= 1'b0;
       product_phase <= '0;
     end else begin
-      product_valid <= part_valid;
-      product_first <= part_first;
-      product_last <= part_last;
-      product_phase <= part_phase;
+      product_valid <= pre_valid;
+      product_first <= pre_first;
+      product_last <= pre_last;
+      product_phase <= pre_phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_real <= (PRODUCT_BITS'(part_real_high) <<< 8) + PRODUCT_BITS'(part_real_low);
-    product_imag <= (PRODUCT_BITS'(part_imag_high) <<< 8) + PRODUCT_BITS'(part_imag_low);
+    product_real <= multiply(pre_digits, pre_negate_real, pre_real);
+    product_imag <= multiply(pre_digits, pre_negate_imag, pre_imag);
   end
 
-  // Accumulate
-  logic                               sum_done;
-  logic [1:0]                         sum_phase;
-  logic signed [ACCUMULATOR_BITS-1:0] sum_real;
-  logic signed [ACCUMULATOR_BITS-1:0] sum_imag;
+  // Accumulate in carry-save form. Tap 0 starts from the rounding constant
+  // instead of zero, so the output stage only truncates.
+  localparam logic [SUM_BITS-1:0] ROUNDING = SUM_BITS'(1) << (OUTPUT_SHIFT - 1);
+
+  function automatic logic [2*SUM_BITS-1:0] accumulate(input logic                  first,
+                                                       input logic [2*SUM_BITS-1:0] sum,
+                                                       input logic [2*SUM_BITS-1:0] product);
+    logic [2*SUM_BITS-1:0] partial;
+    partial = compress(first ? ROUNDING : sum[SUM_BITS-1:0],
+                       first ? '0 : sum[2*SUM_BITS-1:SUM_BITS],
+                       product[SUM_BITS-1:0]);
+    accumulate = compress(partial[SUM_BITS-1:0], partial[2*SUM_BITS-1:SUM_BITS],
+                          product[2*SUM_BITS-1:SUM_BITS]);
+  endfunction
+
+  logic                      sum_done;
+  logic [1:0]                sum_phase;
+  logic [2*SUM_BITS-1:0]     sum_real;
+  logic [2*SUM_BITS-1:0]     sum_imag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_done <= 1'b0;
       sum_phase <= '0;
-      sum_real <= '0;
-      sum_imag <= '0;
     end else begin
       sum_done <= product_valid & product_last;
       sum_phase <= product_phase;
-      if (product_valid) begin
-        sum_real <= (product_first ? '0 : sum_real) + ACCUMULATOR_BITS'(product_real);
-        sum_imag <= (product_first ? '0 : sum_imag) + ACCUMULATOR_BITS'(product_imag);
-      end
     end
   end
 
-  // Round and saturate
-  function automatic logic [15:0] round_saturate(input logic signed [ACCUMULATOR_BITS-1:0] sum);
-    logic signed [ACCUMULATOR_BITS-1:0] scaled;
-    scaled = (sum + ACCUMULATOR_BITS'(1 << (OUTPUT_SHIFT - 1))) >>> OUTPUT_SHIFT;
-    if (scaled > ACCUMULATOR_BITS'(32767)) begin
-      round_saturate = 16'h7fff;
-    end else if (scaled < -ACCUMULATOR_BITS'(32768)) begin
-      round_saturate = 16'h8000;
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_real <= accumulate(product_first, sum_real, product_real);
+      sum_imag <= accumulate(product_first, sum_imag, product_imag);
+    end
+  end
+
+  // Resolve the carry-save sum: the kept bits with and without the carry
+  // out of the dropped low bits, and that carry
+  localparam int KEPT_BITS = SUM_BITS - OUTPUT_SHIFT;
+
+  typedef struct packed {
+    logic                 carry;
+    logic [KEPT_BITS-1:0] kept;
+    logic [KEPT_BITS-1:0] kept_carry;
+  } resolve_t;
+
+  function automatic resolve_t resolve_low(input logic [2*SUM_BITS-1:0] sum);
+    logic [OUTPUT_SHIFT:0] low;
+    low = {1'b0, sum[OUTPUT_SHIFT-1:0]} + {1'b0, sum[SUM_BITS+OUTPUT_SHIFT-1:SUM_BITS]};
+    resolve_low.carry = low[OUTPUT_SHIFT];
+    resolve_low.kept = sum[SUM_BITS-1:OUTPUT_SHIFT] + sum[2*SUM_BITS-1:SUM_BITS+OUTPUT_SHIFT];
+    resolve_low.kept_carry = sum[SUM_BITS-1:OUTPUT_SHIFT] + sum[2*SUM_BITS-1:SUM_BITS+OUTPUT_SHIFT]
+                           + KEPT_BITS'(1);
+  endfunction
+
+  logic     resolve_valid;
+  logic [1:0] resolve_phase;
+  resolve_t resolve_real;
+  resolve_t resolve_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve_valid <= 1'b0;
+      resolve_phase <= '0;
     end else begin
-      round_saturate = scaled[15:0];
+      resolve_valid <= sum_done;
+      resolve_phase <= sum_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resolve_real <= resolve_low(sum_real);
+    resolve_imag <= resolve_low(sum_imag);
+  end
+
+  // Select and saturate
+  function automatic logic [15:0] saturate(input resolve_t part);
+    logic [KEPT_BITS-1:0] scaled;
+    scaled = part.carry ? part.kept_carry : part.kept;
+    if (scaled[KEPT_BITS-1:15] == '0 || scaled[KEPT_BITS-1:15] == '1) begin
+      saturate = scaled[15:0];
+    end else begin
+      saturate = scaled[KEPT_BITS-1] ? 16'h8000 : 16'h7fff;
     end
   endfunction
 
@@ -466,65 +609,94 @@ module plrx_decimator
       out_valid <= 1'b0;
       out_phase <= '0;
     end else begin
-      out_valid <= sum_done;
-      out_phase <= sum_phase;
+      out_valid <= resolve_valid;
+      out_phase <= resolve_phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data <= {round_saturate(sum_real), round_saturate(sum_imag)};
+    out_data <= {saturate(resolve_real), saturate(resolve_imag)};
   end
 
   //============================================================================
   // Symbol framing
   //============================================================================
+  // Each period discards skip_length outputs and writes 256. The counters
+  // carry registered zero flags, so that the decision for an output needs
+  // no wide comparison.
   phase_state_t [2:0] state;
   logic [2:0]         stop_pending;
   logic [2:0][15:0]   offset_count;
-  logic [2:0][8:0]    position;
-  logic [2:0][7:0]    skip;
+  logic [2:0]         offset_zero;
+  logic [2:0]         period_start;
+  logic [2:0][7:0]    skip_left;
+  logic [2:0]         skip_left_zero;
+  logic [2:0][7:0]    write_index;
   logic [2:0][1:0]    symbol_count;
   logic [2:0]         fill_half;
   logic [2:0][1:0]    pending;
-  logic [2:0][7:0]    skip_config;
+  logic [2:0][7:0]    skip_length;
+  logic [2:0]         skip_length_zero;
+  logic [2:0][7:0]    skip_length_less;
+  logic [2:0]         skip_length_one;
+
+  // Skip per period, with a prefix below 8 counted as 8
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_length <= '0;
+      skip_length_zero <= '1;
+      skip_length_less <= '0;
+      skip_length_one <= '0;
+    end else begin
+      for (int phase = 0; phase < 3; phase++) begin
+        skip_length[phase] <= (cfg_prefix_length[phase] <= 8'd8) ? 8'd0 : cfg_prefix_length[phase] - 8'd8;
+        skip_length_zero[phase] <= cfg_prefix_length[phase] <= 8'd8;
+        skip_length_less[phase] <= cfg_prefix_length[phase] - 8'd9;
+        skip_length_one[phase] <= cfg_prefix_length[phase] == 8'd9;
+      end
+    end
+  end
 
   always_comb begin
     for (int phase = 0; phase < 3; phase++) begin
-      skip_config[phase] = (cfg_prefix_length[phase] < 8'd8) ? 8'd0 : cfg_prefix_length[phase] - 8'd8;
       phase_active[phase] = cfg_phase_enable[phase] | (state[phase] != PHASE_IDLE);
     end
   end
 
-  // Current output within its symbol period. An armed phase whose offset
-  // has run out starts its first period with this output.
-  logic [1:0] frame_phase;
-  logic       frame_starting;
-  logic       frame_in;
-  logic [8:0] frame_position;
-  logic [7:0] frame_skip;
-  logic       frame_take;
-  logic [8:0] frame_index;
-  logic       frame_first;
-  logic       frame_last;
+  // Current output, decided per phase. An armed phase whose offset has run
+  // out starts its first period with this output. write_index is 0 at every
+  // period start.
+  logic [2:0] frame_here;
+  logic [2:0] frame_starting;
+  logic [2:0] frame_in;
+  logic [2:0] frame_begin;
+  logic [2:0] frame_take;
+  logic [2:0] frame_first;
+  logic [2:0] frame_last;
 
-  assign frame_phase = out_phase;
-  assign frame_starting = (state[frame_phase] == PHASE_ARMED) & cfg_phase_enable[frame_phase]
-                        & (offset_count[frame_phase] == 16'd0);
-  assign frame_in = out_valid & ((state[frame_phase] == PHASE_RUNNING) | frame_starting);
-  assign frame_position = frame_starting ? 9'd0 : position[frame_phase];
-  assign frame_skip = (frame_position == 9'd0) ? skip_config[frame_phase] : skip[frame_phase];
-  assign frame_take = frame_in & (frame_position >= {1'b0, frame_skip});
-  assign frame_index = frame_position - {1'b0, frame_skip};
-  assign frame_first = frame_take & (frame_index == 9'd0);
-  assign frame_last = frame_take & (frame_index == 9'(SYMBOL_SAMPLES - 1));
+  always_comb begin
+    for (int phase = 0; phase < 3; phase++) begin
+      frame_here[phase] = out_valid & (out_phase == 2'(phase));
+      frame_starting[phase] = (state[phase] == PHASE_ARMED) & cfg_phase_enable[phase] & offset_zero[phase];
+      frame_in[phase] = frame_here[phase] & ((state[phase] == PHASE_RUNNING) | frame_starting[phase]);
+      frame_begin[phase] = frame_starting[phase] | period_start[phase];
+      frame_take[phase] = frame_in[phase]
+                        & (frame_begin[phase] ? skip_length_zero[phase] : skip_left_zero[phase]);
+      frame_first[phase] = frame_take[phase] & (write_index[phase] == 8'd0);
+      frame_last[phase] = frame_take[phase] & (write_index[phase] == 8'd255);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= {3{PHASE_IDLE}};
       stop_pending <= '0;
       offset_count <= '0;
-      position <= '0;
-      skip <= '0;
+      offset_zero <= '1;
+      period_start <= '1;
+      skip_left <= '0;
+      skip_left_zero <= '1;
+      write_index <= '0;
       symbol_count <= '0;
       fill_half <= '0;
     end else begin
@@ -537,24 +709,32 @@ module plrx_decimator
         if (state[phase] == PHASE_IDLE && cfg_arm[phase] && cfg_phase_enable[phase]) begin
           state[phase] <= PHASE_ARMED;
           offset_count[phase] <= cfg_start_offset[phase];
+          offset_zero[phase] <= cfg_start_offset[phase] == 16'd0;
         end else if (state[phase] == PHASE_ARMED && !cfg_phase_enable[phase]) begin
           state[phase] <= PHASE_IDLE;
-        end else if (out_valid && frame_phase == 2'(phase)) begin
-          if (frame_starting) begin
+        end else if (frame_here[phase]) begin
+          if (frame_starting[phase]) begin
             state[phase] <= PHASE_RUNNING;
             stop_pending[phase] <= 1'b0;
             symbol_count[phase] <= '0;
           end else if (state[phase] == PHASE_ARMED) begin
             offset_count[phase] <= offset_count[phase] - 16'd1;
+            offset_zero[phase] <= offset_count[phase] == 16'd1;
           end
 
           // Symbol period
-          if (frame_in) begin
-            if (frame_position == 9'd0) begin
-              skip[phase] <= skip_config[phase];
+          if (frame_in[phase]) begin
+            period_start[phase] <= frame_last[phase];
+            if (frame_take[phase]) begin
+              write_index[phase] <= write_index[phase] + 8'd1;
+            end else if (frame_begin[phase]) begin
+              skip_left[phase] <= skip_length_less[phase];
+              skip_left_zero[phase] <= skip_length_one[phase];
+            end else begin
+              skip_left[phase] <= skip_left[phase] - 8'd1;
+              skip_left_zero[phase] <= skip_left[phase] == 8'd1;
             end
-            if (frame_last) begin
-              position[phase] <= '0;
+            if (frame_last[phase]) begin
               fill_half[phase] <= ~fill_half[phase];
               if (symbol_count[phase] != 2'd3) begin
                 symbol_count[phase] <= symbol_count[phase] + 2'd1;
@@ -563,8 +743,6 @@ module plrx_decimator
                 state[phase] <= PHASE_IDLE;
                 stop_pending[phase] <= 1'b0;
               end
-            end else begin
-              position[phase] <= frame_position + 9'd1;
             end
           end
         end
@@ -577,23 +755,16 @@ module plrx_decimator
   //============================================================================
   // pending counts the phase's symbols handed over and not yet released. The
   // next half to fill is free while fewer than two are pending.
-  logic [2:0] symbol_handover;
-
-  always_comb begin
-    symbol_handover = '0;
-    symbol_handover[frame_phase] = frame_last;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
       for (int phase = 0; phase < 3; phase++) begin
-        if (symbol_handover[phase] && !half_release[phase]) begin
+        if (frame_last[phase] && !half_release[phase]) begin
           if (pending[phase] != 2'd3) begin
             pending[phase] <= pending[phase] + 2'd1;
           end
-        end else if (half_release[phase] && !symbol_handover[phase]) begin
+        end else if (half_release[phase] && !frame_last[phase]) begin
           if (pending[phase] != 2'd0) begin
             pending[phase] <= pending[phase] - 2'd1;
           end
@@ -611,15 +782,14 @@ module plrx_decimator
     for (int phase = 0; phase < 3; phase++) begin
       refill_blocked[phase] = pending[phase] >= 2'd2;
       if (state[phase] == PHASE_ARMED) begin
-        to_refill[phase] = 17'(offset_count[phase]) + 17'(skip_config[phase]) + 17'd1;
-      end else if (position[phase] == 9'd0) begin
-        to_refill[phase] = 17'(skip_config[phase]) + 17'd1;
-      end else if (position[phase] <= {1'b0, skip[phase]}) begin
-        to_refill[phase] = 17'(skip[phase]) - 17'(position[phase]) + 17'd1;
+        to_refill[phase] = 17'(offset_count[phase]) + 17'(skip_length[phase]) + 17'd1;
+      end else if (period_start[phase]) begin
+        to_refill[phase] = 17'(skip_length[phase]) + 17'd1;
+      end else if (write_index[phase] == 8'd0) begin
+        to_refill[phase] = 17'(skip_left[phase]) + 17'd1;
       end else begin
         // Writing now, so the refill goes to the other half
-        to_refill[phase] = 17'(skip[phase]) + 17'(SYMBOL_SAMPLES) - 17'(position[phase])
-                         + 17'(skip_config[phase]) + 17'd1;
+        to_refill[phase] = 17'(SYMBOL_SAMPLES) - 17'(write_index[phase]) + 17'(skip_length[phase]) + 17'd1;
         refill_blocked[phase] = pending[phase] >= 2'd1;
       end
     end
@@ -663,17 +833,17 @@ module plrx_decimator
       phase_armed <= '0;
       phase_running <= '0;
     end else begin
-      sample_write <= frame_take;
-      sample_phase <= frame_phase;
-      sample_address <= {fill_half[frame_phase], bit_reverse(frame_index[7:0])};
-      write_last <= frame_last;
-      write_kind <= frame_starting ? SYMBOL_TRAIN_FIRST : symbol_count[frame_phase];
+      sample_write <= frame_take != 3'd0;
+      sample_phase <= out_phase;
+      sample_address <= {fill_half[out_phase], bit_reverse(write_index[out_phase])};
+      write_last <= frame_last != 3'd0;
+      write_kind <= frame_starting[out_phase] ? SYMBOL_TRAIN_FIRST : symbol_count[out_phase];
       symbol_valid <= write_last;
       symbol_phase <= sample_phase;
       symbol_half <= sample_address[8];
       symbol_kind <= write_kind;
       for (int phase = 0; phase < 3; phase++) begin
-        deadline_miss[phase] <= frame_first & (frame_phase == 2'(phase)) & (pending[phase] >= 2'd2);
+        deadline_miss[phase] <= frame_first[phase] & (pending[phase] >= 2'd2);
         phase_armed[phase] <= state[phase] == PHASE_ARMED;
         phase_running[phase] <= state[phase] == PHASE_RUNNING;
       end

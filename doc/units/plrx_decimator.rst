@@ -30,6 +30,9 @@ The ports are those of rtl/plrx.sv. Their use is summarized in this table.
    * - Port
      - Dir
      - Use
+   * - scan_en
+     - in
+     - Scan shift enable, opens the history clock gates
    * - fifo_empty, fifo_data, fifo_read
      - in, in, out
      - Show-ahead FIFO of each phase. fifo_read pops one word, only while
@@ -287,7 +290,7 @@ Output m of a phase is computed exactly as
     I = sat16(floor((S_r + 2^17) / 2^18))
 
 and likewise for Q with ci. sat16 limits to -32,768 and +32,767. The
-partial sums need at most 35 bits and are kept in 36.
+partial sums need at most 35 bits and are kept in 36, modulo 2^36.
 
 The output scale follows from the two shifts. With an effective DC gain of
 1, I + jQ = filter(x e^(-j pi n / 4)) / 128. A full-scale sine
@@ -316,6 +319,27 @@ turn against the load direction (33 steps per job), entries 33 to 64 turn
 with it (32 steps), and both rings are back in order when the job ends.
 This replaces two 99-input operand multiplexers.
 
+Each ring of each phase is clocked through its own plrx_clock_gate, six
+gates in all, with scan_en on the test input. The front ring's gate is
+enabled while the phase loads a word or turns, the back ring's while it
+loads or turns except at tap 32. A held ring therefore has no hold
+multiplexer. The back ring loads and turns in the same direction, so only
+its entry 33 selects between entry 32 and entry 64, and the front ring
+keeps a two-way multiplexer for its direction. With three phases active a
+ring is clocked in about 37 of every 100 cycles.
+
+The arithmetic is arranged so that no stage holds more than one short
+carry chain. The pre-add forms a + b, a - b, a, b or 0 with a carry-in and
+never negates, and the common sign of the two mixer factors is applied by
+inverting the multiplier's digits. The coefficient is recoded into eight
+radix-4 Booth digits at its look-up. The eight partial products and a row
+of their negation corrections are reduced to a sum and a carry row by
+carry-save adders, and the accumulator keeps carry-save form as well.
+Tap 0 loads the rounding constant 2^17 into the accumulator, so the output
+only drops the low 18 bits. The carry out of those bits and the kept bits
+with and without that carry are formed in one stage, and the next stage
+selects and saturates.
+
 The pipeline stages are listed in this table. Cycle 0 is the issue of a tap.
 
 .. list-table::
@@ -326,18 +350,17 @@ The pipeline stages are listed in this table. Cycle 0 is the issue of a tap.
      - Stage
    * - 0
      - Issue: operands from history entries 0 and 64 of the job's phase,
-       mixer phases (n_m - t) mod 8 and (n_m + t) mod 8
+       mixer controls from (n_m - t) mod 8 and (n_m + t) mod 8
    * - 1
-     - Mixer and pre-add (20 bits), coefficient look-up
+     - Pre-add (20 bits) and sign, Booth digits of C[t]
    * - 2
-     - Partial products of the upper (signed) and lower (unsigned) byte of
-       the coefficient, I and Q
+     - Partial products reduced to sum and carry rows (36 bits), I and Q
    * - 3
-     - Product (35 bits)
+     - Carry-save accumulate, started from 2^17 by tap 0
    * - 4
-     - Accumulate (36 bits), cleared by tap 0
+     - Carry out of bits 17 to 0, bits 35 to 18 with and without it
    * - 5
-     - Round and saturate after tap 32
+     - Select and saturate after tap 32
    * - 6
      - Framing decision for the output
    * - 7
@@ -345,13 +368,17 @@ The pipeline stages are listed in this table. Cycle 0 is the issue of a tap.
    * - 8
      - symbol_valid after the 256th write
 
-sample_write of output m is seen seven cycles after the issue of its last
-tap and 39 cycles after the issue of its first tap. With three phases
-active, an output waits at most two other jobs, so the outputs of one phase
-are 100 cycles apart on average with a jitter below 70 cycles.
+sample_write of output m is seen seven cycles after the issue of its last tap and 39 cycles
+after the issue of its first tap, as before the carry-save arithmetic. With
+three phases active, an output waits at most two other jobs, so the outputs
+of one phase are 100 cycles apart on average with a jitter below 70 cycles.
 
 5. Symbol Framing
 =================
+
+Each phase counts the discards left in its period and the index of its
+next write, each with a registered zero flag, and the start offset with
+its own zero flag, so the decision for an output compares no wide value.
 
 Each phase is idle, armed or running. The rules are these:
 
@@ -363,7 +390,8 @@ Each phase is idle, armed or running. The rules are these:
 - A symbol period has 256 + skip positions, where skip =
   cfg_prefix_length - 8 is taken at position 0 of every period (a value
   below 8 counts as 8). Positions below skip are discarded. Position
-  skip + n writes sample n to {half, bitrev8(n)}.
+  skip + n writes sample n to {half, bitrev8(n)}. skip follows
+  cfg_prefix_length one cycle later, through a register.
 - After sample 255, symbol_valid pulses with the half and the kind, the
   half toggles and the next period starts. The kinds of a frame are 0, 1,
   2, then 3 for every further symbol.
@@ -398,8 +426,8 @@ lead of 999 cycles.
 ==================================
 
 Every control register is reset by rst_n. The 65 x 18-bit histories of the
-three phases, the operand, pre-add, product and output data registers have
-no reset. The histories are zero-filled after reset, and the pipeline data
+three phases, the operand, pre-add, digit, product, accumulator, resolve
+and output data registers have no reset. The histories are zero-filled after reset, and the pipeline data
 registers are written before the valid bits that go with them are set.
 
 8. Verification
@@ -442,9 +470,11 @@ and the symbol kind. The checks and results are listed in this table.
    * - FIFO fill
      - At most 3 words
 
-The bench passes in Verilator and in the four-state simulator. With one
+The bench passes in Verilator and in the four-state simulator, with the
+behavioural clock gate model of tb/unit/cells_model.sv. With one
 coefficient changed by one LSB the bench fails on the first affected
-output.
+output. scan_en is held at 0, so scan shift through the history clock
+gates is not simulated.
 
 Not tested in the unit bench: a reset of the decimator during traffic,
 cfg_prefix_length changed during a frame, and the FIFO running at a rate
@@ -453,16 +483,37 @@ above nominal.
 9. Size and Timing
 ==================
 
-Generic synthesis with the slow-corner library gives about 19,100 cells
-and 357,000 um2 before scan insertion, of which 4,139 flops take 203,000
-um2. The three histories (3,510 flops) and their next-state multiplexers
-are most of the unit. The clock of the histories is not gated, because the
-module has no scan enable input, so each history flop carries a hold
-multiplexer.
+The unit was synthesized alone with the project's synthesis at the slow
+corner (1.08 V, 125 C), with clk_core at 8.333 ns on clk, 0.25 ns of
+setup uncertainty and a 5% late derate. The results before and after the
+carry-save arithmetic, the framing counters and the history clock gates
+are given in this table.
 
-Slow-corner timing was not closed at unit level. The generic netlist leaves
-the load and turn enables of each history (about 600 loads each) without
-buffers, so a static timing run on it reports only those nets. Between
-registers the datapath holds at most one 20 x 8 partial product, one 36-bit
-addition with its rounding and saturation, or one 17-bit distance
-comparison, which the stages of section 4 were sized for.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Worst setup slack
+     - -1.28 ns
+     - +0.99 ns
+   * - Cells
+     - 19,838
+     - 14,474
+   * - Registers
+     - 4,142
+     - 4,321
+   * - Clock gates
+     - 0
+     - 6
+   * - Area
+     - 346,953 um2
+     - 306,328 um2
+
+Before, the multiplier, the 36-bit accumulator and the framing comparisons
+each missed by more than 1 ns. After, the worst path is the pre-add of Q.
+The unit's synthesis leaves the load signal of each history (about 600
+loads) without buffers, so its estimate of the layout ranks that net
+first. Its buffering is left to placement.

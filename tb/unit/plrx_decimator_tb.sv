@@ -13,6 +13,7 @@ module plrx_decimator_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             scan_en = 1'b0;
   logic [2:0]       fifo_empty;
   logic [2:0][19:0] fifo_data;
   logic [2:0]       fifo_read;
