@@ -1,0 +1,10 @@
+run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+place_flat,partial RTL with stand-in units,place,-7.161,-205.450,-0.582,0.099,,,place_bands.rst
+place_bands,partial RTL with stand-in units,place,-0.240,-2.252,-0.597,0.095,,,place_bands.rst
+place_capture,partial RTL with stand-in units,place,0.635,0.000,-0.596,,,,place_bands.rst
+full_first,full RTL 72546 cells,place,0.619,0.000,-0.540,0.095,,,place_full.rst
+full_views,full RTL 72546 cells,place,0.812,0.000,-0.488,0.098,,1348629,place_full.rst
+full_aim,full RTL 67185 cells,place,0.158,0.000,-0.462,,,,place_full.rst
+full_repair,full RTL 67185 cells,place,0.819,0.000,-0.462,0.097,,1319232,place_full.rst
+full_lanes,full RTL 68216 cells,place,0.816,0.000,-0.032,0.096,,1321734,place_full.rst
+full_gap_rows,full RTL 68216 cells,place,0.816,0.000,-0.001,0.095,,1321759,floorplan.rst
