@@ -106,7 +106,7 @@ check_floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
 # edge. The check must reject it for exactly those faults.
 check_floorplan_bad:
 	@mkdir -p $(BUILD)
-	@CHECK_DEF=tests/cases/floorplan_bad.def CHECK_STAGE=floorplan $(CHECK_RUN) scripts/check_floorplan.tcl \
+	@CHECK_DEF=tests/cases/bad/floorplan_bad.def CHECK_STAGE=floorplan $(CHECK_RUN) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|check:)" $(BUILD)/check_floorplan_bad.log; \
 	  test $$status -ne 0 \

@@ -123,16 +123,15 @@ set_max_delay 8.333 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 #==============================================================================
-# Scan ports on clk_core
+# Scan ports
 #==============================================================================
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_clock -max 0.0 $scan_inputs
-set_input_delay  {*}$core_clock -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock -max 0.0 $scan_outputs
-set_output_delay {*}$core_clock -min 0.0 $scan_outputs
-
-# The chains end on clk_core flops, but their data leaves only in shift mode,
-# where it is timed on scan_clk
+# Scan data moves only in shift mode, where constraints/plrx_shift.sdc times
+# these ports on scan_clk. In this mode scan_en is 0 by case analysis, so the
+# scan inputs reach no register's stored value and the scan outputs carry no
+# functional data.
+set_false_path -from $scan_inputs
+# Same reason as above, for the chain ends
 set_false_path -to $scan_outputs

@@ -32,3 +32,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Port budgets in shift mode
+# The plan gives the scan ports 10.0 ns on scan_clk. In shift mode the tester
+# holds the functional ports, which are timed on scan_clk alike.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
