@@ -128,10 +128,23 @@ set_false_path -hold -from $async_resets
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
+# The plan's scan port budget of 10.0 ns holds in this mode too. Each scan
+# input counts on the clock of the flop that opens its chain (flow/scan.tcl
+# opens chain 0 with afe_clk flops and chain 1 with hclk flops), so that no
+# scan input path crosses a clock domain. The chain ends are clk_core flops.
+set chain_open_clocks {afe_clk hclk clk_core clk_core clk_core clk_core clk_core clk_core}
+foreach chain {0 1 2 3 4 5 6 7} open_clock $chain_open_clocks {
+  set chain_clock [at_mean_arrival $open_clock]
+  set_input_delay {*}$chain_clock -max 10.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_clock -min 0.0  [get_ports "scan_in\[$chain\]"]
+}
+set_output_delay {*}$core_clock -max 10.0 $scan_outputs
+set_output_delay {*}$core_clock -min 0.0  $scan_outputs
+
 # Scan data moves only in shift mode, where constraints/plrx_shift.sdc times
-# these ports on scan_clk. In this mode scan_en is 0 by case analysis, so the
-# scan inputs reach no register's stored value and the scan outputs carry no
-# functional data.
+# these ports on scan_clk. Here scan_en is 0 by case analysis, so a scan input
+# reaches no stored value; the equivalence check of the scanned netlist with
+# scan_en held at 0 against the RTL, which has no scan path, proves it.
 set_false_path -from $scan_inputs
-# Same reason as above, for the chain ends
+# The chain ends carry no functional data for the same reason
 set_false_path -to $scan_outputs
