@@ -67,7 +67,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "plrx_tb",
+    "files": [
+      "tb/plrx_tb_checks.sv",
+      "tb/plrx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=offset_phases",
+      "+test=mixed_maps",
+      "+test=drift",
+      "+test=reset_core",
+      "+test=reset_afe",
+      "+test=reset_ahb",
+      "+test=stream_stall",
+      "+test=ahb_access",
+      "+test=lagged_phases +lag=276 +lag_mask=6",
+      "+test=lagged_phases +lag=260 +lag_mask=2"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/plrx_modem.py",
   "macros": [

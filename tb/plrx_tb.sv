@@ -1,0 +1,1749 @@
+//------------------------------------------------------------------------------
+// plrx_tb.sv
+// Self-checking top-level testbench of plrx
+//------------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module plrx_tb;
+
+  //============================================================================
+  // Constants
+  //============================================================================
+  localparam real AFE_PERIOD_NS   = 20.833;
+  localparam real HCLK_PERIOD_NS  = 15.625;
+  localparam real LANE_QUARTER_NS = AFE_PERIOD_NS / 4.0;
+  localparam int  MAX_AFE_WORDS   = 24576;
+  localparam int  MAX_STREAM      = 240;
+  localparam int  BLOCK_WORDS     = 60;
+  localparam real DRIVE_NS        = 1.0;
+  localparam int  BUS_SLOTS       = 64;
+  localparam int  BUS_TIMEOUT     = 64;
+  localparam int  MAX_ERRORS      = 40;
+  localparam int  TONES           = 256;
+
+  // Global registers
+  localparam logic [15:0] ID_ADDR                  = 16'h0000;
+  localparam logic [15:0] HWCFG_ADDR               = 16'h0004;
+  localparam logic [15:0] LOOP_GAIN_ADDR           = 16'h0010;
+  localparam logic [15:0] LMS_STEP_ADDR            = 16'h0014;
+  localparam logic [15:0] STATUS_ADDR              = 16'h0020;
+  localparam logic [15:0] INT_STATUS_ADDR          = 16'h0024;
+  localparam logic [15:0] INT_ENABLE_ADDR          = 16'h0028;
+  localparam logic [15:0] BLOCK_COUNT_ADDR         = 16'h0030;
+  localparam logic [15:0] CORRECTED_COUNT_ADDR     = 16'h0034;
+  localparam logic [15:0] UNCORRECTABLE_COUNT_ADDR = 16'h0038;
+  localparam logic [15:0] SWEEP_TONES_ADDR         = 16'h0040;
+  localparam logic [15:0] SWEEP_CYCLES_ADDR        = 16'h0044;
+
+  // Phase register offsets
+  localparam int PHASE_CTRL   = 'h00;
+  localparam int PHASE_TIMING = 'h04;
+  localparam int LOST_COUNT   = 'h08;
+  localparam int SAMPLE_FIRST = 'h0C;
+  localparam int SAMPLE_COUNT = 'h10;
+
+  // Channel fields
+  localparam int TONE_MAP = 0;
+  localparam int W_REAL   = 1;
+  localparam int W_IMAG   = 2;
+
+  // Reset values
+  localparam logic [31:0] ID_VALUE           = 32'h504C5258;
+  localparam logic [31:0] HWCFG_VALUE        = 32'h00000010;
+  localparam logic [31:0] LOOP_GAIN_RESET    = 32'h00000602;
+  localparam logic [31:0] LMS_STEP_RESET     = 32'h00000603;
+  localparam logic [31:0] PHASE_TIMING_RESET = 32'h011E0000;
+  localparam logic [31:0] INT_MASK           = 32'h00017777;
+
+  // AHB codes
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] BUSY   = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ    = 2'b11;
+  localparam logic [2:0] WORD   = 3'b010;
+
+  // Lane sources
+  localparam int LANES_IDLE     = 0;
+  localparam int LANES_CASE     = 1;
+  localparam int LANES_NUMBERED = 2;
+
+  // Loop bounds held in variables, so that loops around host sequences are
+  // not unrolled into the compiled bench
+  int phase_total    = 3;
+  int tone_total     = 256;
+  int sparse_total   = 20;
+  int unmapped_total = 34;
+  int size_total     = 6;
+  int offset_total   = 4;
+  int kept_total     = 13;
+
+  function automatic logic [15:0] phase_address(input int phase, input int offset);
+    return 16'(32'h0100 + phase * 32'h20 + offset);
+  endfunction
+
+  function automatic logic [15:0] channel_address(input int phase, input int tone, input int field);
+    return 16'(32'h4000 + phase * 32'h1000 + tone * 32'h10 + field * 4);
+  endfunction
+
+  function automatic logic [31:0] sign_extend(input logic [19:0] value);
+    return {{12{value[19]}}, value};
+  endfunction
+
+  //============================================================================
+  // Ports
+  //============================================================================
+  logic        afe_clk;
+  logic        afe_rst_n;
+  logic [2:0]  afe_data;
+  logic        afe_frame;
+  logic        hclk;
+  logic        hresetn;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        irq;
+  logic [31:0] dec_data;
+  logic [3:0]  dec_keep;
+  logic [1:0]  dec_phase;
+  logic        dec_last;
+  logic        dec_error;
+  logic        dec_valid;
+  logic        dec_ready;
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        scan_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  plrx dut (
+    .afe_clk   (afe_clk),
+    .afe_rst_n (afe_rst_n),
+    .afe_data  (afe_data),
+    .afe_frame (afe_frame),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp),
+    .irq       (irq),
+    .dec_data  (dec_data),
+    .dec_keep  (dec_keep),
+    .dec_phase (dec_phase),
+    .dec_last  (dec_last),
+    .dec_error (dec_error),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .clk_core  (clk_core),
+    .rst_core_n(rst_core_n),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  int check_errors;
+  int stall_cycles;
+
+  plrx_tb_checks u_checks (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hrdata      (hrdata),
+    .hresp       (hresp),
+    .irq         (irq),
+    .dec_data    (dec_data),
+    .dec_keep    (dec_keep),
+    .dec_phase   (dec_phase),
+    .dec_last    (dec_last),
+    .dec_error   (dec_error),
+    .dec_valid   (dec_valid),
+    .dec_ready   (dec_ready),
+    .scan_out    (scan_out),
+    .error_count (check_errors),
+    .stall_cycles(stall_cycles)
+  );
+
+  //============================================================================
+  // Errors and end of run
+  //============================================================================
+  int    errors = 0;
+  string test_name = "";
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors + check_errors == 0) begin
+      $display("test %s: no errors", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, errors + check_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  realtime watchdog_ns = 2.0e6;
+
+  initial begin
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run longer than %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+      if (errors + check_errors >= MAX_ERRORS) begin
+        finish_run();
+      end
+    end
+  end
+
+  //============================================================================
+  // Clocks
+  //============================================================================
+  real core_period_ns = 8.333;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clk_core = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  //============================================================================
+  // Case data
+  //============================================================================
+  logic [31:0] case_params [0:10];
+  bit          case_enable [3];
+  int          case_start_offset [3];
+  int          case_prefix_length [3];
+  int          case_frame_blocks [3];
+  int          case_stream_words [3];
+  int          case_frame_symbols [3];
+  int          case_loop_kp;
+  int          case_loop_ki;
+  int          case_lms_train;
+  int          case_lms_data;
+  int          afe_count = 0;
+  logic [19:0] afe_words0 [0:MAX_AFE_WORDS-1];
+  logic [19:0] afe_words1 [0:MAX_AFE_WORDS-1];
+  logic [19:0] afe_words2 [0:MAX_AFE_WORDS-1];
+  logic [47:0] channel_file [0:TONES-1];
+  logic [47:0] channel_words [3][TONES];
+  logic [39:0] stream_file [0:MAX_STREAM-1];
+  logic [39:0] expected_stream [3][MAX_STREAM];
+  int          expected_count [3];
+  int          received_count [3];
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int phase = 0; phase < phase_total; phase++) begin
+      $readmemh({folder, $sformatf("params_p%0d.hex", phase)}, case_params);
+      case_enable[phase]        = case_params[0][0];
+      case_start_offset[phase]  = int'(case_params[1]);
+      case_prefix_length[phase] = int'(case_params[2]);
+      case_frame_blocks[phase]  = int'(case_params[3]);
+      case_stream_words[phase]  = case_enable[phase] ? int'(case_params[5]) : 0;
+      case_frame_symbols[phase] = int'(case_params[6]);
+      case_loop_kp   = int'(case_params[7]);
+      case_loop_ki   = int'(case_params[8]);
+      case_lms_train = int'(case_params[9]);
+      case_lms_data  = int'(case_params[10]);
+      if (phase == 0) begin
+        afe_count = int'(case_params[4]);
+      end else if (afe_count != int'(case_params[4])) begin
+        fail("phases of a case differ in AFE word count");
+      end
+      if (afe_count < 1 || afe_count > MAX_AFE_WORDS || case_stream_words[phase] > MAX_STREAM) begin
+        fail($sformatf("case %s phase %0d too large for the bench", name, phase));
+        finish_run();
+      end
+
+      case (phase)
+        0:       $readmemh({folder, "afe_p0.hex"}, afe_words0, 0, afe_count - 1);
+        1:       $readmemh({folder, "afe_p1.hex"}, afe_words1, 0, afe_count - 1);
+        default: $readmemh({folder, "afe_p2.hex"}, afe_words2, 0, afe_count - 1);
+      endcase
+
+      $readmemh({folder, $sformatf("channel_p%0d.hex", phase)}, channel_file);
+      for (int tone = 0; tone < tone_total; tone++) begin
+        channel_words[phase][tone] = channel_file[tone];
+      end
+
+      if (case_stream_words[phase] > 0) begin
+        $readmemh({folder, $sformatf("stream_p%0d.hex", phase)}, stream_file, 0, case_stream_words[phase] - 1);
+        for (int word = 0; word < case_stream_words[phase]; word++) begin
+          expected_stream[phase][word] = stream_file[word];
+        end
+      end
+      expected_count[phase] = case_stream_words[phase];
+    end
+    $display("case %s: %0d AFE words, stream words %0d %0d %0d", name, afe_count,
+             expected_count[0], expected_count[1], expected_count[2]);
+  endtask
+
+  //============================================================================
+  // AFE lanes
+  //============================================================================
+  // Each lane changes a quarter period after every edge, midway between the
+  // edges, so the bits are center aligned to afe_clk.
+  int          lane_mode = LANES_IDLE;
+  int          lane_request = LANES_IDLE;
+  int          lane_word = 0;
+  int          lane_pair = 0;
+  int          lane_next_whole = 0;
+  bit          lane_framing = 1'b0;
+  logic [19:0] lane_value [3];
+
+  function automatic logic [19:0] numbered_word(input int phase, input int index);
+    logic [17:0] number;
+    number = 18'(index);
+    return {number, 2'(phase)};
+  endfunction
+
+  // A lagged phase sends zero words first and its case words later
+  int lag_samples = 0;
+  int lag_mask    = 0;
+
+  function automatic logic [19:0] lane_word_value(input int phase, input int index);
+    if (lane_mode == LANES_NUMBERED) begin
+      return numbered_word(phase, index);
+    end
+    if (lag_mask & (1 << phase)) begin
+      index -= 4 * lag_samples;
+    end
+    if (index >= 0 && index < afe_count) begin
+      case (phase)
+        0:       return afe_words0[index];
+        1:       return afe_words1[index];
+        default: return afe_words2[index];
+      endcase
+    end
+    return 20'h00000;
+  endfunction
+
+  initial begin
+    afe_clk   = 1'b0;
+    afe_frame = 1'b0;
+    afe_data  = 3'b000;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      lane_value[phase] = 20'h00000;
+    end
+    forever begin
+      #(LANE_QUARTER_NS);
+      afe_clk = 1'b1;
+      if (lane_framing && lane_pair == 0) begin
+        lane_next_whole = lane_word + 1;
+      end
+
+      #(LANE_QUARTER_NS);
+      for (int phase = 0; phase < phase_total; phase++) begin
+        afe_data[phase] = lane_framing ? lane_value[phase][18 - 2 * lane_pair] : 1'b0;
+      end
+
+      #(LANE_QUARTER_NS);
+      afe_clk = 1'b0;
+
+      #(LANE_QUARTER_NS);
+      lane_pair = (lane_pair == 9) ? 0 : lane_pair + 1;
+      if (lane_pair == 0) begin
+        if (lane_framing && lane_request == lane_mode) begin
+          lane_word++;
+        end else begin
+          lane_mode = lane_request;
+          lane_word = (lane_mode == LANES_NUMBERED) ? 1 : 0;
+        end
+        lane_framing    = (lane_mode != LANES_IDLE);
+        lane_next_whole = lane_word;
+        for (int phase = 0; phase < phase_total; phase++) begin
+          lane_value[phase] = lane_word_value(phase, lane_word);
+        end
+      end
+      afe_frame = lane_framing && (lane_pair == 0);
+      for (int phase = 0; phase < phase_total; phase++) begin
+        afe_data[phase] = lane_framing ? lane_value[phase][19 - 2 * lane_pair] : 1'b0;
+      end
+    end
+  end
+
+  task automatic lanes_start(input int mode);
+    lane_request = mode;
+    wait (lane_framing && lane_mode == mode);
+  endtask
+
+  //============================================================================
+  // AHB-Lite master
+  //============================================================================
+  logic        bus_sel   [BUS_SLOTS];
+  logic [1:0]  bus_trans [BUS_SLOTS];
+  logic [15:0] bus_addr  [BUS_SLOTS];
+  logic        bus_write [BUS_SLOTS];
+  logic [2:0]  bus_size  [BUS_SLOTS];
+  logic [31:0] bus_wdata [BUS_SLOTS];
+  logic [31:0] bus_rdata [BUS_SLOTS];
+  logic        bus_resp  [BUS_SLOTS];
+  bit          bus_done  [BUS_SLOTS];
+  realtime     bus_time  [BUS_SLOTS];
+  int          bus_count = 0;
+  int          bus_longest_wait = 0;
+
+  // Inputs change a little after the hclk edge and outputs are sampled at
+  // the falling edge, so that no input races the edge that samples it. The
+  // clocks inside the design are derived from the ports, and a simulator can
+  // update them after the bench has moved on from the same edge.
+  task automatic bus_drive(input int slot, input int data_slot);
+    if (slot >= 0) begin
+      hsel   = bus_sel[slot];
+      htrans = bus_trans[slot];
+      haddr  = bus_addr[slot];
+      hwrite = bus_write[slot];
+      hsize  = bus_size[slot];
+    end else begin
+      hsel   = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+    end
+    if (data_slot >= 0 && bus_write[data_slot]) begin
+      hwdata = bus_wdata[data_slot];
+    end
+  endtask
+
+  // Runs the queued transfers back to back. It is called at an hclk edge, and
+  // the first address phase is sampled at the next edge.
+  task automatic bus_run();
+    int   issue;
+    int   data_slot;
+    int   waits;
+    logic ready;
+    issue     = 0;
+    data_slot = -1;
+    waits     = 0;
+    for (int slot = 0; slot < bus_count; slot++) begin
+      bus_done[slot] = 1'b0;
+    end
+    #(DRIVE_NS);
+    bus_drive((bus_count > 0) ? 0 : -1, -1);
+    while (issue < bus_count || data_slot >= 0) begin
+      @(negedge hclk);
+      ready = hreadyout;
+      if (ready === 1'b1 && data_slot >= 0) begin
+        bus_rdata[data_slot] = hrdata;
+        bus_resp[data_slot]  = hresp;
+      end
+      @(posedge hclk);
+      #(DRIVE_NS);
+      if (ready === 1'b1) begin
+        if (data_slot >= 0) begin
+          bus_done[data_slot] = 1'b1;
+          bus_time[data_slot] = $realtime - DRIVE_NS;
+        end
+        if (waits > bus_longest_wait) begin
+          bus_longest_wait = waits;
+        end
+        waits     = 0;
+        data_slot = (issue < bus_count) ? issue : -1;
+        if (issue < bus_count) begin
+          issue++;
+        end
+      end else begin
+        waits++;
+        if (waits > BUS_TIMEOUT) begin
+          fail($sformatf("AHB time-out: no response in %0d hclk cycles at address %h",
+                         BUS_TIMEOUT, bus_addr[data_slot]));
+          bus_drive(-1, -1);
+          return;
+        end
+      end
+      bus_drive((issue < bus_count) ? issue : -1, data_slot);
+    end
+  endtask
+
+  //============================================================================
+  // Host scripts
+  //============================================================================
+  // Register sequences are built as lists of operations and run by one
+  // interpreter, which keeps the compiled bench small.
+  localparam int SCRIPT_SIZE = 2048;
+  localparam int OP_BUS      = 0;
+  localparam int OP_IRQ      = 1;
+  localparam int OP_PAUSE    = 2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        chain;
+    logic        sel;
+    logic [1:0]  trans;
+    logic [15:0] address;
+    logic        write;
+    logic [2:0]  size;
+    logic [31:0] data;
+    logic        error;
+    logic        any;
+    logic        check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } operation_t;
+
+  operation_t  operation          [SCRIPT_SIZE];
+  string       operation_what     [SCRIPT_SIZE];
+  logic [31:0] operation_result   [SCRIPT_SIZE];
+  logic        operation_response [SCRIPT_SIZE];
+  bit          operation_done     [SCRIPT_SIZE];
+  realtime     operation_time     [SCRIPT_SIZE];
+  int          script_count = 0;
+  bit          script_chain = 1'b0;
+
+  function automatic int host_operation(input int kind, input logic sel, input logic [1:0] trans,
+                                        input logic [15:0] address, input logic write, input logic [2:0] size,
+                                        input logic [31:0] data, input bit error, input bit check,
+                                        input logic [31:0] expected, input logic [31:0] mask, input string what);
+    int slot;
+    slot = script_count;
+    if (slot == SCRIPT_SIZE) begin
+      fail("bench script full");
+      return 0;
+    end
+    operation[slot]      = {2'(kind), script_chain, sel, trans, address, write, size, data, error, 1'b0, check, expected, mask};
+    operation_what[slot] = what;
+    operation_done[slot] = 1'b0;
+    script_count++;
+    return slot;
+  endfunction
+
+  function automatic void host_write(input logic [15:0] address, input logic [31:0] data);
+    void'(host_operation(OP_BUS, 1'b1, NONSEQ, address, 1'b1, WORD, data, 1'b0, 1'b0, 32'h0, 32'h0, "write"));
+  endfunction
+
+  function automatic void host_write_refused(input logic [15:0] address, input logic [31:0] data,
+                                             input logic [2:0] size = WORD);
+    void'(host_operation(OP_BUS, 1'b1, NONSEQ, address, 1'b1, size, data, 1'b1, 1'b0, 32'h0, 32'h0, "refused write"));
+  endfunction
+
+  function automatic void host_read_refused(input logic [15:0] address, input logic [2:0] size = WORD);
+    void'(host_operation(OP_BUS, 1'b1, NONSEQ, address, 1'b0, size, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, "refused read"));
+  endfunction
+
+  function automatic void host_check(input logic [15:0] address, input logic [31:0] expected, input string what,
+                                     input logic [31:0] mask = 32'hFFFFFFFF);
+    void'(host_operation(OP_BUS, 1'b1, NONSEQ, address, 1'b0, WORD, 32'h0, 1'b0, 1'b1, expected, mask, what));
+  endfunction
+
+  function automatic int host_read(input logic [15:0] address);
+    return host_operation(OP_BUS, 1'b1, NONSEQ, address, 1'b0, WORD, 32'h0, 1'b0, 1'b0, 32'h0, 32'h0, "read");
+  endfunction
+
+  function automatic void host_raw(input logic sel, input logic [1:0] trans, input logic [15:0] address,
+                                   input logic write, input logic [2:0] size, input logic [31:0] data,
+                                   input bit error);
+    void'(host_operation(OP_BUS, sel, trans, address, write, size, data, error, 1'b0, 32'h0, 32'h0, "transfer"));
+  endfunction
+
+  function automatic void host_irq(input logic level, input string what);
+    void'(host_operation(OP_IRQ, 1'b0, IDLE, 16'h0, 1'b0, WORD, 32'h0, 1'b0, 1'b1, 32'(level), 32'h1, what));
+  endfunction
+
+  function automatic void host_pause(input int cycles);
+    void'(host_operation(OP_PAUSE, 1'b0, IDLE, 16'h0, 1'b0, WORD, 32'(cycles), 1'b0, 1'b0, 32'h0, 32'h0, "pause"));
+  endfunction
+
+  // Runs the script in the host process. With at_edge set, the caller is at
+  // an hclk edge and the first address phase goes out in the cycle that
+  // follows it.
+  int script_requests = 0;
+  int script_served   = 0;
+  bit script_at_edge  = 1'b0;
+  bit bus_log         = 1'b0;
+
+  task automatic run_script(input bit at_edge = 1'b0);
+    script_at_edge = at_edge;
+    script_requests++;
+    wait (script_served == script_requests);
+  endtask
+
+  initial begin
+    bus_log = $test$plusargs("bus_log");
+    forever begin
+      wait (script_served != script_requests);
+      interpret_script();
+      script_served = script_requests;
+    end
+  end
+
+  task automatic interpret_script();
+    int index;
+    int first;
+    bit edge_now;
+    index    = 0;
+    edge_now = script_at_edge;
+    while (index < script_count) begin
+      if (operation[index].kind == OP_IRQ) begin
+        repeat (4) @(posedge hclk);
+        @(negedge hclk);
+        if (irq !== operation[index].expected[0]) begin
+          fail($sformatf("irq %b, expected %b, %s", irq, operation[index].expected[0], operation_what[index]));
+        end
+        index++;
+      end else if (operation[index].kind == OP_PAUSE) begin
+        repeat (int'(operation[index].data)) @(posedge hclk);
+        index++;
+      end else begin
+        if (!edge_now) begin
+          @(posedge hclk);
+        end
+        edge_now  = 1'b0;
+        first     = index;
+        bus_count = 0;
+        do begin
+          bus_sel[bus_count]   = operation[index].sel;
+          bus_trans[bus_count] = operation[index].trans;
+          bus_addr[bus_count]  = operation[index].address;
+          bus_write[bus_count] = operation[index].write;
+          bus_size[bus_count]  = operation[index].size;
+          bus_wdata[bus_count] = operation[index].data;
+          bus_count++;
+          index++;
+        end while (index < script_count && operation[index].kind == OP_BUS && operation[index].chain && bus_count < BUS_SLOTS);
+        bus_run();
+        for (int slot = 0; slot < bus_count; slot++) begin
+          operation_done[first + slot]     = bus_done[slot];
+          operation_result[first + slot]   = bus_rdata[slot];
+          operation_response[first + slot] = bus_resp[slot];
+          operation_time[first + slot]     = bus_time[slot];
+          if (bus_log) begin
+            $display("%0.3f ns: %s %h size %0d trans %0d sel %0d data %h -> %h %s", bus_time[slot],
+                     bus_write[slot] ? "write" : "read", bus_addr[slot], bus_size[slot], bus_trans[slot],
+                     bus_sel[slot], bus_wdata[slot], bus_rdata[slot], bus_resp[slot] ? "ERROR" : "OKAY");
+          end
+          if (!bus_done[slot]) begin
+            fail($sformatf("%s at %h did not complete", operation_what[first + slot], bus_addr[slot]));
+          end else if (!operation[first + slot].any && bus_resp[slot] !== operation[first + slot].error) begin
+            fail($sformatf("%s at %h (size %0d): %s response, expected %s", operation_what[first + slot],
+                           bus_addr[slot], bus_size[slot], bus_resp[slot] ? "ERROR" : "OKAY",
+                           operation[first + slot].error ? "ERROR" : "OKAY"));
+          end else if (operation[first + slot].check &&
+                       ((bus_rdata[slot] ^ operation[first + slot].expected) & operation[first + slot].mask) !== 32'h0) begin
+            fail($sformatf("%s at %h: read %h, expected %h (mask %h)", operation_what[first + slot], bus_addr[slot],
+                           bus_rdata[slot], operation[first + slot].expected, operation[first + slot].mask));
+          end
+        end
+      end
+    end
+    script_count = 0;
+    script_chain = 1'b0;
+  endtask
+
+  task automatic wait_bus(input int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  //============================================================================
+  // Stream sink
+  //============================================================================
+  int unexpected_words = 0;
+  bit stream_compare = 1'b0;
+  int stream_errors = 0;
+  int word_mismatches [3];
+  int block_errors [3];
+
+  initial begin
+    for (int phase = 0; phase < phase_total; phase++) begin
+      expected_count[phase]  = 0;
+      received_count[phase]  = 0;
+      word_mismatches[phase] = 0;
+      block_errors[phase]    = 0;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    logic [39:0] word;
+    int          phase;
+    if (rst_core_n === 1'b1 && dec_valid === 1'b1 && dec_ready === 1'b1) begin
+      word  = {dec_error, dec_last, dec_phase, dec_keep, dec_data};
+      phase = int'(dec_phase);
+      if (phase < 3) begin
+        if (stream_compare) begin
+          if (received_count[phase] >= expected_count[phase]) begin
+            if (unexpected_words < 4) begin
+              fail($sformatf("phase %0d stream word %0d not expected: %h", phase, received_count[phase], word));
+            end
+            unexpected_words++;
+          end else if (word !== expected_stream[phase][received_count[phase]]) begin
+            stream_errors++;
+            word_mismatches[phase]++;
+            if (stream_errors <= 8) begin
+              fail($sformatf("phase %0d block %0d word %0d: received %h, expected %h", phase,
+                             received_count[phase] / BLOCK_WORDS, received_count[phase] % BLOCK_WORDS,
+                             word, expected_stream[phase][received_count[phase]]));
+            end
+          end
+        end
+        if (dec_last === 1'b1 && dec_error === 1'b1) begin
+          block_errors[phase]++;
+        end
+        received_count[phase]++;
+      end
+    end
+  end
+
+  function automatic bit stream_complete();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (received_count[phase] < expected_count[phase]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int expected_blocks(input bit errored_only);
+    int blocks;
+    blocks = 0;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      for (int word = 0; word < expected_count[phase]; word += BLOCK_WORDS) begin
+        if (!errored_only || expected_stream[phase][word][39]) begin
+          blocks++;
+        end
+      end
+    end
+    return blocks;
+  endfunction
+
+  //============================================================================
+  // Bring-up
+  //============================================================================
+  initial begin
+    afe_rst_n  = 1'b0;
+    rst_core_n = 1'b0;
+    hresetn    = 1'b0;
+    hsel       = 1'b0;
+    haddr      = 16'h0000;
+    htrans     = IDLE;
+    hwrite     = 1'b0;
+    hsize      = WORD;
+    hwdata     = 32'h0;
+    dec_ready  = 1'b1;
+    scan_clk   = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = 8'h00;
+  end
+
+  // Resets are asserted from time 0. hresetn is released first, so that the
+  // slave is seen to refuse transfers while the core is still in reset. The
+  // first transfers after the core reset go out as soon as the slave must
+  // serve them.
+  task automatic bring_up();
+    #(100.0);
+    @(posedge hclk);
+    #(DRIVE_NS);
+    hresetn = 1'b1;
+    host_read_refused(ID_ADDR);
+    host_write_refused(LOOP_GAIN_ADDR, 32'h00000A0B);
+    run_script();
+    #(3.3);
+    afe_rst_n = 1'b1;
+    #(21.7);
+    rst_core_n = 1'b1;
+    wait_core(2);
+    wait_bus(3);
+    script_chain = 1'b1;
+    host_check(ID_ADDR, ID_VALUE, "ID");
+    host_check(LOOP_GAIN_ADDR, LOOP_GAIN_RESET, "LOOP_GAIN after a write during core reset");
+    run_script(1'b1);
+  endtask
+
+  //============================================================================
+  // Shared sequences
+  //============================================================================
+  function automatic void add_channel_load(input int phase);
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(phase, tone, TONE_MAP), {24'h0, channel_words[phase][tone][47:40]});
+      host_write(channel_address(phase, tone, W_REAL), sign_extend(channel_words[phase][tone][19:0]));
+      host_write(channel_address(phase, tone, W_IMAG), sign_extend(channel_words[phase][tone][39:20]));
+    end
+    for (int tone = 0; tone < tone_total; tone += 37) begin
+      host_check(channel_address(phase, tone, TONE_MAP), {24'h0, channel_words[phase][tone][47:40]}, "TONE_MAP");
+      host_check(channel_address(phase, tone, W_REAL), sign_extend(channel_words[phase][tone][19:0]), "W_REAL");
+      host_check(channel_address(phase, tone, W_IMAG), sign_extend(channel_words[phase][tone][39:20]), "W_IMAG");
+    end
+  endfunction
+
+  function automatic logic [31:0] timing_word(input int phase);
+    return {8'(case_frame_blocks[phase]), 8'(case_prefix_length[phase]), 16'(case_start_offset[phase])};
+  endfunction
+
+  function automatic int case_phase_mask();
+    int mask;
+    mask = 0;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (case_enable[phase]) begin
+        mask |= 1 << phase;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Phase 0 is armed in one write, the others after a separate enable
+  function automatic void add_case_setup(input logic [31:0] interrupt_enable);
+    logic [31:0] armed;
+    armed = 32'h0;
+    host_write(LOOP_GAIN_ADDR, {20'h0, 4'(case_loop_ki), 4'h0, 4'(case_loop_kp)});
+    host_write(LMS_STEP_ADDR, {20'h0, 4'(case_lms_data), 4'h0, 4'(case_lms_train)});
+    host_write(INT_ENABLE_ADDR, interrupt_enable);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (case_enable[phase]) begin
+        host_write(phase_address(phase, PHASE_TIMING), timing_word(phase));
+        host_check(phase_address(phase, PHASE_TIMING), timing_word(phase), "PHASE_TIMING");
+        if (phase != 0) begin
+          host_write(phase_address(phase, PHASE_CTRL), 32'h1);
+        end
+        host_write(phase_address(phase, PHASE_CTRL), 32'h3);
+        host_check(phase_address(phase, PHASE_CTRL), 32'h1, "PHASE_CTRL after arm");
+        armed |= 32'h1 << (2 * phase);
+      end
+    end
+    host_check(STATUS_ADDR, armed, "STATUS before the first AFE word");
+    host_irq(1'b0, "before any event");
+  endfunction
+
+  task automatic configure_case(input logic [31:0] interrupt_enable);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (case_enable[phase]) begin
+        add_channel_load(phase);
+        run_script();
+      end
+    end
+    add_case_setup(interrupt_enable);
+    run_script();
+  endtask
+
+  // Waits for every expected stream word, giving up well after the AFE data ends
+  task automatic wait_stream(input int extra_words);
+    while (!stream_complete()) begin
+      wait_core(1000);
+      if (lane_word > afe_count + 4 * lag_samples + extra_words) begin
+        fail($sformatf("stream incomplete %0d words after the end of the AFE data: received %0d %0d %0d of %0d %0d %0d",
+                       extra_words, received_count[0], received_count[1], received_count[2],
+                       expected_count[0], expected_count[1], expected_count[2]));
+        return;
+      end
+    end
+  endtask
+
+  // The decimator finishes the symbol period in which the frame ended
+  task automatic wait_idle();
+    int slot;
+    int polls;
+    polls = 0;
+    slot  = host_read(STATUS_ADDR);
+    run_script();
+    while (operation_result[slot][5:0] !== 6'b0 && polls < phase_total * 15) begin
+      wait_core(1000);
+      slot = host_read(STATUS_ADDR);
+      run_script();
+      polls++;
+    end
+    if (operation_result[slot][5:0] !== 6'b0) begin
+      fail($sformatf("phases not idle after the frame: STATUS %h", operation_result[slot]));
+    end
+  endtask
+
+  // Registers after a frame that ended normally
+  task automatic check_frame_end(input int corrected_expected);
+    int corrected;
+    int blocks;
+    int errored;
+    blocks  = expected_blocks(1'b0);
+    errored = expected_blocks(1'b1);
+    wait_idle();
+    host_check(STATUS_ADDR, 32'h0, "sticky flags after the frame", 32'hFFFFFFC0);
+    host_check(INT_STATUS_ADDR, 32'(case_phase_mask()) | ((errored > 0) ? 32'h00010000 : 32'h0),
+               "INT_STATUS after the frame");
+    host_check(BLOCK_COUNT_ADDR, 32'(blocks), "BLOCK_COUNT");
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT");
+    corrected = host_read(CORRECTED_COUNT_ADDR);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_check(phase_address(phase, LOST_COUNT), 32'h0, "LOST_COUNT");
+    end
+    host_write(BLOCK_COUNT_ADDR, 32'h0);
+    host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT after a write");
+    host_write(CORRECTED_COUNT_ADDR, 32'hFFFFFFFF);
+    host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT after a write");
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT after clearing the others");
+    run_script();
+    $display("CORRECTED_COUNT %0d", operation_result[corrected]);
+    if (corrected_expected >= 0 && operation_result[corrected] !== 32'(corrected_expected)) begin
+      fail($sformatf("CORRECTED_COUNT %0d, expected %0d", operation_result[corrected], corrected_expected));
+    end else if (operation_result[corrected] > 32'(blocks)) begin
+      fail($sformatf("CORRECTED_COUNT %0d above the block count", operation_result[corrected]));
+    end
+  endtask
+
+  // Masking and clearing of the frame_done interrupts
+  function automatic void add_frame_interrupts(input int enabled_mask);
+    int remaining;
+    remaining = enabled_mask;
+    host_irq(1'b1, "after frame_done with the interrupt enabled");
+    host_write(INT_ENABLE_ADDR, 32'h0);
+    host_irq(1'b0, "with INT_ENABLE 0");
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (enabled_mask & (1 << phase)) begin
+        host_write(INT_ENABLE_ADDR, 32'(1 << phase));
+        host_irq(1'b1, "with one frame_done enabled");
+        host_write(INT_ENABLE_ADDR, 32'(enabled_mask & ~(1 << phase)));
+        host_irq(remaining != (1 << phase), "with one frame_done masked");
+        host_write(INT_ENABLE_ADDR, 32'(enabled_mask));
+        host_write(INT_STATUS_ADDR, 32'(1 << phase) | 32'hFFFE8888);
+        remaining &= ~(1 << phase);
+        host_check(INT_STATUS_ADDR, 32'(remaining), "INT_STATUS after a clear");
+        host_irq(remaining != 0, "after clearing one frame_done");
+      end
+    end
+  endfunction
+
+  //============================================================================
+  // Decoding runs
+  //============================================================================
+  // The weight of one tone per phase toggles while the frame runs, and every
+  // write is read back at once. A write-back of the whole channel word by a
+  // sweep would bring the old map back.
+  bit map_writer_run  = 1'b0;
+  bit map_writer_done = 1'b0;
+  int map_writes      = 0;
+
+  task automatic map_writer();
+    int          phase;
+    int          tone;
+    logic [31:0] value;
+    map_writes = 0;
+    while (map_writer_run) begin
+      phase = map_writes % 3;
+      tone  = 100 + phase;
+      value = {24'h0, channel_words[phase][tone][47:40] ^ 8'(((map_writes / 3) % 2))};
+      if (case_enable[phase]) begin
+        script_chain = 1'b1;
+        host_write(channel_address(phase, tone, TONE_MAP), value);
+        host_check(channel_address(phase, tone, TONE_MAP), value, "TONE_MAP written during the frame");
+        run_script();
+      end
+      map_writes++;
+    end
+    map_writer_done = 1'b1;
+  endtask
+
+  task automatic run_decoding(input string case_name, input int corrected_expected, input bit figure);
+    int  count_slot [3];
+    int  tones;
+    int  cycles;
+    real tones_per_cycle;
+
+    load_case(case_name);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (lag_mask & (1 << phase)) begin
+        case_start_offset[phase] += lag_samples;
+      end
+    end
+    watchdog_ns = 1.5e6 + 1.3 * (afe_count + 4 * lag_samples) * 10 * AFE_PERIOD_NS;
+    bring_up();
+    configure_case(32'(case_phase_mask()));
+    stream_compare = 1'b1;
+    lanes_start(LANES_CASE);
+    if (figure) begin
+      map_writer_run = 1'b1;
+      fork
+        map_writer();
+      join_none
+    end
+    wait_stream(2000);
+    if (figure) begin
+      map_writer_run = 1'b0;
+      wait (map_writer_done);
+      $display("%0d tone map writes during the frame", map_writes);
+    end
+    wait_core(2000);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      $display("phase %0d: %0d of %0d stream words, %0d differ, %0d blocks with dec_error", phase,
+               received_count[phase], expected_count[phase], word_mismatches[phase], block_errors[phase]);
+    end
+
+    // The first word after reset is word 0 of the case, and no word is lost
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_check(phase_address(phase, SAMPLE_FIRST), {12'h0, lane_word_value(phase, 0)}, "SAMPLE_FIRST of the case");
+      count_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
+    end
+    run_script();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (operation_result[count_slot[phase]] > 32'(lane_word) || operation_result[count_slot[phase]] + 10 < 32'(lane_word)) begin
+        fail($sformatf("phase %0d SAMPLE_COUNT %0d with %0d words sent", phase, operation_result[count_slot[phase]],
+                       lane_word));
+      end
+    end
+
+    if (figure) begin
+      tones  = host_read(SWEEP_TONES_ADDR);
+      cycles = host_read(SWEEP_CYCLES_ADDR);
+      host_write(SWEEP_CYCLES_ADDR, 32'h0);
+      host_check(SWEEP_TONES_ADDR, 32'h0, "SWEEP_TONES after a write to SWEEP_CYCLES");
+      host_check(SWEEP_CYCLES_ADDR, 32'h0, "SWEEP_CYCLES after a write to SWEEP_CYCLES");
+      run_script();
+      tones_per_cycle = (operation_result[cycles] == 0) ? 0.0 : real'(operation_result[tones]) / real'(operation_result[cycles]);
+      $display("SWEEP_TONES %0d SWEEP_CYCLES %0d", operation_result[tones], operation_result[cycles]);
+      $display("FIGURE eq_tones_per_cycle %0.4f", tones_per_cycle);
+      if (tones_per_cycle < 1.0) begin
+        fail($sformatf("eq_tones_per_cycle %0.4f below 1.0", tones_per_cycle));
+      end
+      if (operation_result[tones] < 32'(3 * TONES * case_frame_symbols[0])) begin
+        fail($sformatf("SWEEP_TONES %0d below three phases of %0d symbols", operation_result[tones],
+                       case_frame_symbols[0]));
+      end
+    end
+
+    check_frame_end(corrected_expected);
+    add_frame_interrupts(case_phase_mask());
+    run_script();
+  endtask
+
+  //============================================================================
+  // Stream stall
+  //============================================================================
+  localparam int  STALL_START_WORD = 8000;
+  localparam real STALL_NS         = 2.0e6;
+
+  task automatic run_stream_stall();
+    int stall_phase;
+    int slot;
+
+    load_case("stall");
+    stall_phase = 2;
+    watchdog_ns = 1.5e6 + 1.3 * afe_count * 10 * AFE_PERIOD_NS;
+
+    // Blocks 0 and 1 wait in the two halves, so block 2 finds none free
+    expected_count[stall_phase] = 2 * BLOCK_WORDS;
+    bring_up();
+    configure_case(32'h00000040);
+    stream_compare = 1'b1;
+    lanes_start(LANES_CASE);
+
+    wait (lane_word >= STALL_START_WORD);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    dec_ready = 1'b0;
+    if (received_count[stall_phase] != 0) begin
+      fail("block 0 sent before the stall began");
+    end
+    #(STALL_NS);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    dec_ready = 1'b1;
+    $display("stall of %0.0f ns, %0d cycles with a word held", STALL_NS, stall_cycles);
+    if (stall_cycles == 0) begin
+      fail("no word was offered during the stall");
+    end
+
+    wait_stream(1000);
+    while (lane_word < afe_count + 500) begin
+      wait_core(1000);
+    end
+    wait_core(12000);
+    $display("phase %0d: %0d stream words", stall_phase, received_count[stall_phase]);
+
+    host_check(phase_address(stall_phase, LOST_COUNT), 32'h1, "LOST_COUNT of the stalled phase");
+    host_check(phase_address(0, LOST_COUNT), 32'h0, "LOST_COUNT of phase 0");
+    host_check(phase_address(1, LOST_COUNT), 32'h0, "LOST_COUNT of phase 1");
+    host_check(STATUS_ADDR, 32'h00000400, "STATUS sticky flags after the stall", 32'hFFFFFFC0);
+    host_check(INT_STATUS_ADDR, 32'h00000040, "INT_STATUS lost_block after the stall", 32'h00017770);
+    host_check(BLOCK_COUNT_ADDR, 32'h2, "BLOCK_COUNT with a dropped block");
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT");
+    host_irq(1'b1, "with lost_block enabled");
+    host_write(INT_STATUS_ADDR, 32'h00000040);
+    host_check(INT_STATUS_ADDR, 32'h0, "INT_STATUS after clearing lost_block", 32'h00000070);
+    host_irq(1'b0, "after clearing lost_block");
+    host_check(STATUS_ADDR, 32'h0, "STATUS after clearing lost_block", 32'h00000700);
+    host_write(phase_address(stall_phase, LOST_COUNT), 32'h0);
+    host_check(phase_address(stall_phase, LOST_COUNT), 32'h0, "LOST_COUNT after a write");
+    slot = host_read(STATUS_ADDR);
+    run_script();
+    $display("STATUS at the end %h", operation_result[slot]);
+  endtask
+
+  //============================================================================
+  // Reset runs
+  //============================================================================
+  // A plain 8PSK map with W = 0.5 keeps the datapath busy on numbered words
+  task automatic start_traffic();
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(0, tone, TONE_MAP), 32'h000000D0);
+      host_write(channel_address(0, tone, W_REAL), 32'h00008000);
+      host_write(channel_address(0, tone, W_IMAG), 32'h00000000);
+    end
+    host_write(phase_address(0, PHASE_TIMING), PHASE_TIMING_RESET);
+    host_write(phase_address(0, PHASE_CTRL), 32'h3);
+    run_script();
+    lanes_start(LANES_NUMBERED);
+  endtask
+
+  function automatic void add_sample_clear();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_write(phase_address(phase, SAMPLE_COUNT), 32'h0);
+    end
+  endfunction
+
+  // SAMPLE_FIRST must be one of the first two words that start after the
+  // release, because the synchronizers may miss the first one
+  task automatic check_sample_first(input int first_whole, input string what);
+    int first_slot [3];
+    int count_slot [3];
+    int number;
+    int elapsed;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
+      count_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
+    end
+    run_script();
+    elapsed = lane_word - first_whole;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      number = int'(operation_result[first_slot[phase]][19:2]);
+      if (operation_result[first_slot[phase]][31:20] !== 12'h0 || operation_result[first_slot[phase]][1:0] !== 2'(phase)) begin
+        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h is not a whole word of the phase", what, phase,
+                       operation_result[first_slot[phase]]));
+      end else if (number < first_whole || number > first_whole + 1) begin
+        fail($sformatf("%s: phase %0d SAMPLE_FIRST is word %0d, expected %0d or %0d", what, phase, number,
+                       first_whole, first_whole + 1));
+      end
+      if (operation_result[count_slot[phase]] > 32'(elapsed) || operation_result[count_slot[phase]] + 10 < 32'(elapsed)) begin
+        fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d with %0d words sent", what, phase,
+                       operation_result[count_slot[phase]], elapsed));
+      end
+    end
+  endtask
+
+  task automatic run_reset_core();
+    realtime reset_time;
+    int      first_whole;
+    int      slot;
+
+    watchdog_ns = 1.2e6;
+    bring_up();
+    start_traffic();
+    host_write(channel_address(0, 5, TONE_MAP), 32'h000000C5);
+    add_sample_clear();
+    host_pause(100);
+    slot = host_read(phase_address(1, SAMPLE_FIRST));
+    run_script();
+    if (operation_result[slot][1:0] !== 2'd1 || int'(operation_result[slot][19:2]) < 1 || int'(operation_result[slot][19:2]) > lane_word) begin
+      fail($sformatf("SAMPLE_FIRST %h before the reset", operation_result[slot]));
+    end
+
+    // Mid-frame, while the first symbol is transformed, and mid-read
+    wait (lane_word >= 1140);
+    slot = host_read(LOOP_GAIN_ADDR);
+    operation[slot].any = 1'b1;
+    fork
+      run_script();
+      begin
+        wait_bus(3);
+        #(5.1);
+        rst_core_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join
+    if (operation_time[slot] > reset_time + 3.0 * HCLK_PERIOD_NS && operation_response[slot] !== 1'b1) begin
+      fail("read cut by rst_core_n ended with OKAY");
+    end
+
+    // Transfers during the reset are refused
+    host_pause(4);
+    host_read_refused(ID_ADDR);
+    host_write_refused(LOOP_GAIN_ADDR, 32'h00000A0B);
+    host_write_refused(channel_address(0, 5, TONE_MAP), 32'h00000033);
+    host_read_refused(channel_address(0, 5, TONE_MAP));
+    host_write_refused(phase_address(0, SAMPLE_COUNT), 32'h0);
+    run_script();
+
+    // Long enough for a FIFO that was not cleared to fill with stale words
+    #(10000.0);
+    host_read_refused(STATUS_ADDR);
+    run_script();
+
+    // Release between edges, then back-to-back transfers as soon as the
+    // slave must serve them
+    @(posedge clk_core);
+    #(2.9);
+    rst_core_n  = 1'b1;
+    first_whole = lane_next_whole;
+    wait_core(2);
+    wait_bus(3);
+    script_chain = 1'b1;
+    host_check(LOOP_GAIN_ADDR, LOOP_GAIN_RESET, "LOOP_GAIN after the core reset");
+    host_write(LOOP_GAIN_ADDR, 32'h00000305);
+    host_check(LOOP_GAIN_ADDR, 32'h00000305, "LOOP_GAIN written in the first cycles after the core reset");
+    host_check(phase_address(0, PHASE_CTRL), 32'h0, "PHASE_CTRL after the core reset");
+    host_check(channel_address(0, 5, TONE_MAP), 32'h000000C5, "TONE_MAP after a write refused during the reset");
+    host_write(LMS_STEP_ADDR, 32'h00000401);
+    host_check(LMS_STEP_ADDR, 32'h00000401, "LMS_STEP");
+    host_check(ID_ADDR, ID_VALUE, "ID");
+    run_script(1'b1);
+
+    wait_bus(200);
+    check_sample_first(first_whole, "after rst_core_n");
+    host_check(STATUS_ADDR, 32'h0, "STATUS after the core reset");
+    run_script();
+  endtask
+
+  task automatic run_reset_afe();
+    int first_whole;
+    int slot;
+
+    watchdog_ns = 1.2e6;
+    bring_up();
+    start_traffic();
+    add_sample_clear();
+    host_pause(100);
+    slot = host_read(phase_address(2, SAMPLE_COUNT));
+    run_script();
+    if (operation_result[slot] == 0) begin
+      fail("no AFE words delivered before the reset");
+    end
+
+    // AFE reset mid-word, mid-frame
+    wait (lane_word >= 1140);
+    #(7.3);
+    afe_rst_n = 1'b0;
+
+    // The core keeps answering, and no word is delivered
+    host_pause(20);
+    add_sample_clear();
+    host_check(ID_ADDR, ID_VALUE, "ID during the AFE reset");
+    host_write(LOOP_GAIN_ADDR, 32'h00000304);
+    host_check(LOOP_GAIN_ADDR, 32'h00000304, "LOOP_GAIN during the AFE reset");
+    run_script();
+    #(10000.0);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_check(phase_address(phase, SAMPLE_COUNT), 32'h0, "SAMPLE_COUNT during the AFE reset");
+    end
+    host_check(STATUS_ADDR, 32'h2, "phase 0 state during the AFE reset", 32'h3);
+    run_script();
+
+    #(4.1);
+    afe_rst_n   = 1'b1;
+    first_whole = lane_next_whole;
+    wait_bus(200);
+    check_sample_first(first_whole, "after afe_rst_n");
+    host_check(STATUS_ADDR, 32'h0, "STATUS flags after the AFE reset", 32'hFFFFFF00);
+    run_script();
+  endtask
+
+  // Values that the host has written, read back after every hresetn
+  localparam int KEPT = 13;
+
+  logic [15:0] kept_address [KEPT];
+  logic [31:0] kept_value   [KEPT];
+  logic [31:0] kept_mask    [KEPT];
+
+  function automatic void keep_value(input int slot, input logic [15:0] address, input logic [31:0] value,
+                                     input logic [31:0] mask);
+    kept_address[slot] = address;
+    kept_value[slot]   = value;
+    kept_mask[slot]    = mask;
+    host_write(address, value);
+  endfunction
+
+  task automatic run_reset_ahb();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] target;
+    int          target_slot;
+    int          count_slot;
+    int          first_read;
+    int          attempts;
+
+    watchdog_ns = 1.0e6;
+    bring_up();
+    lanes_start(LANES_NUMBERED);
+
+    keep_value(0, LOOP_GAIN_ADDR, 32'h00000A05, 32'h00000F0F);
+    keep_value(1, INT_ENABLE_ADDR, 32'h00010070, INT_MASK);
+    keep_value(2, phase_address(0, PHASE_TIMING), 32'h03400123, 32'hFFFFFFFF);
+    keep_value(3, phase_address(1, PHASE_TIMING), 32'h05220456, 32'hFFFFFFFF);
+    keep_value(4, phase_address(2, PHASE_TIMING), 32'h07FF0789, 32'hFFFFFFFF);
+    keep_value(5, phase_address(1, PHASE_CTRL), 32'h00000001, 32'h00000000);
+    keep_value(6, channel_address(0, 0, TONE_MAP), 32'h0000005A, 32'h000000FF);
+    keep_value(7, channel_address(0, 0, W_REAL), 32'h00012345, 32'h000FFFFF);
+    keep_value(8, channel_address(0, 0, W_IMAG), 32'hFFFA5A5A, 32'h000FFFFF);
+    keep_value(9, channel_address(2, 1, TONE_MAP), 32'h000000A6, 32'h000000FF);
+    keep_value(10, channel_address(2, 1, W_REAL), 32'hFFF80001, 32'h000FFFFF);
+    keep_value(11, channel_address(1, 128, W_IMAG), 32'h0007FFFF, 32'h000FFFFF);
+    keep_value(12, channel_address(1, 128, TONE_MAP), 32'h00000081, 32'h000000FF);
+    count_slot = host_read(phase_address(0, SAMPLE_COUNT));
+    run_script();
+
+    // hresetn at each cycle of a write's wait states
+    attempts = 16;
+    for (int delay = 0; delay < attempts; delay++) begin
+      target_slot = delay % KEPT;
+      target      = kept_address[target_slot];
+      old_value   = kept_value[target_slot];
+      new_value   = (old_value ^ 32'h00000011 ^ (32'h00000100 << (delay % 4))) & kept_mask[target_slot];
+      if (target >= 16'h4000 && target[3:0] != 4'h0) begin
+        new_value = sign_extend(new_value[19:0]);
+      end
+
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hsel   = 1'b1;
+      htrans = NONSEQ;
+      haddr  = target;
+      hwrite = 1'b1;
+      hsize  = WORD;
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hsel   = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+      hwdata = new_value;
+      repeat (delay) @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 1'b0;
+      wait_bus(3);
+
+      // Release together with the first address phase
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 1'b1;
+      script_chain = 1'b1;
+      first_read = host_read(target);
+      host_check(ID_ADDR, ID_VALUE, "ID in the first transfer after hresetn");
+      host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+      host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay), "LMS_STEP written right after hresetn");
+      for (int slot = 0; slot < kept_total; slot++) begin
+        void'(host_read(kept_address[slot]));
+      end
+      run_script(1'b1);
+
+      if (operation_result[first_read] !== old_value && operation_result[first_read] !== new_value) begin
+        fail($sformatf("hresetn %0d cycles into a write of %h to %h left %h", delay, new_value, target,
+                       operation_result[first_read]));
+      end
+      kept_value[target_slot] = operation_result[first_read];
+      for (int slot = 0; slot < kept_total; slot++) begin
+        if (operation_result[first_read + 4 + slot] !== kept_value[slot]) begin
+          fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h", target, kept_address[slot],
+                         operation_result[first_read + 4 + slot], kept_value[slot]));
+        end
+      end
+    end
+
+    // The core kept running
+    host_check(STATUS_ADDR, 32'h0, "STATUS after hresetn");
+    first_read = host_read(phase_address(0, SAMPLE_COUNT));
+    run_script();
+    if (operation_result[first_read] <= operation_result[count_slot]) begin
+      fail("SAMPLE_COUNT stopped across hresetn");
+    end
+  endtask
+
+  //============================================================================
+  // Register and array access
+  //============================================================================
+  function automatic void add_reset_values();
+    host_check(ID_ADDR, ID_VALUE, "ID");
+    host_check(HWCFG_ADDR, HWCFG_VALUE, "HWCFG");
+    host_check(LOOP_GAIN_ADDR, LOOP_GAIN_RESET, "LOOP_GAIN reset value");
+    host_check(LMS_STEP_ADDR, LMS_STEP_RESET, "LMS_STEP reset value");
+    host_check(STATUS_ADDR, 32'h0, "STATUS reset value");
+    host_check(INT_STATUS_ADDR, 32'h0, "INT_STATUS reset value");
+    host_check(INT_ENABLE_ADDR, 32'h0, "INT_ENABLE reset value");
+    host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT reset value");
+    host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT reset value");
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT reset value");
+    host_check(SWEEP_TONES_ADDR, 32'h0, "SWEEP_TONES reset value");
+    host_check(SWEEP_CYCLES_ADDR, 32'h0, "SWEEP_CYCLES reset value");
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_check(phase_address(phase, PHASE_CTRL), 32'h0, "PHASE_CTRL reset value");
+      host_check(phase_address(phase, PHASE_TIMING), PHASE_TIMING_RESET, "PHASE_TIMING reset value");
+      host_check(phase_address(phase, LOST_COUNT), 32'h0, "LOST_COUNT reset value");
+      host_check(phase_address(phase, SAMPLE_FIRST), 32'h0, "SAMPLE_FIRST reset value");
+      host_check(phase_address(phase, SAMPLE_COUNT), 32'h0, "SAMPLE_COUNT reset value");
+    end
+  endfunction
+
+  function automatic void add_global_fields();
+    // RW fields and reserved bits
+    host_write(LOOP_GAIN_ADDR, 32'hFFFFFFFF);
+    host_check(LOOP_GAIN_ADDR, 32'h00000F0F, "LOOP_GAIN reserved bits");
+    host_write(LOOP_GAIN_ADDR, 32'h00000A05);
+    host_check(LOOP_GAIN_ADDR, 32'h00000A05, "LOOP_GAIN");
+    host_write(LMS_STEP_ADDR, 32'hFFFFFFFF);
+    host_check(LMS_STEP_ADDR, 32'h00000F0F, "LMS_STEP reserved bits");
+    host_write(LMS_STEP_ADDR, 32'h00000509);
+    host_check(LMS_STEP_ADDR, 32'h00000509, "LMS_STEP");
+    host_check(LOOP_GAIN_ADDR, 32'h00000A05, "LOOP_GAIN after a write to LMS_STEP");
+    host_write(INT_ENABLE_ADDR, 32'hFFFFFFFF);
+    host_check(INT_ENABLE_ADDR, INT_MASK, "INT_ENABLE reserved bits");
+    host_irq(1'b0, "with every source enabled and none set");
+    host_write(INT_ENABLE_ADDR, 32'h00005252);
+    host_check(INT_ENABLE_ADDR, 32'h00005252 & INT_MASK, "INT_ENABLE");
+
+    // RO registers ignore writes, W1C and RC registers clear
+    host_write(ID_ADDR, 32'h0);
+    host_check(ID_ADDR, ID_VALUE, "ID after a write");
+    host_write(HWCFG_ADDR, 32'hFFFFFFFF);
+    host_check(HWCFG_ADDR, HWCFG_VALUE, "HWCFG after a write");
+    host_write(STATUS_ADDR, 32'hFFFFFFFF);
+    host_check(STATUS_ADDR, 32'h0, "STATUS after a write");
+    host_write(INT_STATUS_ADDR, 32'hFFFFFFFF);
+    host_check(INT_STATUS_ADDR, 32'h0, "INT_STATUS after a write");
+    host_write(BLOCK_COUNT_ADDR, 32'hFFFFFFFF);
+    host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT after a write");
+    host_write(CORRECTED_COUNT_ADDR, 32'hFFFFFFFF);
+    host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT after a write");
+    host_write(UNCORRECTABLE_COUNT_ADDR, 32'hFFFFFFFF);
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT after a write");
+    host_write(SWEEP_TONES_ADDR, 32'hFFFFFFFF);
+    host_check(SWEEP_TONES_ADDR, 32'h0, "SWEEP_TONES after a write");
+    host_write(SWEEP_CYCLES_ADDR, 32'hFFFFFFFF);
+    host_check(SWEEP_CYCLES_ADDR, 32'h0, "SWEEP_CYCLES after a write");
+    host_check(LOOP_GAIN_ADDR, 32'h00000A05, "LOOP_GAIN after writes to other registers");
+    host_check(LMS_STEP_ADDR, 32'h00000509, "LMS_STEP after writes to other registers");
+    host_check(INT_ENABLE_ADDR, 32'h00005252 & INT_MASK, "INT_ENABLE after writes to other registers");
+  endfunction
+
+  // No AFE words arrive, so an armed phase stays armed
+  function automatic void add_phase_fields();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_write(phase_address(phase, PHASE_TIMING), 32'hFFFFFFFF);
+      host_check(phase_address(phase, PHASE_TIMING), 32'hFFFFFFFF, "PHASE_TIMING all ones");
+      host_write(phase_address(phase, PHASE_TIMING), 32'h00000000);
+      host_check(phase_address(phase, PHASE_TIMING), 32'h01080000, "PHASE_TIMING lower limits");
+      host_write(phase_address(phase, PHASE_TIMING), 32'h00070000);
+      host_check(phase_address(phase, PHASE_TIMING), 32'h01080000, "prefix_length 7");
+      host_write(phase_address(phase, LOST_COUNT), 32'hFFFFFFFF);
+      host_check(phase_address(phase, LOST_COUNT), 32'h0, "LOST_COUNT after a write");
+      host_write(phase_address(phase, SAMPLE_FIRST), 32'hFFFFFFFF);
+      host_check(phase_address(phase, SAMPLE_FIRST), 32'h0, "SAMPLE_FIRST after a write");
+    end
+    host_write(phase_address(0, PHASE_TIMING), 32'h02091234);
+    host_write(phase_address(1, PHASE_TIMING), 32'h0308A5A5);
+    host_write(phase_address(2, PHASE_TIMING), 32'h80405A5A);
+    host_check(phase_address(0, PHASE_TIMING), 32'h02091234, "PHASE_TIMING of phase 0");
+    host_check(phase_address(1, PHASE_TIMING), 32'h0308A5A5, "PHASE_TIMING of phase 1");
+    host_check(phase_address(2, PHASE_TIMING), 32'h80405A5A, "PHASE_TIMING of phase 2");
+
+    host_write(phase_address(0, PHASE_CTRL), 32'h2);
+    host_check(phase_address(0, PHASE_CTRL), 32'h0, "PHASE_CTRL after an arm without enable");
+    host_check(STATUS_ADDR, 32'h0, "STATUS after an arm without enable");
+    host_write(phase_address(1, PHASE_CTRL), 32'h1);
+    host_check(phase_address(1, PHASE_CTRL), 32'h1, "PHASE_CTRL enable");
+    host_check(STATUS_ADDR, 32'h0, "STATUS with enable alone");
+    host_write(phase_address(1, PHASE_CTRL), 32'h2);
+    host_check(phase_address(1, PHASE_CTRL), 32'h0, "PHASE_CTRL after an arm that clears enable");
+    host_check(STATUS_ADDR, 32'h0, "STATUS after an arm that clears enable");
+    host_write(phase_address(1, PHASE_CTRL), 32'h1);
+    host_write(phase_address(1, PHASE_CTRL), 32'h3);
+    host_check(phase_address(1, PHASE_CTRL), 32'h1, "PHASE_CTRL with arm, which reads 0");
+    host_check(STATUS_ADDR, 32'h4, "STATUS with phase 1 armed");
+    host_write(phase_address(2, PHASE_CTRL), 32'hFFFFFFFF);
+    host_check(phase_address(2, PHASE_CTRL), 32'h1, "PHASE_CTRL reserved bits");
+    host_check(STATUS_ADDR, 32'h14, "STATUS with phases 1 and 2 armed");
+    host_write(phase_address(1, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h14, "STATUS after an arm while armed");
+    host_write(phase_address(1, PHASE_CTRL), 32'h0);
+    host_check(STATUS_ADDR, 32'h10, "STATUS after clearing enable while armed");
+    host_write(phase_address(0, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h11, "STATUS with phases 0 and 2 armed");
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_write(phase_address(phase, PHASE_CTRL), 32'h0);
+      host_check(phase_address(phase, PHASE_CTRL), 32'h0, "PHASE_CTRL cleared");
+    end
+    host_check(STATUS_ADDR, 32'h0, "STATUS after clearing every enable");
+  endfunction
+
+  // Channel array model
+  logic [47:0] channel_model  [3][TONES];
+  bit          channel_loaded [3][TONES];
+
+  function automatic logic [47:0] channel_pattern(input int phase, input int tone, input int pass);
+    logic [31:0] mix;
+    mix = 32'(tone) * 32'h9E3779B1 + 32'(phase) * 32'h7F4A7C15 + 32'(pass) * 32'h6A09E667;
+    mix = mix ^ (mix >> 13);
+    return {mix[31:24], mix[19:0] ^ 20'(tone * 4099), mix[23:4]};
+  endfunction
+
+  // Upper bits of hwdata carry noise that the window must ignore
+  function automatic void add_channel_word(input int phase, input int tone, input logic [47:0] word,
+                                           input bit [2:0] fields);
+    logic [11:0] noise;
+    noise = 12'(tone * 37 + phase * 11 + 5);
+    if (fields[0]) begin
+      host_write(channel_address(phase, tone, TONE_MAP), {noise, 12'hABC, word[47:40]});
+      channel_model[phase][tone][47:40] = word[47:40];
+    end
+    if (fields[1]) begin
+      host_write(channel_address(phase, tone, W_REAL), {noise, word[19:0]});
+      channel_model[phase][tone][19:0] = word[19:0];
+    end
+    if (fields[2]) begin
+      host_write(channel_address(phase, tone, W_IMAG), {~noise, word[39:20]});
+      channel_model[phase][tone][39:20] = word[39:20];
+    end
+    channel_loaded[phase][tone] = 1'b1;
+  endfunction
+
+  function automatic void add_channel_read_back(input int phase);
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      if (channel_loaded[phase][tone]) begin
+        host_check(channel_address(phase, tone, TONE_MAP), {24'h0, channel_model[phase][tone][47:40]}, "TONE_MAP");
+        host_check(channel_address(phase, tone, W_REAL), sign_extend(channel_model[phase][tone][19:0]), "W_REAL");
+        host_check(channel_address(phase, tone, W_IMAG), sign_extend(channel_model[phase][tone][39:20]), "W_IMAG");
+      end
+    end
+  endfunction
+
+  localparam int SPARSE = 20;
+  int sparse_tone [SPARSE] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 255, 254, 253, 251, 247, 239, 223, 191, 127, 85, 170};
+
+  // Every tone of phase 1, and the tones of single address bits elsewhere
+  function automatic void add_channel_writes();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      for (int tone = 0; tone < tone_total; tone++) begin
+        channel_loaded[phase][tone] = 1'b0;
+      end
+    end
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      add_channel_word(1, tone, channel_pattern(1, tone, 0), 3'b111);
+    end
+    for (int index = 0; index < sparse_total; index++) begin
+      add_channel_word(0, sparse_tone[index], channel_pattern(0, sparse_tone[index], 0), 3'b111);
+      add_channel_word(2, sparse_tone[index], channel_pattern(2, sparse_tone[index], 0), 3'b111);
+    end
+  endfunction
+
+  // One field at a time leaves the other two, and W is sign extended
+  function automatic void add_channel_fields();
+    script_chain = 1'b1;
+    for (int index = 0; index < sparse_total; index++) begin
+      add_channel_word(0, sparse_tone[index], channel_pattern(0, sparse_tone[index], 1), 3'b001 << (index % 3));
+      add_channel_word(1, sparse_tone[index], channel_pattern(1, sparse_tone[index], 1),
+                       3'b001 << ((index + 1) % 3));
+      add_channel_word(2, sparse_tone[index], channel_pattern(2, sparse_tone[index], 1),
+                       3'b001 << ((index + 2) % 3));
+    end
+    add_channel_word(0, 3, {8'hFF, 20'h80000, 20'h7FFFF}, 3'b111);
+    add_channel_word(2, 3, {8'h00, 20'h7FFFF, 20'h80000}, 3'b111);
+  endfunction
+
+  task automatic check_channel_window();
+    add_channel_writes();
+    run_script();
+    add_channel_fields();
+    run_script();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      add_channel_read_back(phase);
+      run_script();
+    end
+  endtask
+
+  localparam int UNMAPPED = 34;
+  logic [15:0] unmapped_address [UNMAPPED] = '{16'h0008, 16'h000C, 16'h0018, 16'h001C, 16'h002C, 16'h003C,
+                                               16'h0048, 16'h004C, 16'h0080, 16'h00FC, 16'h0114, 16'h0118,
+                                               16'h011C, 16'h0134, 16'h013C, 16'h0154, 16'h0158, 16'h015C,
+                                               16'h0160, 16'h0180, 16'h0200, 16'h1000, 16'h3FFC, 16'h400C,
+                                               16'h4FFC, 16'h500C, 16'h6FFC, 16'h7000, 16'h7010, 16'h7FFC,
+                                               16'h8010, 16'h8100, 16'hC000, 16'hFFFC};
+  logic [2:0]  bad_size [6] = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b101, 3'b111};
+
+  // Refused transfers leave every register and array word as it was
+  function automatic void add_refused();
+    host_write(LOOP_GAIN_ADDR, 32'h00000C03);
+    for (int index = 0; index < size_total; index++) begin
+      host_write_refused(LOOP_GAIN_ADDR, 32'h00000505, bad_size[index]);
+      host_read_refused(LOOP_GAIN_ADDR, bad_size[index]);
+      host_write_refused(channel_address(1, 9, TONE_MAP), 32'h00000011, bad_size[index]);
+    end
+    for (int offset = 1; offset < offset_total; offset++) begin
+      host_write_refused(LOOP_GAIN_ADDR + 16'(offset), 32'h00000707);
+      host_read_refused(LOOP_GAIN_ADDR + 16'(offset));
+      host_write_refused(channel_address(1, 9, W_REAL) + 16'(offset), 32'h00000022);
+    end
+    for (int index = 0; index < unmapped_total; index++) begin
+      host_write_refused(unmapped_address[index], 32'hFFFFFFFF);
+      host_read_refused(unmapped_address[index]);
+    end
+  endfunction
+
+  // Back to back, with a refused transfer, IDLE, BUSY, SEQ and an unselected one
+  function automatic void add_mixed_sequence();
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, 32'h00000102);
+    host_write_refused(16'h0048, 32'h0);
+    host_check(LMS_STEP_ADDR, 32'h00000102, "LMS_STEP after a refused transfer");
+    host_raw(1'b0, NONSEQ, LMS_STEP_ADDR, 1'b1, WORD, 32'h00000F0F, 1'b0);
+    host_raw(1'b1, IDLE, LMS_STEP_ADDR, 1'b1, WORD, 32'h00000E0E, 1'b0);
+    host_raw(1'b1, BUSY, LMS_STEP_ADDR, 1'b1, WORD, 32'h00000D0D, 1'b0);
+    void'(host_operation(OP_BUS, 1'b1, SEQ, LOOP_GAIN_ADDR, 1'b0, WORD, 32'h0, 1'b0, 1'b1, 32'h00000C03, 32'hFFFFFFFF,
+                         "LOOP_GAIN read with SEQ"));
+    host_check(LMS_STEP_ADDR, 32'h00000102, "LMS_STEP after unselected, IDLE and BUSY writes");
+    host_read_refused(LOOP_GAIN_ADDR, 3'b001);
+    host_raw(1'b1, SEQ, LMS_STEP_ADDR, 1'b1, WORD, 32'h00000203, 1'b0);
+    host_check(LMS_STEP_ADDR, 32'h00000203, "LMS_STEP written with SEQ");
+  endfunction
+
+  function automatic void add_after_refused();
+    host_check(LOOP_GAIN_ADDR, 32'h00000C03, "LOOP_GAIN after refused transfers");
+    host_check(INT_ENABLE_ADDR, 32'h00005252 & INT_MASK, "INT_ENABLE after refused transfers");
+    host_check(phase_address(0, PHASE_TIMING), 32'h02091234, "PHASE_TIMING after refused transfers");
+    host_check(phase_address(1, PHASE_TIMING), 32'h0308A5A5, "PHASE_TIMING after refused transfers");
+    host_check(phase_address(2, PHASE_TIMING), 32'h80405A5A, "PHASE_TIMING after refused transfers");
+    host_check(STATUS_ADDR, 32'h0, "STATUS after refused transfers");
+    for (int phase = 0; phase < phase_total; phase++) begin
+      host_check(phase_address(phase, PHASE_CTRL), 32'h0, "PHASE_CTRL after refused transfers");
+    end
+  endfunction
+
+  task automatic check_sample_registers();
+    int first_slot [3];
+    int count_slot [3];
+    int later_slot [3];
+    int cleared;
+    int other;
+    int sent;
+    lanes_start(LANES_NUMBERED);
+    wait_bus(100);
+    add_sample_clear();
+    run_script();
+    sent = lane_word;
+    wait_bus(200);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
+      count_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
+      later_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
+    end
+    run_script();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (operation_result[first_slot[phase]][1:0] !== 2'(phase) || int'(operation_result[first_slot[phase]][19:2]) < sent - 12 ||
+          int'(operation_result[first_slot[phase]][19:2]) > sent + 1) begin
+        fail($sformatf("phase %0d SAMPLE_FIRST %h after a clear at word %0d", phase, operation_result[first_slot[phase]],
+                       sent));
+      end
+      if (operation_result[count_slot[phase]] == 0 || operation_result[later_slot[phase]] <= operation_result[count_slot[phase]] ||
+          operation_result[later_slot[phase]] > 32'(lane_word - sent + 12)) begin
+        fail($sformatf("phase %0d SAMPLE_COUNT %0d then %0d", phase, operation_result[count_slot[phase]],
+                       operation_result[later_slot[phase]]));
+      end
+    end
+    script_chain = 1'b1;
+    host_write(phase_address(1, SAMPLE_COUNT), 32'h0);
+    cleared = host_read(phase_address(1, SAMPLE_COUNT));
+    other   = host_read(phase_address(0, SAMPLE_COUNT));
+    run_script();
+    if (operation_result[cleared] > 4 || operation_result[other] < 10) begin
+      fail($sformatf("SAMPLE_COUNT %0d after its clear, %0d on phase 0", operation_result[cleared], operation_result[other]));
+    end
+  endtask
+
+  task automatic run_ahb_access();
+    watchdog_ns = 1.5e6;
+    bring_up();
+    add_reset_values();
+    add_global_fields();
+    add_phase_fields();
+    run_script();
+    check_channel_window();
+    add_refused();
+    run_script();
+    add_mixed_sequence();
+    run_script();
+    add_after_refused();
+    run_script();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      add_channel_read_back(phase);
+      run_script();
+    end
+    check_sample_registers();
+    host_irq(1'b0, "with no event");
+    run_script();
+    $display("longest AHB wait: %0d hclk cycles", bus_longest_wait);
+  endtask
+
+  //============================================================================
+  // Run selection
+  //============================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    // The mixer repeats every 8 words, so an even lag keeps its phase
+    void'($value$plusargs("lag=%d", lag_samples));
+    void'($value$plusargs("lag_mask=%d", lag_mask));
+    if (lag_samples % 2 != 0 || lag_samples < 0 || lag_samples > 1000) begin
+      fail($sformatf("lag of %0d samples, which must be even and at most 1000", lag_samples));
+      lag_samples = 0;
+    end
+    case (test_name)
+      "workload":      run_decoding("workload", -1, 1'b1);
+      "lagged_phases": run_decoding("workload", -1, 1'b0);
+      "offset_phases": run_decoding("offset_phases", -1, 1'b0);
+      "mixed_maps":    run_decoding("mixed_maps", 1, 1'b0);
+      "drift":         run_decoding("drift", -1, 1'b0);
+      "stream_stall":  run_stream_stall();
+      "reset_core":    run_reset_core();
+      "reset_afe":     run_reset_afe();
+      "reset_ahb":     run_reset_ahb();
+      "ahb_access":    run_ahb_access();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(10);
+    finish_run();
+  end
+
+endmodule
