@@ -323,8 +323,8 @@ change per tone). For every active tone the loop:
 #. rotates Z[k] by the phasor of the current phase estimate,
 #. slices the result to the nearest constellation point (during training
    the known PRBS9 point is used instead) and detects the phase error,
-#. adds the error shifted right by loop_kp, plus the slope, to the phase,
-   adds the error shifted right by loop_ki to the slope, and forms the
+#. adds the error shifted right by loop_ki to the slope, adds the error
+   shifted right by loop_kp and the new slope to the phase, and forms the
    phasor for the next tone of that phase.
 
 These three steps are three registered stages, and the three phases'
@@ -334,17 +334,26 @@ phasor (cosine and sine), which the loop-filter stage computes, so the
 rotate stage holds only the complex multiply. If that stage misses timing
 at the slow corner, the loop is built in polar form instead, with angle and
 magnitude from a pipelined CORDIC outside the ring, so that rotation becomes
-a subtraction. An inactive tone leaves the phase and slope unchanged.
+a subtraction. Only an active tone of weight 8 or more corrects the loop.
+Every other tone has a zero error, so the phase advances by the slope alone.
 
 A timing drift between a meter and the concentrator gives a phase that
 grows linearly with frequency, which the slope term follows across the
-sweep. Before the first tone of the next sweep, the phase that the slope
-term added over the sweep is taken back from each phase's estimate, so that
-the most negative frequency starts from the phase it had one symbol
-earlier. The ring does this in the update of the sweep's last tone and
-needs no extra stage. Without this step the estimate would carry the phase
-of the highest tone into the lowest one, an error of about 90 degrees at a
-drift of 0.25 decimated sample.
+sweep. The update of the sweep's last tone (position 255) therefore takes
+the slope back instead of adding it. With the slope v held before that
+update and S the sum of the slopes that advanced the phase at positions
+128 to 254, it sets
+
+   phase = phase + (error >>> loop_kp) - v - 2 S
+
+and adds the error shifted right by loop_ki to the slope only. The next
+sweep then starts near the phase that its lowest tone had one symbol
+earlier. The ring carries S as a third state of each phase and needs no
+extra stage. Without this step the estimate would carry the phase of the
+highest tone into the lowest one, an error of about 90 degrees at a drift
+of 0.25 decimated sample. Setting the phase back by 255 times the last
+slope instead multiplies that slope's noise by 255, and in the reference
+model it left offset_phases, mixed_maps, drift and stall uncorrectable.
 
 The LMS update adapts W[k] on every active tone. The error is the decision
 rotated back by the phase estimate minus Z[k], multiplied by the conjugate

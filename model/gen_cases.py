@@ -516,20 +516,20 @@ Its FFT is the forward DFT divided by 256. The transmitter's tone amplitude
 is 320 at the decimator output for a channel gain of one, and the AGC of each
 phase takes the largest gain code that keeps the frame's sample peak below
 30000. With this decimator scale only gain code 0 reaches that amplitude, so
-W lies near 6.4 and a tone more than 1.9 dB below the mean is limited by the
-W range (7.99998). The equalizer sweeps in frequency order and
-takes these rules:
+W lies near 6.4, well inside the range of its Q6.14 format (31.99994). The
+equalizer sweeps in frequency order and takes these rules:
 
-#. Before the first tone of a sweep, twice the sum of the slope term over
-   sweep positions 128 to 255 of the previous sweep is subtracted from the
-   loop phase. Subtracting the sum over the whole sweep undoes the
-   corrections that the integral path made at the start of that sweep, and
-   256 times the last slope carries 256 times its noise. Both variants made
-   workload phases uncorrectable in the model.
-#. Every sweep position advances the loop phase by the slope term. An
-   active tone adds its proportional and integral corrections, which come
-   from the angle between the rotated value and the decision (the training
-   point in symbols 0 and 1).
+#. Every sweep position but the last advances the loop phase by the slope
+   term. An active tone adds its proportional and integral corrections,
+   which come from the angle between the rotated value and the decision
+   (the training point in symbols 0 and 1).
+#. The last position of a sweep (255) adds its proportional correction and
+   sets the loop phase back by the slope term and by twice the sum of the
+   slope terms that advanced it over positions 128 to 254, so the next
+   sweep starts near the phase of its lowest tone. Its integral correction
+   changes only the slope. Setting the phase back by 255 times the last
+   slope carries that slope's noise 255 times, and in the model it left
+   offset_phases, mixed_maps, drift and stall uncorrectable.
 #. A tone whose weight is below 8 does not correct the loop. Tones near
    600 kHz carry little signal and the residue of the real-to-complex
    mixing, and without this rule they pull the loop off in the workload.

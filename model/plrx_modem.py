@@ -354,9 +354,6 @@ def equalize(tones, tone_map, w_initial, settings, training=None, slope_compensa
     for symbol_index, y in enumerate(tones):
         is_training = symbol_index < 2
         step = 2.0 ** -(settings["lms_train_shift"] if is_training else settings["lms_data_shift"])
-        if slope_compensation:
-            phase -= 2.0 * slope_sum
-        slope_sum = 0.0
         rotated_symbol = np.zeros(TONES, dtype=complex)
         for position in range(TONES):
             k = SWEEP_BINS[position]
@@ -373,12 +370,19 @@ def equalize(tones, tone_map, w_initial, settings, training=None, slope_compensa
                 error = np.angle(value * np.conj(decision))
                 if y[k] != 0:
                     w[k] += step * (decision - value) * UNIT / (y[k] * rotation)
-                if weight >= LOOP_WEIGHT:
-                    slope += ki * error
-                    phase += kp * error
-            phase += slope
-            if position >= TONES // 2:
-                slope_sum += slope
+                if weight < LOOP_WEIGHT:
+                    error = 0.0
+            else:
+                error = 0.0
+            if slope_compensation and position == TONES - 1:
+                phase += kp * error - slope - 2.0 * slope_sum
+                slope += ki * error
+                slope_sum = 0.0
+            else:
+                slope += ki * error
+                phase += kp * error + slope
+                if position >= TONES // 2:
+                    slope_sum += slope
         rotated_symbols.append(rotated_symbol)
     return soft, rotated_symbols, w
 

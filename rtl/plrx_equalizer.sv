@@ -507,6 +507,7 @@ module plrx_equalizer
     .in_modulation(tone_map[6][6:5]),
     .in_training  (ring_training),
     .in_reference (stage[6].training_point),
+    .in_upper     (stage[6].position[7]),
     .in_last      (stage[6].position == 8'd255),
     .in_real      (ring_real),
     .in_imag      (ring_imag),

@@ -14,6 +14,7 @@ module plrx_equalizer_ring (
   input  logic [1:0]         in_modulation,
   input  logic               in_training,
   input  logic [2:0]         in_reference,
+  input  logic               in_upper,
   input  logic               in_last,
   input  logic signed [13:0] in_real,
   input  logic signed [13:0] in_imag,
@@ -59,6 +60,7 @@ module plrx_equalizer_ring (
   logic signed [10:0] phasor_sin;
   logic [15:0]        loop_phase;
   logic [15:0]        loop_slope;
+  logic [15:0]        loop_sum;
 
   // Rotate stage output
   logic               rotate_tone;
@@ -66,15 +68,20 @@ module plrx_equalizer_ring (
   logic [1:0]         rotate_modulation;
   logic               rotate_training;
   logic [2:0]         rotate_reference;
+  logic               rotate_upper;
   logic               rotate_last;
   logic [15:0]        rotate_phase;
   logic [15:0]        rotate_slope;
+  logic [15:0]        rotate_sum;
 
   // Slice stage output
   logic [15:0]        slice_step;
   logic [15:0]        slice_integral;
   logic [15:0]        slice_base_phase;
   logic [15:0]        slice_slope;
+  logic [15:0]        slice_sum;
+  logic               slice_accumulate;
+  logic               slice_clear;
 
   //============================================================================
   // Rotate: complex multiply by the conjugate phasor
@@ -103,9 +110,11 @@ module plrx_equalizer_ring (
       rotate_modulation <= '0;
       rotate_training   <= 1'b0;
       rotate_reference  <= '0;
+      rotate_upper      <= 1'b0;
       rotate_last       <= 1'b0;
       rotate_phase      <= '0;
       rotate_slope      <= '0;
+      rotate_sum        <= '0;
     end else begin
       rotated_real      <= product_real[25:11];
       rotated_imag      <= product_imag[25:11];
@@ -114,9 +123,11 @@ module plrx_equalizer_ring (
       rotate_modulation <= in_modulation;
       rotate_training   <= in_training;
       rotate_reference  <= in_reference;
+      rotate_upper      <= in_upper;
       rotate_last       <= in_last;
       rotate_phase      <= loop_phase;
       rotate_slope      <= loop_slope;
+      rotate_sum        <= loop_sum;
     end
   end
 
@@ -213,9 +224,10 @@ module plrx_equalizer_ring (
                        ? (integral_term[point[1:0]][15:0] ^ {16{detect_negate}})
                        : 16'd0;
 
-  // Phase advance known before the error: the slope between tones, or on the
-  // last tone of a sweep 255 slopes taken back, so the next sweep starts from
-  // the first tone's phase on the line that the loop has fitted
+  // Phase advance known before the error: the slope between tones. The last
+  // tone of a sweep instead takes back its slope and twice the slope advances
+  // of positions 128 to 254, so the next sweep starts near the lowest tone's
+  // phase. A multiple of the last slope alone would carry its noise 255 times.
   logic [15:0] base_advance;
   logic [15:0] base_phase;
 
@@ -223,7 +235,7 @@ module plrx_equalizer_ring (
     if (!rotate_tone) begin
       base_advance = 16'd0;
     end else if (rotate_last) begin
-      base_advance = rotate_slope - (rotate_slope << 8);
+      base_advance = 16'd0 - rotate_slope - (rotate_sum << 1);
     end else begin
       base_advance = rotate_slope;
     end
@@ -238,12 +250,18 @@ module plrx_equalizer_ring (
       slice_integral     <= '0;
       slice_base_phase   <= '0;
       slice_slope        <= '0;
+      slice_sum          <= '0;
+      slice_accumulate   <= 1'b0;
+      slice_clear        <= 1'b0;
     end else begin
       decision           <= point;
       slice_step         <= phase_step;
       slice_integral     <= integral_step;
       slice_base_phase   <= base_phase;
       slice_slope        <= rotate_slope;
+      slice_sum          <= rotate_sum;
+      slice_accumulate   <= rotate_tone && rotate_upper && !rotate_last;
+      slice_clear        <= rotate_tone && rotate_last;
     end
   end
 
@@ -252,9 +270,20 @@ module plrx_equalizer_ring (
   //============================================================================
   logic [15:0] next_phase;
   logic [15:0] next_slope;
+  logic [15:0] next_sum;
 
   assign next_phase = slice_base_phase + slice_step;
   assign next_slope = slice_slope + slice_integral;
+
+  always_comb begin
+    if (slice_clear) begin
+      next_sum = 16'd0;
+    end else if (slice_accumulate) begin
+      next_sum = slice_sum + next_slope;
+    end else begin
+      next_sum = slice_sum;
+    end
+  end
 
   logic [1:0]         quadrant;
   logic [6:0]         offset;
@@ -276,16 +305,19 @@ module plrx_equalizer_ring (
       phasor_sin     <= START_SIN;
       loop_phase     <= '0;
       loop_slope     <= '0;
+      loop_sum       <= '0;
     end else if (next_restart) begin
       phasor_cos     <= START_COS;
       phasor_sin     <= START_SIN;
       loop_phase     <= '0;
       loop_slope     <= '0;
+      loop_sum       <= '0;
     end else begin
       phasor_cos     <= table_cos;
       phasor_sin     <= table_sin;
       loop_phase     <= next_phase;
       loop_slope     <= next_slope;
+      loop_sum       <= next_sum;
     end
   end
 

@@ -251,28 +251,38 @@ which reads one unit (0.006 degree) low.
 ---------------
 
 With e_p = e >>> kp and e_i = e >>> ki, every tone of a served symbol
-updates its phase's state as follows:
+updates its phase's state as follows, where S is the sum of the slopes
+after their update at positions 128 to 254 of the sweep:
 
 - slope: ν ← ν + e_i;
 - phase, tones 0 to 254: θ ← θ + ν + e_i + e_p;
-- phase, tone 255: θ ← θ - 255ν + e_p.
+- phase, tone 255: θ ← θ - ν - 2S + e_p;
+- sum: S ← S + ν + e_i at positions 128 to 254, S ← 0 at position 255.
 
 The slice stage registers the phase step (e_p + e_i, or e_p alone on tone
-255) and e_i, so the loop-filter stage adds two words before its table. An
-inactive tone has e = 0, so the phase advances by the slope alone. The
-first tone of a first training symbol (kind 0) starts from θ = 0, ν = 0. The
-loop-filter stage sees the next slot of the same phase one stage ahead and
-loads this start state there, so the rotate stage needs no multiplexer.
+255) and e_i, so the loop-filter stage adds two words before its table. S
+travels around the ring with θ and ν. The loop-filter stage adds the new
+slope to it beside the phase path, and the slice stage of tone 255 forms
+-ν - 2S where the other tones take ν. An inactive tone has e = 0, so the
+phase advances by the slope alone. The first tone of a first training
+symbol (kind 0) starts from θ = 0, ν = 0, S = 0. The loop-filter stage sees
+the next slot of the same phase one stage ahead and loads this start state
+there, so the rotate stage needs no multiplexer.
 
-The last-tone rule takes the phase back along the fitted line, so the next
-sweep starts at the phase the loop holds for tone position 0. It replaces
-the subtraction of the slope accumulated over the sweep. The loop corrects a
-phase step mainly through an excursion of the slope, whose sum over the
-sweep is then the step itself, so that subtraction undid every correction of
-the start phase. Under the testbench's timing drift (0.05 degree per tone
-more every symbol) it let the start error grow to 29 degrees by the third
-symbol and gave 3,193 wrong decisions in six data symbols. With the line rule
-there were none, and the worst error was 16.8 degrees.
+The last-tone rule takes back the phase that the slope added over the
+sweep, measured by the upper half of the sweep, so the next sweep starts
+near the phase that its lowest tone had one symbol earlier. Two other forms
+were tried. Subtracting the sum of the slopes over the whole sweep undid
+the corrections of the start phase, because the loop corrects a phase step
+mainly through an excursion of the slope. Under the unit testbench's timing
+drift it gave 3,193 wrong decisions in six data symbols. Setting the phase
+back by 255 times the last slope passed the unit testbench, which has no
+noise, but carries that slope's noise 255 times. With the generated cases
+of the top-level testbench it moved the start phase of a sweep by up to 90
+degrees (mixed_maps, slope -0.41 degree per tone after the first training
+symbol), so offset_phases, mixed_maps and stall were uncorrectable. With
+the rule above the unit testbench has no wrong decision and a worst error
+of 15.5 degrees, and every case of the top-level testbench decodes.
 
 5.3 Ring timing
 ---------------
@@ -320,6 +330,31 @@ The block's settings aim at the whole period by the estimate of synthesis,
 and synthesis spends the time left on area, so the ring's arithmetic is
 built slower than it can be and its slack at these settings does not follow
 its depth. The error path, which is now short, has slack at both settings.
+
+The slope sum of the last-tone rule (section 5.2) adds 48 flip-flops and
+about 250 cells. The unit was synthesized again with it, with the results
+in this table, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Registers
+     - Block settings
+     - Aim 0.85
+   * - Rotate (rotated_real, rotated_imag)
+     - -0.646
+     - +0.655
+   * - Slice (slice_step)
+     - -0.323
+     - +0.795
+   * - Loop filter (phasor_cos, phasor_sin)
+     - -0.254
+     - +0.640
+   * - Slope sum (loop_sum)
+     - +1.120
+     - +1.996
+
 No unit synthesis was placed.
 
 6. LMS Update
@@ -406,5 +441,5 @@ Verilator and in the four-state simulator (seed 1).
 Not covered by the bench: noise, a host W write during a sweep, a frame
 restart in the middle of a running loop, two queued symbols of one phase,
 the effect of the one's-complement and truncation biases over long frames,
-and agreement with the reference model, whose loop uses the sum of slopes
-and an exact angle detector.
+and bit agreement with the reference model, whose loop has the same rules
+but an exact angle detector and floating-point arithmetic.
