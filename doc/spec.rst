@@ -807,13 +807,16 @@ east end of B1.
 ========
 
 Every flop is a scan flop, in 8 chains of balanced length driven by
-scan_clk through the three root multiplexers. Chains 0 to 5 hold clk_core
-flops only. Chain 6 starts with every afe_clk flop and chain 7 with every
-hclk flop, and each is completed with clk_core flops behind a lockup latch,
-so that all 8 chains are within one flop of the same length. No chain
+scan_clk through the three root multiplexers. Chain 0 starts with every
+afe_clk flop and chain 1 with every hclk flop, and each is completed with
+clk_core flops behind a lockup latch. Chains 2 to 7 hold clk_core flops
+only, and all 8 chains are within one flop of the same length. No chain
 crosses a domain except through a lockup latch, which is transparent while
 scan_clk is low and so holds the last bit of the earlier segment for half a
-period.
+period. Chain 0 also holds the four falling-edge lane capture flops, and
+each rising-to-falling link passes its bit in half a period, so chain 0
+shifts in four cycles fewer than its length. The tester takes each chain's
+shift count from the chain order that the layout flow writes.
 
 Clock gates are sg13g2_slgcp_1 behind ``plrx_clock_gate``, with scan_en on
 their test input, so that every gated register shifts. While scan_en is 1
