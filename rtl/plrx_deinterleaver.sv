@@ -151,10 +151,14 @@ module plrx_deinterleaver (
     frame_closes = block_ends && ((base_taken + 8'd1) == cfg_frame_blocks[record_phase]);
 
     // Values placed in an 18-nibble view of the packing register
+    // Nibbles are written at constant indices, because a variable-offset write
+    // is emitted by Yosys as a negative-offset select, which Verilator reads as 0.
     extended = {8'd0, pack[record_phase]};
-    for (int i = 0; i < 3; i++) begin
-      if (2'(i) < take_count) begin
-        extended[4 * (5'(base_position[3:0]) + 5'(i)) +: 4] = record_value[i];
+    for (int n = 0; n < 18; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        if ((2'(i) < take_count) && (5'(n) == 5'(base_position[3:0]) + 5'(i))) begin
+          extended[4 * n +: 4] = record_value[i];
+        end
       end
     end
     word_full = (5'(base_position[3:0]) + 5'(take_count)) >= 5'd16;
