@@ -314,6 +314,12 @@ the falling edge. afe_frame is 1 at both edges of period j = 0 of every
 word and 0 at the other eight edges. All three data lanes are word aligned
 to the one frame lane.
 
+A word is delivered only if afe_frame was 1 at both edges of its period 0
+and 0 at every other edge of the word. afe_frame at both edges of a later
+period restarts the word there and drops the partial one. afe_frame at
+only one edge of a period drops the word in progress, and no word is
+delivered until the next period in which both edges carry afe_frame.
+
 The gain code g tells the gain that the AFE applied. Codes 0 to 7 mean a
 gain of 2^g (6.02 g dB). Codes 8 to 15 are treated as 7. The decimator
 compensates the gain as x = sample * 2^(7-g), a 23-bit signed value.
@@ -373,7 +379,9 @@ on. The stream fields are given in this table.
 A word is transferred at a rising edge of clk_core at which dec_valid and
 dec_ready are both 1. While dec_valid is 1 and dec_ready is 0, dec_data,
 dec_keep, dec_phase, dec_last and dec_error hold their values and dec_valid
-stays 1. dec_valid does not depend combinationally on dec_ready. Words of
+stays 1. While dec_valid is 0 they keep the values of the last word
+offered, or their reset values before the first word. dec_valid does not
+depend combinationally on dec_ready. Words of
 different blocks never interleave, and a partial block is never sent.
 
 Blocks of one phase leave in frame order. Blocks of different phases leave
