@@ -92,11 +92,13 @@ CASES = [
     {
         "name": "drift",
         "tones": "8PSK, 256",
-        "purpose": ("A 150 ppm clock offset moves the sampling by 0.33 decimated sample over the "
-                    "frame, with the matching carrier offset. The model fails this case "
+        "purpose": ("A 150 ppm clock offset moves the sampling by 0.36 decimated sample over the "
+                    "frame, with the matching carrier offset, and a cyclic prefix of 48 samples, so "
+                    "the decimator skips 40 samples of every symbol period. The model fails this case "
                     "(uncorrectable) when the slope compensation at each sweep start is left out."),
         "phases": [
             {"pattern": uniform_pattern(modem.PSK8), "blocks": 1, "start_offset": 20, "seed": 401,
+             "prefix_length": 48,
              "channel": mild(8, 0.10, [(0.0, 1.0), (1.2, 0.20)], snr_db=28.0, ppm=150.0)},
             None,
             None,
@@ -105,14 +107,18 @@ CASES = [
     {
         "name": "stall",
         "tones": "8PSK, 256",
-        "purpose": ("Three blocks on one phase for the stream-stall run. With dec_ready low for 2 ms "
-                    "from the end of block 0 the phase has no free half when block 2 begins, so "
-                    "block 2 is dropped whole and blocks 0 and 1 are delivered intact."),
+        "purpose": ("Three blocks on each of phases 0 and 1 for the stream-stall run. With dec_ready "
+                    "low for 1.5 ms from before the end of block 0, phase 1 has no free half when its "
+                    "block 2 begins, so that block is dropped whole and blocks 0 and 1 are delivered "
+                    "intact. Phase 0 starts 290 samples later, so its block 2 begins after the stall "
+                    "in the half that its block 0 has released, and all three of its blocks are "
+                    "delivered."),
         "phases": [
-            None,
-            None,
+            {"pattern": uniform_pattern(modem.PSK8), "blocks": 3, "start_offset": 300, "seed": 502,
+             "channel": mild(10, 0.45, [(0.0, 1.0), (1.3, 0.20j)], snr_db=28.0)},
             {"pattern": uniform_pattern(modem.PSK8), "blocks": 3, "start_offset": 10, "seed": 501,
              "channel": mild(9, 0.25, [(0.0, 1.0), (0.9, -0.20)], snr_db=28.0)},
+            None,
         ],
     },
 ]
@@ -128,17 +134,17 @@ def noise_sigma(snr_db, taps):
     return float(np.sqrt(tone_power * modem.TONES / (energy * 10 ** (snr_db / 10.0))))
 
 
-def receive(words, start_offset, symbols, taps=None):
+def receive(words, start_offset, symbols, taps=None, prefix_length=modem.DEFAULT_PREFIX):
     filter_taps = None if taps is None else modem.decimator_taps(taps)
-    return modem.fft_symbols(modem.decimate(words, filter_taps), start_offset, symbols)
+    return modem.fft_symbols(modem.decimate(words, filter_taps), start_offset, symbols, prefix_length)
 
 
-def channel_knowledge(signal, origin, channel, words, start_offset, symbols, transmitted, seed, gain):
+def channel_knowledge(signal, origin, channel, words, start_offset, symbols, transmitted, seed, gain, prefix):
     """Per-tone response, distortion and noise, from a clean and a noise-only pass."""
     # static channel: no noise, clock offset or carrier drift
     clean = dict(channel, noise_sigma=0.0, ppm=0.0, carrier_hz=0.0, wander=0.0)
     tones = receive(modem.channel_afe(signal, origin, clean, words, np.random.default_rng(seed))[0],
-                    start_offset, symbols)
+                    start_offset, symbols, prefix_length=prefix)
     response = np.zeros(modem.TONES, dtype=complex)
     for index in range(2):
         used = transmitted[index] != 0
@@ -148,7 +154,8 @@ def channel_knowledge(signal, origin, channel, words, start_offset, symbols, tra
 
     quiet = modem.channel_afe(np.zeros(4, dtype=complex), -1e6, dict(channel, gain=gain), words,
                               np.random.default_rng(seed + 1))[0]
-    noise = np.mean([np.abs(tone) ** 2 for tone in receive(quiet, start_offset, symbols)], axis=0)
+    noise = np.mean([np.abs(tone) ** 2 for tone in receive(quiet, start_offset, symbols, prefix_length=prefix)],
+                    axis=0)
     return response, distortion, noise
 
 
@@ -190,7 +197,7 @@ def build_phase(phase, spec, words=None):
     afe, gain = modem.channel_afe(signal, origin, channel, words, np.random.default_rng(spec["seed"] + 11))
     channel["gain"] = gain
     response, distortion, noise = channel_knowledge(signal, origin, channel, words, spec["start_offset"],
-                                                    count, symbols, spec["seed"] + 7, gain)
+                                                    count, symbols, spec["seed"] + 7, gain, prefix)
     tone_map, sinr = tone_map_bytes(spec["pattern"], response, distortion, noise)
     w_words = []
     for k in range(modem.TONES):
@@ -207,7 +214,7 @@ def build_phase(phase, spec, words=None):
 
 def check_phase(built, slope_compensation=True, taps=None):
     """Receive the AFE words with the model and compare with the transmitted bytes."""
-    tones = receive(built["afe"], built["spec"]["start_offset"], built["count"], taps)
+    tones = receive(built["afe"], built["spec"]["start_offset"], built["count"], taps, built["prefix"])
     w_initial = [modem.word_to_w(*pair) for pair in built["w_words"]]
     soft, rotated, _ = modem.equalize(tones, built["tone_map"], w_initial, SETTINGS,
                                       slope_compensation=slope_compensation)

@@ -66,6 +66,7 @@ module plrx_tb;
   localparam int LANES_IDLE     = 0;
   localparam int LANES_CASE     = 1;
   localparam int LANES_NUMBERED = 2;
+  localparam int LANES_PATTERN  = 3;
 
   // Loop bounds held in variables, so that loops around host sequences are
   // not unrolled into the compiled bench
@@ -365,6 +366,16 @@ module plrx_tb;
     return 20'h00000;
   endfunction
 
+  // Pattern periods, each with its frame and data bits at the rising and the
+  // falling edge: frame {rise, fall}, data {lane 2 rise, lane 2 fall, ...}
+  localparam int PATTERN_PERIODS = 64;
+
+  logic [1:0]  pattern_frame [PATTERN_PERIODS];
+  logic [5:0]  pattern_data  [PATTERN_PERIODS];
+  int          pattern_length = 0;
+  int          pattern_index  = 0;
+  int          lane_last_word = 0;
+
   initial begin
     afe_clk   = 1'b0;
     afe_frame = 1'b0;
@@ -380,8 +391,18 @@ module plrx_tb;
       end
 
       #(LANE_QUARTER_NS);
-      for (int phase = 0; phase < phase_total; phase++) begin
-        afe_data[phase] = lane_framing ? lane_value[phase][18 - 2 * lane_pair] : 1'b0;
+      if (lane_mode == LANES_PATTERN) begin
+        afe_frame = (pattern_index < pattern_length) && pattern_frame[pattern_index][0];
+        for (int phase = 0; phase < phase_total; phase++) begin
+          afe_data[phase] = (pattern_index < pattern_length) && pattern_data[pattern_index][2 * phase];
+        end
+        if (pattern_index < pattern_length) begin
+          pattern_index++;
+        end
+      end else begin
+        for (int phase = 0; phase < phase_total; phase++) begin
+          afe_data[phase] = lane_framing ? lane_value[phase][18 - 2 * lane_pair] : 1'b0;
+        end
       end
 
       #(LANE_QUARTER_NS);
@@ -390,11 +411,15 @@ module plrx_tb;
       #(LANE_QUARTER_NS);
       lane_pair = (lane_pair == 9) ? 0 : lane_pair + 1;
       if (lane_pair == 0) begin
+        if (lane_framing && lane_mode != LANES_PATTERN) begin
+          lane_last_word = lane_word;
+        end
         if (lane_framing && lane_request == lane_mode) begin
           lane_word++;
         end else begin
           lane_mode = lane_request;
           lane_word = (lane_mode == LANES_NUMBERED) ? 1 : 0;
+          pattern_index = 0;
         end
         lane_framing    = (lane_mode != LANES_IDLE);
         lane_next_whole = lane_word;
@@ -402,9 +427,16 @@ module plrx_tb;
           lane_value[phase] = lane_word_value(phase, lane_word);
         end
       end
-      afe_frame = lane_framing && (lane_pair == 0);
-      for (int phase = 0; phase < phase_total; phase++) begin
-        afe_data[phase] = lane_framing ? lane_value[phase][19 - 2 * lane_pair] : 1'b0;
+      if (lane_mode == LANES_PATTERN) begin
+        afe_frame = (pattern_index < pattern_length) && pattern_frame[pattern_index][1];
+        for (int phase = 0; phase < phase_total; phase++) begin
+          afe_data[phase] = (pattern_index < pattern_length) && pattern_data[pattern_index][2 * phase + 1];
+        end
+      end else begin
+        afe_frame = lane_framing && (lane_pair == 0);
+        for (int phase = 0; phase < phase_total; phase++) begin
+          afe_data[phase] = lane_framing ? lane_value[phase][19 - 2 * lane_pair] : 1'b0;
+        end
       end
     end
   end
@@ -412,6 +444,11 @@ module plrx_tb;
   task automatic lanes_start(input int mode);
     lane_request = mode;
     wait (lane_framing && lane_mode == mode);
+  endtask
+
+  task automatic lanes_stop();
+    lane_request = LANES_IDLE;
+    wait (!lane_framing);
   endtask
 
   //============================================================================
@@ -898,6 +935,8 @@ module plrx_tb;
   // Registers after a frame that ended normally
   task automatic check_frame_end(input int corrected_expected);
     int corrected;
+    int corrected_after;
+    int corrected_last;
     int blocks;
     int errored;
     blocks  = expected_blocks(1'b0);
@@ -912,17 +951,28 @@ module plrx_tb;
     for (int phase = 0; phase < phase_total; phase++) begin
       host_check(phase_address(phase, LOST_COUNT), 32'h0, "LOST_COUNT");
     end
+
+    // Each counter clears alone
     host_write(BLOCK_COUNT_ADDR, 32'h0);
     host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT after a write");
+    corrected_after = host_read(CORRECTED_COUNT_ADDR);
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT after clearing BLOCK_COUNT");
+    host_write(UNCORRECTABLE_COUNT_ADDR, 32'h0);
+    host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT after a write");
+    corrected_last = host_read(CORRECTED_COUNT_ADDR);
     host_write(CORRECTED_COUNT_ADDR, 32'hFFFFFFFF);
     host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT after a write");
-    host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT after clearing the others");
     run_script();
     $display("CORRECTED_COUNT %0d", operation_result[corrected]);
     if (corrected_expected >= 0 && operation_result[corrected] !== 32'(corrected_expected)) begin
       fail($sformatf("CORRECTED_COUNT %0d, expected %0d", operation_result[corrected], corrected_expected));
     end else if (operation_result[corrected] > 32'(blocks)) begin
       fail($sformatf("CORRECTED_COUNT %0d above the block count", operation_result[corrected]));
+    end
+    if (operation_result[corrected_after] !== operation_result[corrected] ||
+        operation_result[corrected_last] !== operation_result[corrected]) begin
+      fail($sformatf("CORRECTED_COUNT %0d, then %0d after clearing BLOCK_COUNT and %0d after clearing UNCORRECTABLE_COUNT",
+                     operation_result[corrected], operation_result[corrected_after], operation_result[corrected_last]));
     end
   endtask
 
@@ -1054,20 +1104,21 @@ module plrx_tb;
   // Stream stall
   //============================================================================
   localparam int  STALL_START_WORD = 8000;
-  localparam real STALL_NS         = 2.0e6;
+  localparam real STALL_NS         = 1.5e6;
 
   task automatic run_stream_stall();
     int stall_phase;
     int slot;
 
     load_case("stall");
-    stall_phase = 2;
+    stall_phase = 1;
     watchdog_ns = 1.5e6 + 1.3 * afe_count * 10 * AFE_PERIOD_NS;
 
-    // Blocks 0 and 1 wait in the two halves, so block 2 finds none free
+    // Blocks 0 and 1 of phase 1 wait in the two halves, so its block 2 finds
+    // none free. Phase 0 starts later and must lose nothing.
     expected_count[stall_phase] = 2 * BLOCK_WORDS;
     bring_up();
-    configure_case(32'h00000040);
+    configure_case(32'h00000020);
     stream_compare = 1'b1;
     lanes_start(LANES_CASE);
 
@@ -1075,14 +1126,14 @@ module plrx_tb;
     @(posedge clk_core);
     #(DRIVE_NS);
     dec_ready = 1'b0;
-    if (received_count[stall_phase] != 0) begin
-      fail("block 0 sent before the stall began");
+    if (received_count[0] != 0 || received_count[1] != 0) begin
+      fail("a block was sent before the stall began");
     end
     #(STALL_NS);
     @(posedge clk_core);
     #(DRIVE_NS);
     dec_ready = 1'b1;
-    $display("stall of %0.0f ns, %0d cycles with a word held", STALL_NS, stall_cycles);
+    $display("stall of %0.0f ns, %0d cycles with a word held, AFE word %0d", STALL_NS, stall_cycles, lane_word);
     if (stall_cycles == 0) begin
       fail("no word was offered during the stall");
     end
@@ -1092,22 +1143,30 @@ module plrx_tb;
       wait_core(1000);
     end
     wait_core(12000);
-    $display("phase %0d: %0d stream words", stall_phase, received_count[stall_phase]);
+    $display("phase 0: %0d stream words, phase 1: %0d stream words", received_count[0], received_count[1]);
 
     host_check(phase_address(stall_phase, LOST_COUNT), 32'h1, "LOST_COUNT of the stalled phase");
     host_check(phase_address(0, LOST_COUNT), 32'h0, "LOST_COUNT of phase 0");
-    host_check(phase_address(1, LOST_COUNT), 32'h0, "LOST_COUNT of phase 1");
-    host_check(STATUS_ADDR, 32'h00000400, "STATUS sticky flags after the stall", 32'hFFFFFFC0);
-    host_check(INT_STATUS_ADDR, 32'h00000040, "INT_STATUS lost_block after the stall", 32'h00017770);
-    host_check(BLOCK_COUNT_ADDR, 32'h2, "BLOCK_COUNT with a dropped block");
+    host_check(phase_address(2, LOST_COUNT), 32'h0, "LOST_COUNT of phase 2");
+    host_check(STATUS_ADDR, 32'h00000200, "STATUS sticky flags after the stall", 32'hFFFFFFC0);
+    host_check(INT_STATUS_ADDR, 32'h00000021, "INT_STATUS after the stall", 32'h00017771);
+    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT with a dropped block");
     host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT");
     host_irq(1'b1, "with lost_block enabled");
-    host_write(INT_STATUS_ADDR, 32'h00000040);
+    host_write(INT_STATUS_ADDR, 32'h00000020);
     host_check(INT_STATUS_ADDR, 32'h0, "INT_STATUS after clearing lost_block", 32'h00000070);
     host_irq(1'b0, "after clearing lost_block");
     host_check(STATUS_ADDR, 32'h0, "STATUS after clearing lost_block", 32'h00000700);
     host_write(phase_address(stall_phase, LOST_COUNT), 32'h0);
     host_check(phase_address(stall_phase, LOST_COUNT), 32'h0, "LOST_COUNT after a write");
+
+    // Each counter clears alone
+    host_write(CORRECTED_COUNT_ADDR, 32'h0);
+    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT after clearing CORRECTED_COUNT");
+    host_write(UNCORRECTABLE_COUNT_ADDR, 32'h0);
+    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT after clearing UNCORRECTABLE_COUNT");
+    host_write(BLOCK_COUNT_ADDR, 32'h0);
+    host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT after a write");
     slot = host_read(STATUS_ADDR);
     run_script();
     $display("STATUS at the end %h", operation_result[slot]);
@@ -1136,31 +1195,36 @@ module plrx_tb;
     end
   endfunction
 
-  // SAMPLE_FIRST must be one of the first two words that start after the
-  // release, because the synchronizers may miss the first one
+  // Delivery restarts at the first whole word that starts after both sides
+  // of the FIFO are out of reset. Every release is placed just after the
+  // start of a word, so that the next word starts at least 150 ns after it.
+  // The lanes stop before the registers are read, so the count is exact.
+  int release_pair = 3;
+
+  task automatic release_point();
+    wait (lane_framing && lane_pair == release_pair);
+  endtask
+
   task automatic check_sample_first(input int first_whole, input string what);
     int first_slot [3];
     int count_slot [3];
-    int number;
-    int elapsed;
+    int sent;
+    lanes_stop();
+    sent = lane_last_word - first_whole + 1;
+    wait_bus(20);
     for (int phase = 0; phase < phase_total; phase++) begin
       first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
       count_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
     end
     run_script();
-    elapsed = lane_word - first_whole;
     for (int phase = 0; phase < phase_total; phase++) begin
-      number = int'(operation_result[first_slot[phase]][19:2]);
-      if (operation_result[first_slot[phase]][31:20] !== 12'h0 || operation_result[first_slot[phase]][1:0] !== 2'(phase)) begin
-        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h is not a whole word of the phase", what, phase,
-                       operation_result[first_slot[phase]]));
-      end else if (number < first_whole || number > first_whole + 1) begin
-        fail($sformatf("%s: phase %0d SAMPLE_FIRST is word %0d, expected %0d or %0d", what, phase, number,
-                       first_whole, first_whole + 1));
+      if (operation_result[first_slot[phase]] !== {12'h0, numbered_word(phase, first_whole)}) begin
+        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h, expected word %0d (%h)", what, phase,
+                       operation_result[first_slot[phase]], first_whole, numbered_word(phase, first_whole)));
       end
-      if (operation_result[count_slot[phase]] > 32'(elapsed) || operation_result[count_slot[phase]] + 10 < 32'(elapsed)) begin
-        fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d with %0d words sent", what, phase,
-                       operation_result[count_slot[phase]], elapsed));
+      if (operation_result[count_slot[phase]] !== 32'(sent)) begin
+        fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d, expected %0d (words %0d to %0d)", what, phase,
+                       operation_result[count_slot[phase]], sent, first_whole, lane_last_word));
       end
     end
   endtask
@@ -1215,6 +1279,7 @@ module plrx_tb;
 
     // Release between edges, then back-to-back transfers as soon as the
     // slave must serve them
+    release_point();
     @(posedge clk_core);
     #(2.9);
     rst_core_n  = 1'b1;
@@ -1272,6 +1337,7 @@ module plrx_tb;
     host_check(STATUS_ADDR, 32'h2, "phase 0 state during the AFE reset", 32'h3);
     run_script();
 
+    release_point();
     #(4.1);
     afe_rst_n   = 1'b1;
     first_whole = lane_next_whole;
@@ -1352,16 +1418,26 @@ module plrx_tb;
       repeat (delay) @(posedge hclk);
       #(DRIVE_NS);
       hresetn = 1'b0;
-      wait_bus(3);
+      wait_bus(delay % 4);
 
-      // Release together with the first address phase
+      // Release together with the first address phase, after one to four
+      // cycles of reset, so that the first transfer can meet the acknowledge
+      // of the cut write
       @(posedge hclk);
       #(DRIVE_NS);
       hresetn = 1'b1;
+      // The first transfer is a read of another register or a write, so that
+      // a response left over from the cut write cannot pass for it
       script_chain = 1'b1;
-      first_read = host_read(target);
-      host_check(ID_ADDR, ID_VALUE, "ID in the first transfer after hresetn");
-      host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+      if (delay % 2 == 0) begin
+        host_check(ID_ADDR, ID_VALUE, "ID in the first transfer after hresetn");
+        first_read = host_read(target);
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+      end else begin
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+        first_read = host_read(target);
+        host_check(ID_ADDR, ID_VALUE, "ID after hresetn");
+      end
       host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay), "LMS_STEP written right after hresetn");
       for (int slot = 0; slot < kept_total; slot++) begin
         void'(host_read(kept_address[slot]));
@@ -1374,9 +1450,9 @@ module plrx_tb;
       end
       kept_value[target_slot] = operation_result[first_read];
       for (int slot = 0; slot < kept_total; slot++) begin
-        if (operation_result[first_read + 4 + slot] !== kept_value[slot]) begin
+        if (operation_result[first_read + 3 + slot] !== kept_value[slot]) begin
           fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h", target, kept_address[slot],
-                         operation_result[first_read + 4 + slot], kept_value[slot]));
+                         operation_result[first_read + 3 + slot], kept_value[slot]));
         end
       end
     end
@@ -1691,6 +1767,155 @@ module plrx_tb;
     end
   endtask
 
+  //============================================================================
+  // Framing of malformed words
+  //============================================================================
+  localparam logic [1:0] FRAME_NONE = 2'b00;
+  localparam logic [1:0] FRAME_FALL = 2'b01;
+  localparam logic [1:0] FRAME_RISE = 2'b10;
+  localparam logic [1:0] FRAME_BOTH = 2'b11;
+
+  int pattern_seed = 1;
+
+  function automatic void pattern_add(input logic [1:0] frame, input int periods = 1);
+    logic [31:0] mix;
+    for (int period = 0; period < periods; period++) begin
+      mix = 32'(pattern_seed) * 32'h9E3779B1;
+      mix = mix ^ (mix >> 15);
+      pattern_frame[pattern_length] = frame;
+      pattern_data[pattern_length]  = mix[21:16];
+      pattern_length++;
+      pattern_seed++;
+    end
+  endfunction
+
+  // A whole word: a frame pair, then nine periods without a frame
+  function automatic void pattern_word();
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 9);
+  endfunction
+
+  // Words that the framing rules of the interface deliver from the pattern
+  function automatic int pattern_expected(output logic [19:0] first [3]);
+    int          count;
+    int          index;
+    bit          aligned;
+    logic [19:0] word [3];
+    count   = 0;
+    index   = 0;
+    aligned = 1'b0;
+    for (int phase = 0; phase < 3; phase++) begin
+      first[phase] = 20'h0;
+      word[phase]  = 20'h0;
+    end
+    for (int period = 0; period < pattern_length; period++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        word[phase] = {word[phase][17:0], pattern_data[period][2 * phase + 1], pattern_data[period][2 * phase]};
+      end
+      if (pattern_frame[period] == FRAME_BOTH) begin
+        aligned = 1'b1;
+        index   = 0;
+      end else if (pattern_frame[period] != FRAME_NONE) begin
+        aligned = 1'b0;
+      end else if (aligned) begin
+        index++;
+        if (index == 9) begin
+          if (count == 0) begin
+            first = word;
+          end
+          count++;
+          aligned = 1'b0;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Sends the pattern from idle lanes and checks the words delivered to every
+  // phase with SAMPLE_FIRST and SAMPLE_COUNT
+  task automatic check_pattern(input string what);
+    logic [19:0] first [3];
+    int          count;
+    int          first_slot [3];
+    int          count_slot [3];
+    count = pattern_expected(first);
+    add_sample_clear();
+    run_script();
+    lanes_start(LANES_PATTERN);
+    wait (pattern_index == pattern_length);
+    lanes_stop();
+    wait_bus(20);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
+      count_slot[phase] = host_read(phase_address(phase, SAMPLE_COUNT));
+    end
+    run_script();
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (operation_result[count_slot[phase]] !== 32'(count)) begin
+        fail($sformatf("framing, %s: phase %0d SAMPLE_COUNT %0d, expected %0d", what, phase,
+                       operation_result[count_slot[phase]], count));
+      end else if (count > 0 && operation_result[first_slot[phase]] !== {12'h0, first[phase]}) begin
+        fail($sformatf("framing, %s: phase %0d SAMPLE_FIRST %h, expected %h", what, phase,
+                       operation_result[first_slot[phase]], first[phase]));
+      end
+    end
+    pattern_length = 0;
+  endtask
+
+  task automatic check_framing();
+    // Frame at one edge of the last period
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 8);
+    pattern_add(FRAME_RISE);
+    pattern_word();
+    check_pattern("frame at the rising edge of period 9");
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 8);
+    pattern_add(FRAME_FALL);
+    pattern_word();
+    check_pattern("frame at the falling edge of period 9");
+
+    // Frame at one edge of period 0
+    pattern_add(FRAME_RISE);
+    pattern_add(FRAME_NONE, 9);
+    pattern_add(FRAME_FALL);
+    pattern_add(FRAME_NONE, 9);
+    pattern_word();
+    check_pattern("frame at one edge of period 0");
+
+    // A frame pair inside a word restarts it there
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 4);
+    pattern_word();
+    pattern_add(FRAME_NONE, 3);
+    check_pattern("frame pair at period 5");
+    pattern_add(FRAME_BOTH);
+    pattern_word();
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 8);
+    pattern_word();
+    check_pattern("frame pairs at periods 1 and 9");
+
+    // One edge inside a word drops it until the next frame pair
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 3);
+    pattern_add(FRAME_RISE);
+    pattern_add(FRAME_NONE, 10);
+    pattern_add(FRAME_BOTH);
+    pattern_add(FRAME_NONE, 5);
+    pattern_add(FRAME_FALL);
+    pattern_add(FRAME_NONE, 3);
+    pattern_word();
+    check_pattern("frame at one edge of periods 4 and 6");
+
+    // A whole word, then one edge where the next word would begin
+    pattern_word();
+    pattern_add(FRAME_RISE);
+    pattern_add(FRAME_NONE, 9);
+    pattern_word();
+    check_pattern("frame at one edge after a whole word");
+  endtask
+
   task automatic run_ahb_access();
     watchdog_ns = 1.5e6;
     bring_up();
@@ -1709,6 +1934,7 @@ module plrx_tb;
       add_channel_read_back(phase);
       run_script();
     end
+    check_framing();
     check_sample_registers();
     host_irq(1'b0, "with no event");
     run_script();
@@ -1725,6 +1951,7 @@ module plrx_tb;
     // The mixer repeats every 8 words, so an even lag keeps its phase
     void'($value$plusargs("lag=%d", lag_samples));
     void'($value$plusargs("lag_mask=%d", lag_mask));
+    void'($value$plusargs("release_pair=%d", release_pair));
     if (lag_samples % 2 != 0 || lag_samples < 0 || lag_samples > 1000) begin
       fail($sformatf("lag of %0d samples, which must be even and at most 1000", lag_samples));
       lag_samples = 0;
