@@ -11,7 +11,10 @@ module plrx_sample_fifo (
   input  logic [19:0] write_data,
 
   input  logic        read_clk,
+  // The read reset is also sent to the write side as data
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        read_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        read_enable,
   output logic [19:0] read_data,
   output logic        read_empty,
@@ -22,6 +25,12 @@ module plrx_sample_fifo (
   // the pointer from the other side. A pointer moved by a reset can change
   // several bits at once, and its retimed copy settles within four cycles.
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  // Lane capture writes a word eleven afe_clk edges after the edge that took
+  // the rising frame bit. One edge of the reset copy's synchronizer is
+  // credited back, so a word is taken once the copy has shown the read side
+  // out of reset for nine cycles.
+  localparam logic [3:0] FRAME_CYCLES = 4'd9;
 
   logic       write_clearing;
   logic       write_ack;
@@ -44,6 +53,10 @@ module plrx_sample_fifo (
   logic [2:0] write_clear_settle;
   logic [2:0] write_settle;
   logic       write_hold;
+  logic       read_live_w;
+  logic [3:0] write_open_cycles;
+  logic       write_open;
+  logic       write_accept;
   logic [3:0] write_count;
   logic [3:0] write_count_next;
   logic       write_full;
@@ -66,6 +79,13 @@ module plrx_sample_fifo (
     .rst_n   (write_rst_n),
     .data_in (read_gray),
     .data_out(read_gray_sync_w)
+  );
+
+  plrx_sync u_read_reset_sync (
+    .clk     (write_clk),
+    .rst_n   (write_rst_n),
+    .data_in (read_rst_n),
+    .data_out(read_live_w)
   );
 
   // Two more stages on the pointer, so that a clearing flag raised by a reset
@@ -110,6 +130,21 @@ module plrx_sample_fifo (
     end
   end
 
+  // Words framed before both sides were out of reset. A read reset too short
+  // for the reset copy is covered by the clearing hold instead.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_open_cycles <= '0;
+    end else if (!read_live_w) begin
+      write_open_cycles <= '0;
+    end else if (!write_open) begin
+      write_open_cycles <= write_open_cycles + 4'd1;
+    end
+  end
+
+  assign write_open = write_open_cycles == FRAME_CYCLES;
+  assign write_accept = write_valid & ~write_hold & write_open;
+
   // Pointer and overflow
   assign write_count_next = write_count + 4'd1;
   assign write_full = write_gray == {~read_gray_w[3:2], read_gray_w[1:0]};
@@ -119,7 +154,7 @@ module plrx_sample_fifo (
       write_count <= '0;
       write_gray <= '0;
       overflow_toggle <= 1'b0;
-    end else if (write_valid && !write_hold) begin
+    end else if (write_accept) begin
       if (write_full) begin
         overflow_toggle <= ~overflow_toggle;
       end else begin
@@ -131,7 +166,7 @@ module plrx_sample_fifo (
 
   // Storage, no reset: a word is read only after its pointer has crossed
   always_ff @(posedge write_clk) begin
-    if (write_valid && !write_hold && !write_full) begin
+    if (write_accept && !write_full) begin
       memory[write_count[2:0]] <= write_data;
     end
   end

@@ -8,6 +8,12 @@ module plrx_sample_fifo_tb;
 
   localparam real WRITE_HALF = 10.4165;
   localparam real READ_HALF = 4.1665;
+  localparam real WRITE_PERIOD = 2.0 * WRITE_HALF;
+
+  // Lane capture writes a word eleven afe_clk edges after the edge that took
+  // its rising frame bit, and the source below raises write_valid one edge
+  // before the write, so a word counts as framed ten edges before that.
+  localparam int FRAME_TO_VALID = 10;
 
   logic        test_mode = 1'b0;
   logic        write_clk = 1'b0;
@@ -37,6 +43,7 @@ module plrx_sample_fifo_tb;
   // Word source: a numbered word every ten write cycles
   //============================================================================
   int  sent = 0;
+  realtime frame_time [int];
   int  dropped_while_full = 0;
   bit  source_on = 1'b1;
   int  write_phase = 0;
@@ -47,6 +54,7 @@ module plrx_sample_fifo_tb;
     if (source_on && write_phase == 0) begin
       write_valid <= 1'b1;
       write_data <= 20'(sent);
+      frame_time[sent] = $realtime - FRAME_TO_VALID * WRITE_PERIOD;
       sent <= sent + 1;
     end
   end
@@ -59,9 +67,9 @@ module plrx_sample_fifo_tb;
   int  received = 0;
   int  expected = -1;
   int  overflow_events = 0;
-  int  oldest_allowed = 0;
   int  last_word = -1;
   int  gap_words = 0;
+  int  first_after_reset = -1;
 
   assign read_enable = reader_on & ~read_empty & (read_gap == 0);
 
@@ -76,9 +84,8 @@ module plrx_sample_fifo_tb;
       read_gap <= (read_gap == 0) ? 2 : read_gap - 1;
       if (read_enable) begin
         received++;
-        if (int'(read_data) < oldest_allowed) begin
-          fail($sformatf("word %0d is older than the last clear (first allowed %0d)",
-                         read_data, oldest_allowed));
+        if (first_after_reset < 0) begin
+          first_after_reset = int'(read_data);
         end
         if (expected >= 0 && int'(read_data) != expected) begin
           gap_words += int'(read_data) - expected;
@@ -96,11 +103,14 @@ module plrx_sample_fifo_tb;
   // Reset helpers
   //============================================================================
   // Asynchronous assertion at an arbitrary time, release at a clock edge
+  realtime release_time = 0.0;
+
   task automatic pulse_write_reset(input real low_time);
     write_rst_n = 1'b0;
     #(low_time);
     @(posedge write_clk);
     #0.1 write_rst_n = 1'b1;
+    release_time = $realtime;
   endtask
 
   task automatic pulse_read_reset(input real low_time);
@@ -108,21 +118,71 @@ module plrx_sample_fifo_tb;
     #(low_time);
     @(posedge read_clk);
     #0.1 read_rst_n = 1'b1;
+    release_time = $realtime;
   endtask
 
-  // The clear ends when both sides have released their hold. Every word
-  // delivered afterwards must have been sent after the reset ended.
-  task automatic check_restart(input string name, input int sent_at_release);
+  // First word framed after a time
+  function automatic int first_framed_after(input realtime limit);
+    for (int word = 0; word < sent; word++) begin
+      if (frame_time[word] > limit) begin
+        return word;
+      end
+    end
+    return sent;
+  endfunction
+
+  // Delivery must restart at exactly the first word framed after the release
+  // of both sides and go on without a gap
+  task automatic check_restart(input string name);
     int start_count;
-    oldest_allowed = sent_at_release;
+    int first_whole;
     expected = -1;
+    first_after_reset = -1;
     start_count = received;
     repeat (400) @(posedge read_clk);
+    first_whole = first_framed_after(release_time);
+    if (first_after_reset < first_whole) begin
+      fail($sformatf("%s: word %0d was framed before the reset ended (first allowed %0d)",
+                     name, first_after_reset, first_whole));
+    end
     if (received - start_count < 10) begin
       fail($sformatf("%s: only %0d words after the reset", name, received - start_count));
     end
-    $display("%s: first word allowed %0d, %0d words delivered since, last %0d",
-             name, sent_at_release, received - start_count, last_word);
+    if (first_after_reset > first_whole) begin
+      fail($sformatf("%s: first word %0d, expected %0d", name, first_after_reset, first_whole));
+    end
+    $display("%s: first whole word %0d, first delivered %0d, %0d words, last %0d",
+             name, first_whole, first_after_reset, received - start_count, last_word);
+  endtask
+
+  // Release of a long reset at a given edge of a word. For the write side,
+  // edge counts write edges after the edge that raises write_valid, for the
+  // read side it counts read edges after that write edge.
+  task automatic sweep_release(input bit read_side, input int edge_index);
+    string side;
+    side = read_side ? "read" : "write";
+    if (read_side) begin
+      read_rst_n = 1'b0;
+    end else begin
+      write_rst_n = 1'b0;
+    end
+    #(1000.0 + 3.7 * edge_index);
+    @(posedge write_clk iff write_phase == 0);
+    repeat (edge_index) begin
+      if (read_side) begin
+        @(posedge read_clk);
+      end else begin
+        @(posedge write_clk);
+      end
+    end
+    #0.1;
+    if (read_side) begin
+      read_rst_n = 1'b1;
+    end else begin
+      write_rst_n = 1'b1;
+    end
+    release_time = $realtime;
+    check_restart($sformatf("%s reset released at edge %0d", side, edge_index));
   endtask
 
   //============================================================================
@@ -145,7 +205,7 @@ module plrx_sample_fifo_tb;
       low = 0.7 + 7.3 * trial;
       #(3.1 * trial);
       pulse_write_reset(low);
-      check_restart($sformatf("write reset %0d", trial), sent);
+      check_restart($sformatf("write reset %0d", trial));
     end
 
     // Read reset alone, mid-traffic, including pulses shorter than one
@@ -155,7 +215,7 @@ module plrx_sample_fifo_tb;
       low = 0.3 + 5.1 * trial;
       #(1.7 * trial);
       pulse_read_reset(low);
-      check_restart($sformatf("read reset %0d", trial), sent);
+      check_restart($sformatf("read reset %0d", trial));
     end
 
     // Long read reset: the write side must not fill up and deliver old words
@@ -163,7 +223,8 @@ module plrx_sample_fifo_tb;
     read_rst_n = 1'b0;
     #5000;
     @(posedge read_clk) #0.1 read_rst_n = 1'b1;
-    check_restart("long read reset", sent);
+    release_time = $realtime;
+    check_restart("long read reset");
     if (overflow_events != 0) fail("overflow reported for words dropped during reset");
 
     // Both resets overlapping
@@ -174,13 +235,32 @@ module plrx_sample_fifo_tb;
     @(posedge write_clk) #0.1 write_rst_n = 1'b1;
     #17;
     @(posedge read_clk) #0.1 read_rst_n = 1'b1;
-    check_restart("both resets", sent);
+    release_time = $realtime;
+    check_restart("both resets");
 
     // Second read reset soon after the first clear completes
     pulse_read_reset(2.0);
     repeat (30) @(posedge read_clk);
     pulse_read_reset(2.0);
-    check_restart("back-to-back read resets", sent);
+    check_restart("back-to-back read resets");
+
+    // Release points across a whole word
+    for (int edge_index = 0; edge_index < 10; edge_index++) begin
+      sweep_release(1'b0, edge_index);
+    end
+    for (int edge_index = 0; edge_index < 25; edge_index++) begin
+      sweep_release(1'b1, edge_index);
+    end
+
+    // Short read resets between two write edges, which the write side sees
+    // only through the clearing handshake
+    for (int edge_index = 0; edge_index < 10; edge_index++) begin
+      @(posedge write_clk iff write_phase == 0);
+      repeat (edge_index) @(posedge write_clk);
+      #0.5;
+      pulse_read_reset(0.3);
+      check_restart($sformatf("short read reset after write edge %0d", edge_index));
+    end
 
     // Overflow: stop reading, count drops, resume
     gap_words = 0;
