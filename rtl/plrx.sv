@@ -265,13 +265,11 @@ module plrx
   //============================================================================
   logic        eq_valid;
   logic [1:0]  eq_phase;
-  logic [7:0]  eq_tone;
   logic [15:0] eq_real;
   logic [15:0] eq_imag;
   logic [7:0]  eq_map;
   logic [1:0]  eq_kind;
   logic        eq_first_tone;
-  logic        eq_last_tone;
 
   plrx_equalizer u_equalizer (
     .clk               (core_clk),
@@ -303,13 +301,11 @@ module plrx
     .chan_read_data    (chan_read_data),
     .eq_valid          (eq_valid),
     .eq_phase          (eq_phase),
-    .eq_tone           (eq_tone),
     .eq_real           (eq_real),
     .eq_imag           (eq_imag),
     .eq_map            (eq_map),
     .eq_kind           (eq_kind),
     .eq_first_tone     (eq_first_tone),
-    .eq_last_tone      (eq_last_tone),
     .sweep_tone        (sweep_tone),
     .sweep_cycle       (sweep_cycle)
   );
@@ -319,34 +315,28 @@ module plrx
   logic [1:0]      soft_count;
   logic [2:0][3:0] soft_value;
   logic            soft_frame_start;
-  logic            soft_symbol_end;
 
   plrx_demapper u_demapper (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .eq_valid        (eq_valid),
     .eq_phase        (eq_phase),
-    .eq_tone         (eq_tone),
     .eq_real         (eq_real),
     .eq_imag         (eq_imag),
     .eq_map          (eq_map),
     .eq_kind         (eq_kind),
     .eq_first_tone   (eq_first_tone),
-    .eq_last_tone    (eq_last_tone),
     .soft_valid      (soft_valid),
     .soft_phase      (soft_phase),
     .soft_count      (soft_count),
     .soft_value      (soft_value),
-    .soft_frame_start(soft_frame_start),
-    .soft_symbol_end (soft_symbol_end)
+    .soft_frame_start(soft_frame_start)
   );
 
   //============================================================================
   // Deinterleaver, Viterbi and RS decoders
   //============================================================================
   logic            block_ready;
-  logic [1:0]      block_phase;
-  logic            block_half;
   logic            block_start;
   logic            vit_read;
   logic            vit_read_ready;
@@ -378,12 +368,9 @@ module plrx
     .soft_count       (soft_count),
     .soft_value       (soft_value),
     .soft_frame_start (soft_frame_start),
-    .soft_symbol_end  (soft_symbol_end),
     .frame_done       (frame_done),
     .lost_block       (lost_block),
     .block_ready      (block_ready),
-    .block_phase      (block_phase),
-    .block_half       (block_half),
     .block_start      (block_start),
     .vit_read         (vit_read),
     .vit_read_ready   (vit_read_ready),

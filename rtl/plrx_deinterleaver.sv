@@ -12,15 +12,9 @@ module plrx_deinterleaver (
   input  logic [1:0]      soft_count,
   input  logic [2:0][3:0] soft_value,
   input  logic            soft_frame_start,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Block ends are counted in values, so symbol ends carry nothing here
-  input  logic            soft_symbol_end,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]      frame_done,
   output logic [2:0]      lost_block,
   output logic            block_ready,
-  output logic [1:0]      block_phase,
-  output logic            block_half,
   input  logic            block_start,
   input  logic            vit_read,
   output logic            vit_read_ready,
@@ -270,7 +264,6 @@ module plrx_deinterleaver (
 
   assign full_push = record_valid && block_ends && base_open && block_stored[record_phase];
   assign block_ready = (full_count != 3'd0);
-  assign {block_phase, block_half} = full_queue[full_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -10,23 +10,17 @@ module plrx_demapper
 
   input  logic            eq_valid,
   input  logic [1:0]      eq_phase,
-  // The tone number is not needed to demap
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]      eq_tone,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]     eq_real,
   input  logic [15:0]     eq_imag,
   input  logic [7:0]      eq_map,
   input  logic [1:0]      eq_kind,
   input  logic            eq_first_tone,
-  input  logic            eq_last_tone,
 
   output logic            soft_valid,
   output logic [1:0]      soft_phase,
   output logic [1:0]      soft_count,
   output logic [2:0][3:0] soft_value,
-  output logic            soft_frame_start,
-  output logic            soft_symbol_end
+  output logic            soft_frame_start
 );
 
   localparam int STAGES = 5;
@@ -37,7 +31,6 @@ module plrx_demapper
     logic [1:0] count;
     logic [4:0] weight;
     logic       frame_start;
-    logic       symbol_end;
   } record_t;
 
   // Record pipeline, stage n is n cycles after eq_valid
@@ -59,7 +52,6 @@ module plrx_demapper
     record_in.count       = active ? modulation + 2'd1 : 2'd0;
     record_in.weight      = eq_map[4:0];
     record_in.frame_start = eq_first_tone && (eq_kind == SYMBOL_DATA_FIRST);
-    record_in.symbol_end  = eq_last_tone;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,13 +204,11 @@ module plrx_demapper
       soft_count       <= '0;
       soft_value       <= '0;
       soft_frame_start <= 1'b0;
-      soft_symbol_end  <= 1'b0;
     end else begin
       soft_valid       <= stage[5].valid;
       soft_phase       <= stage[5].phase;
       soft_count       <= stage[5].count;
       soft_frame_start <= stage[5].valid && stage[5].frame_start;
-      soft_symbol_end  <= stage[5].valid && stage[5].symbol_end;
       for (int bit_index = 0; bit_index < 3; bit_index++) begin
         soft_value[bit_index] <= limit(scaled[bit_index]);
       end

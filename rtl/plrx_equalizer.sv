@@ -39,13 +39,11 @@ module plrx_equalizer
 
   output logic              eq_valid,
   output logic [1:0]        eq_phase,
-  output logic [7:0]        eq_tone,
   output logic [15:0]       eq_real,
   output logic [15:0]       eq_imag,
   output logic [7:0]        eq_map,
   output logic [1:0]        eq_kind,
   output logic              eq_first_tone,
-  output logic              eq_last_tone,
   output logic              sweep_tone,
   output logic              sweep_cycle
 );
@@ -524,23 +522,19 @@ module plrx_equalizer
     if (!rst_n) begin
       eq_valid      <= 1'b0;
       eq_phase      <= '0;
-      eq_tone       <= '0;
       eq_real       <= '0;
       eq_imag       <= '0;
       eq_map        <= '0;
       eq_kind       <= '0;
       eq_first_tone <= 1'b0;
-      eq_last_tone  <= 1'b0;
     end else begin
       eq_valid      <= stage[7].tone;
       eq_phase      <= stage[7].phase;
-      eq_tone       <= stage[7].position + 8'd128;
       eq_real       <= 16'(rotated_real);
       eq_imag       <= 16'(rotated_imag);
       eq_map        <= tone_map[7];
       eq_kind       <= stage[7].kind;
       eq_first_tone <= stage[7].position == 8'd0;
-      eq_last_tone  <= stage[7].position == 8'd255;
     end
   end
 

@@ -54,9 +54,6 @@ The packing state is updated on these events:
   cfg_frame_blocks of the phase, frame_done pulses and the rest of the
   frame's values are discarded until the next soft_frame_start.
 
-soft_symbol_end is not used, because blocks are delimited by counting
-values.
-
 3. Viterbi Reads
 ================
 

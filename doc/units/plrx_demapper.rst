@@ -79,8 +79,6 @@ The record fields are given in this table.
      - Soft value of bit bi, 0 for i at or beyond soft_count
    * - soft_frame_start
      - Position 0 of a kind-2 symbol
-   * - soft_symbol_end
-     - Position 255
 
 4. Pipeline
 ===========

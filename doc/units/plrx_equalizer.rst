@@ -88,9 +88,9 @@ synchronous to clk (clk_core).
      - out
      - 1, 20
      - End of the host access and its read data
-   * - eq_valid ... eq_last_tone
+   * - eq_valid ... eq_first_tone
      - out
-     - 1, 2, 8, 16, 16, 8, 2, 1, 1
+     - 1, 2, 16, 16, 8, 2, 1
      - One equalized tone per served slot
    * - sweep_tone, sweep_cycle
      - out

@@ -14,19 +14,16 @@ module plrx_demapper_tb;
   logic            rst_n = 1'b0;
   logic            eq_valid = 1'b0;
   logic [1:0]      eq_phase = '0;
-  logic [7:0]      eq_tone = '0;
   logic [15:0]     eq_real = '0;
   logic [15:0]     eq_imag = '0;
   logic [7:0]      eq_map = '0;
   logic [1:0]      eq_kind = '0;
   logic            eq_first_tone = 1'b0;
-  logic            eq_last_tone = 1'b0;
   logic            soft_valid;
   logic [1:0]      soft_phase;
   logic [1:0]      soft_count;
   logic [2:0][3:0] soft_value;
   logic            soft_frame_start;
-  logic            soft_symbol_end;
 
   always #4.1665 clk = ~clk;
 
@@ -35,19 +32,16 @@ module plrx_demapper_tb;
     .rst_n           (rst_n),
     .eq_valid        (eq_valid),
     .eq_phase        (eq_phase),
-    .eq_tone         (eq_tone),
     .eq_real         (eq_real),
     .eq_imag         (eq_imag),
     .eq_map          (eq_map),
     .eq_kind         (eq_kind),
     .eq_first_tone   (eq_first_tone),
-    .eq_last_tone    (eq_last_tone),
     .soft_valid      (soft_valid),
     .soft_phase      (soft_phase),
     .soft_count      (soft_count),
     .soft_value      (soft_value),
-    .soft_frame_start(soft_frame_start),
-    .soft_symbol_end (soft_symbol_end)
+    .soft_frame_start(soft_frame_start)
   );
 
   //============================================================================
@@ -58,7 +52,6 @@ module plrx_demapper_tb;
     int value [3];
     int phase;
     bit frame_start;
-    bit symbol_end;
   } expected_t;
 
   expected_t expected [$];
@@ -122,18 +115,15 @@ module plrx_demapper_tb;
     @(posedge clk);
     eq_valid      <= 1'b1;
     eq_phase      <= 2'(phase);
-    eq_tone       <= 8'((position + 128) % 256);
     eq_real       <= 16'($rtoi(x * 2048.0));
     eq_imag       <= 16'($rtoi(y * 2048.0));
     eq_map        <= map;
     eq_kind       <= 2'(kind);
     eq_first_tone <= position == 0;
-    eq_last_tone  <= position == 255;
     if (kind >= 2) begin
       record = reference(map, $rtoi(x * 2048.0) / 2048.0, $rtoi(y * 2048.0) / 2048.0);
       record.phase = phase;
       record.frame_start = (position == 0) && (kind == 2);
-      record.symbol_end = position == 255;
       expected.push_back(record);
     end
   endtask
@@ -147,8 +137,7 @@ module plrx_demapper_tb;
       end else begin
         record = expected.pop_front();
         checked++;
-        if (soft_count != 2'(record.count) || soft_phase != 2'(record.phase)
-            || soft_frame_start != record.frame_start || soft_symbol_end != record.symbol_end) begin
+        if (soft_count != 2'(record.count) || soft_phase != 2'(record.phase) || soft_frame_start != record.frame_start) begin
           $display("ERROR record fields: count %0d/%0d phase %0d/%0d", soft_count, record.count, soft_phase, record.phase);
           errors++;
         end

@@ -46,13 +46,11 @@ module plrx_equalizer_tb;
   logic [19:0] chan_read_data;
   logic        eq_valid;
   logic [1:0]  eq_phase;
-  logic [7:0]  eq_tone;
   logic [15:0] eq_real;
   logic [15:0] eq_imag;
   logic [7:0]  eq_map;
   logic [1:0]  eq_kind;
   logic        eq_first_tone;
-  logic        eq_last_tone;
   logic        sweep_tone;
   logic        sweep_cycle;
 
@@ -88,13 +86,11 @@ module plrx_equalizer_tb;
     .chan_read_data    (chan_read_data),
     .eq_valid          (eq_valid),
     .eq_phase          (eq_phase),
-    .eq_tone           (eq_tone),
     .eq_real           (eq_real),
     .eq_imag           (eq_imag),
     .eq_map            (eq_map),
     .eq_kind           (eq_kind),
     .eq_first_tone     (eq_first_tone),
-    .eq_last_tone      (eq_last_tone),
     .sweep_tone        (sweep_tone),
     .sweep_cycle       (sweep_cycle)
   );
@@ -249,18 +245,14 @@ module plrx_equalizer_tb;
       real angle;
       real error_angle;
       int  modulation;
-      int  expected_bin;
-      expected_bin = (expected_position[eq_phase] + 128) % 256;
-      if (eq_tone != 8'(expected_bin)) begin
-        $display("ERROR phase %0d tone %0d, expected %0d", eq_phase, eq_tone, expected_bin);
+      int  tone;
+      tone = (expected_position[eq_phase] + 128) % 256;
+      if (eq_first_tone != (expected_position[eq_phase] == 0)) begin
+        $display("ERROR first flag at phase %0d position %0d", eq_phase, expected_position[eq_phase]);
         errors++;
       end
-      if (eq_first_tone != (expected_position[eq_phase] == 0) || eq_last_tone != (expected_position[eq_phase] == 255)) begin
-        $display("ERROR first or last flag at phase %0d position %0d", eq_phase, expected_position[eq_phase]);
-        errors++;
-      end
-      if (eq_map != tone_map[eq_phase][eq_tone]) begin
-        $display("ERROR phase %0d tone %0d map %h, expected %h", eq_phase, eq_tone, eq_map, tone_map[eq_phase][eq_tone]);
+      if (eq_map != tone_map[eq_phase][tone]) begin
+        $display("ERROR phase %0d tone %0d map %h, expected %h", eq_phase, tone, eq_map, tone_map[eq_phase][tone]);
         errors++;
       end
       expected_position[eq_phase] = (expected_position[eq_phase] + 1) % 256;
@@ -269,11 +261,11 @@ module plrx_equalizer_tb;
       modulation = (eq_kind <= 1) ? 1 : int'(eq_map[6:5]);
       if (eq_map[7]) begin
         angle = $atan2($itor($signed(eq_imag)), $itor($signed(eq_real))) * 180.0 / PI;
-        error_angle = angle - sent_point[eq_phase][eq_tone] * 45.0;
+        error_angle = angle - sent_point[eq_phase][tone] * 45.0;
         while (error_angle > 180.0) error_angle -= 360.0;
         while (error_angle < -180.0) error_angle += 360.0;
         if (eq_kind >= 2) begin
-          if (nearest_point(modulation, angle) != sent_point[eq_phase][eq_tone]) begin
+          if (nearest_point(modulation, angle) != sent_point[eq_phase][tone]) begin
             decision_errors++;
           end
           if ((error_angle > worst_angle) || (-error_angle > worst_angle)) begin

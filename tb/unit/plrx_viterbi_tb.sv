@@ -33,12 +33,9 @@ module plrx_viterbi_tb;
   logic [1:0]      soft_count = '0;
   logic [2:0][3:0] soft_value = '0;
   logic            soft_frame_start = 1'b0;
-  logic            soft_symbol_end = 1'b0;
   logic [2:0]      frame_done;
   logic [2:0]      lost_block;
   logic            block_ready;
-  logic [1:0]      block_phase;
-  logic            block_half;
   logic            block_start;
   logic            vit_read;
   logic            vit_read_ready;
@@ -70,12 +67,9 @@ module plrx_viterbi_tb;
     .soft_count       (soft_count),
     .soft_value       (soft_value),
     .soft_frame_start (soft_frame_start),
-    .soft_symbol_end  (soft_symbol_end),
     .frame_done       (frame_done),
     .lost_block       (lost_block),
     .block_ready      (block_ready),
-    .block_phase      (block_phase),
-    .block_half       (block_half),
     .block_start      (block_start),
     .vit_read         (vit_read),
     .vit_read_ready   (vit_read_ready),
@@ -247,7 +241,6 @@ module plrx_viterbi_tb;
           soft_phase = 2'(p);
           soft_count = 2'(tone_count[p][tone]);
           soft_frame_start = first[p] && (position == 0);
-          soft_symbol_end = (position == 255);
           for (int i = 0; i < 3; i++) begin
             if ((i < tone_count[p][tone]) && (frame_index[p] < frame_length[p])) begin
               soft_value[i] = frame_values[p][frame_index[p]];
