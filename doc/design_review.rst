@@ -18,8 +18,8 @@ step by step. Every finding below held for the plan as written, and the
 plan was changed as the fix column says. The fixes are rules of the
 Awaji-PLRX Block Specification and the Block Interface.
 
-The findings are listed in this table. A covering test or run marked
-planned has not been run yet. Bench runs are named by their plusargs.
+The findings are listed in this table. Each covering test or run
+named below has been run, with the result given. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,8 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - Either reset clears the whole FIFO, each side synchronously in its
        own domain. Delivery restarts at the first whole framed word after
        both sides are out of reset.
-     - test=reset_afe, test=reset_core (planned)
+     - test=reset_afe, test=reset_core, test=reset_core +release_pair=1
+       (pass)
    * - R2
      - high
      - An AHB read during a long core reset stalls the bus for the whole
@@ -47,15 +48,15 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - A synchronized core-ready flag makes the slave answer ERROR and
        start nothing. Held address and data have no reset, and the core
        side completes its handshake (S4).
-     - test=reset_core, test=reset_ahb (planned)
+     - test=reset_core, test=reset_ahb (pass)
    * - R3
      - high
      - With hresetn through a synchronizer, a NONSEQ write in the first
        cycle after reset completes with OKAY but does nothing.
      - hresetn resets the hclk logic directly, timed as an hclk input with
        the 7.0 ns budget, and is synchronized only into clk_core.
-     - test=reset_ahb, test=reset_core (planned). Sign-off recovery and
-       removal on hresetn (planned)
+     - test=reset_ahb, test=reset_core (pass). Sign-off recovery and
+       removal on hresetn (see runs/signoff_first.rst)
    * - R4
      - medium
      - dec_ready low for more than about 1.0 ms at 8PSK leaves no free
@@ -63,7 +64,7 @@ planned has not been run yet. Bench runs are named by their plusargs.
        record.
      - Whole-block drop with a per-phase lost-block counter, sticky bit
        and interrupt. No partial block, and dec_data holds while stalled.
-     - test=stream_stall (planned)
+     - test=stream_stall (pass)
    * - R5
      - medium
      - A read pointer crossing bounded at 20.833 ns can advance on
@@ -71,38 +72,38 @@ planned has not been run yet. Bench runs are named by their plusargs.
        neither value and a full FIFO is overwritten.
      - Every crossing is bounded at 8.333 ns in both directions and
        excluded for hold.
-     - Sign-off constraint and crossing checks in func (planned)
+     - Sign-off sdc, constrained and exceptions checks in func (pass in
+       the early run on the placed layout); crossings in the whole run
    * - R6
      - medium
      - Excluding same-edge pairs of the DDR link removes the one hold check
        that binds.
      - Same-edge pairs are excluded for setup only, opposite-edge pairs
        for hold only.
-     - Sign-off slack at both corners and the lane report's hold columns
-       (planned)
+     - Sign-off slack at both corners, and the lane report's hold columns
+       (pass on the first routed layout, worst hold 2.966 ns)
    * - R7
      - high
      - A rotate stage with a sine table and a 16-bit complex multiply
        needs about 9.6 ns at the slow corner against 8.333 ns.
      - The ring carries the phasor from the loop-filter stage. A polar
        loop with a CORDIC outside the ring is the fallback.
-     - Run: placed timing of the equalizer ring at the slow corner, then
-       of the whole block (planned)
+     - Run: ring alone at the slow corner (runs/ring_trial.rst), then the
+       whole block placed with clk_core +0.816 ns (runs/place_full.rst)
    * - R8
      - high
      - With one FFT per 2,100 cycles, phases are never ready together,
        every sweep serves one phase and throughput falls to a third.
      - A sweep starts when every running phase is ready or the oldest
        ready symbol reaches its deadline. The workload aligns the phases.
-     - test=workload (eq_tones_per_cycle at least 1.0), test=offset_phases
-       (planned)
+     - test=workload (eq_tones_per_cycle 1.0), test=offset_phases (pass)
    * - R9
      - medium
      - At 8PSK a tone's three soft values straddle a bank word for tones 5
        and 10 of every 16, so one masked write per tone is impossible.
      - A 64-bit packing register per phase writes whole words and flushes
        at block end.
-     - test=mixed_maps (planned)
+     - test=mixed_maps (pass)
    * - R10
      - medium
      - At VIT_ACS = 32 a step every two cycles needs more bank and
@@ -110,17 +111,18 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - VIT_ACS is chosen nearest the planned size among values whose
        schedules sustain the step rate. The planned size is corrected
        rather than padded.
-     - Run: first synthesis count with the chosen value (planned). Slot
-       tables in the specification, sections 4.8 and 5.2. Trellis rate in
-       test=workload (planned)
+     - Run: first synthesis count for 8 and 16 (runs/vit_acs.rst). Slot
+       tables in the specification, sections 4.8 and 5.2. Trellis rate
+       measured by the Viterbi unit bench (4.00 cycles per step); the top
+       bench does not measure it
    * - R11
      - high
      - With clk_core entering mid-south, the trunk detours round the macro
        wall, about 3,160 um, for 3.27 ns of insertion against 3.0 ns.
      - clk_core enters on the east edge at the channel mouth, with a
        hand-placed trunk, for about 2.4 ns.
-     - Run: clock measurement script after the clock tree, slow corner
-       (planned)
+     - Run: clock report on the first routed layout, slow corner:
+       insertion 2.154 to 2.662 ns, skew 0.508 ns
    * - R12
      - medium
      - Row C1 with a west column and the channel fits a 2,150 um core with
@@ -128,7 +130,8 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - C1 starts at the west core edge and the east channel carries all
        traffic between the bands. The plan holds for a core of at least
        2,060 um, and the rows are split again below that.
-     - Run: floorplan target script on the first placed design (planned)
+     - Run: floorplan target script on the placed design (pass; core
+       2,478.72 um wide)
    * - S1
      - high
      - After a drift of 0.25 decimated sample, the tone-to-tone loop ends a
@@ -136,9 +139,10 @@ planned has not been run yet. Bench runs are named by their plusargs.
        needs it, so a whole 8PSK symbol decodes wrongly. Errors start at a
        drift of 0.06 sample.
      - Tones are swept in frequency order, and before each sweep's first
-       tone the phase that the slope term added over the previous sweep
-       is subtracted from each phase's loop state.
-     - test=drift, the drift case of the model (planned)
+       tone the loop holds the phase it should have there: at the last
+       tone of a sweep the phase is set back by twice the sum of the
+       slope over the upper half of the band.
+     - test=drift (pass; 0.33 sample of drift over the frame)
    * - S2
      - high
      - Decoded bits must leave traceback long before the block's last
@@ -147,7 +151,7 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - survivor_ram keeps a 192-word traceback window and 64 words of
        decoded bits, 32 per codeword. They are copied into the half after
        its last soft value is read.
-     - test=workload, test=mixed_maps (planned)
+     - test=workload, test=mixed_maps and every decoding run (pass)
    * - S3
      - high
      - A sweep that starts at its deadline, with other phases a symbol
@@ -156,8 +160,8 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - The deadline lies 800 cycles before the refill, covering the
        768-cycle sweep and the read pipeline. deadline_miss flags a
        refill of an unread half.
-     - test=offset_phases with one phase 277 samples behind, and
-       deadline_miss checked 0 in every run (planned)
+     - test=lagged_phases +lag=276 (pass), and deadline_miss checked 0
+       in every run
    * - S4
      - high
      - hresetn clears the bridge's core-side strobe asynchronously near a
@@ -168,8 +172,8 @@ planned has not been run yet. Bench runs are named by their plusargs.
        asynchronously. hresetn clears only the hclk side, the core side
        completes its handshake, and FIFO sides are cleared synchronously
        by synchronized copies, assertion included.
-     - test=reset_ahb, test=reset_afe, test=reset_core (planned). Sign-off
-       crossing check (planned)
+     - test=reset_ahb, test=reset_afe, test=reset_core (pass). Sign-off
+       crossing check in the whole run
    * - S5
      - high
      - With phases 26,000 cycles apart, a sweep reads one half of an
@@ -177,7 +181,7 @@ planned has not been run yet. Bench runs are named by their plusargs.
        of them gets wrong data.
      - Equalizer reads take port B, which decimator writes do not use,
        and stall the FFT for that cycle, as decimator writes do on port A.
-     - test=offset_phases with one phase 260 samples behind (planned)
+     - test=lagged_phases +lag=260 (pass)
    * - S6
      - medium
      - The equalizer writes back the whole word it read, so a host map
@@ -186,4 +190,5 @@ planned has not been run yet. Bench runs are named by their plusargs.
      - Write-back changes only the 40 W bits through the bit mask, and a
        map write only the 8 map bits. A host W write during a sweep can be
        overwritten by the later write-back, so W is written while idle.
-     - test=ahb_access, map writes during a running frame (planned)
+     - Map writes during a running frame, read back in test=workload
+       (pass)
