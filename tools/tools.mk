@@ -22,3 +22,5 @@ LAYOUT_HOOKS := tools/hooks
 #==============================================================================
 VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 CHECK_RUN     = openroad -no_init -exit
+STREAM_RUN    = $(PYTHON_EXE)
+SIGNOFF_RUN   = signoff run
