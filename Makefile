@@ -16,10 +16,10 @@ SDC_FUNC  := constraints/plrx_func.sdc
 NETLIST   := $(SYNTH_DIR)/$(TOP)_synth.v
 VIEW_DIR  := $(BUILD)/views
 
-.PHONY: all synth floorplan pdn place cts route gds signoff views \
+.PHONY: all synth floorplan pdn place cts route finish eco gds signoff views \
         check_floorplan check_floorplan_bad picture clean_flow FORCE
 
-all: place
+all: gds
 
 #==============================================================================
 # Content stamps
@@ -89,8 +89,34 @@ $(FLOW_DIR)/3_place.odb: $(call stamps,$(FLOW_DIR)/2_pdn.odb $(SETUP) flow/place
 	$(call run_stage,place,3_place,$(FLOW_DIR)/2_pdn.odb)
 	@cat $(FLOW_DIR)/reports/3_place_summary.txt
 
-cts route gds signoff views:
-	@echo "$@: not part of the flow yet"; false
+# Netlist of the placed database, scan chains and lockup latches included
+$(FLOW_DIR)/3_place.v: $(call stamps,$(FLOW_DIR)/3_place.odb $(SETUP) flow/netlist.tcl)
+	FLOW_IN=$(FLOW_DIR)/3_place.odb FLOW_OUT=$(FLOW_DIR)/3_place FLOW_VIEWS=$(VIEW_DIR) \
+	$(LAYOUT_RUN) flow/netlist.tcl > $(FLOW_DIR)/3_place_netlist.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/3_place_netlist.log; false)
+
+cts:    $(FLOW_DIR)/4_cts.odb
+route:  $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_finish.odb
+eco:    $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/4_cts.odb: $(call stamps,$(FLOW_DIR)/3_place.odb $(SETUP) flow/clock.tcl $(SDC_FUNC))
+	$(call run_stage,clock,4_cts,$(FLOW_DIR)/3_place.odb)
+	@cat $(FLOW_DIR)/reports/4_cts_summary.txt
+
+$(FLOW_DIR)/5_route.odb: $(call stamps,$(FLOW_DIR)/4_cts.odb $(SETUP) flow/route.tcl $(SDC_FUNC))
+	$(call run_stage,route,5_route,$(FLOW_DIR)/4_cts.odb)
+	@cat $(FLOW_DIR)/reports/5_route_summary.txt
+
+$(FLOW_DIR)/6_finish.odb: $(call stamps,$(FLOW_DIR)/5_route.odb $(SETUP) flow/finish.tcl $(SDC_FUNC))
+	$(call run_stage,finish,6_finish,$(FLOW_DIR)/5_route.odb)
+	@cat $(FLOW_DIR)/reports/6_finish_summary.txt
+
+# The ECO stage writes the final database, DEF and netlist, with or
+# without edits.
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow/eco.tcl $(SDC_FUNC))
+	$(call run_stage,eco,final,$(FLOW_DIR)/6_finish.odb)
+	@cat $(FLOW_DIR)/reports/final_summary.txt
 
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)/$(FLOW_DIR)
@@ -123,3 +149,233 @@ picture: doc/figures/placed.png
 doc/figures/placed.png: $(FLOW_DIR)/3_place.odb scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_OUT=$@ $(VIEW_RUN) scripts/layout_picture.tcl
+
+#==============================================================================
+# Stream-out
+#==============================================================================
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.odb scripts/gds_merge.py)
+	$(STREAM_RUN) scripts/gds_merge.py --def $(FLOW_DIR)/final.def --out $@ \
+	  > $(FLOW_DIR)/final_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/final_gds.log; false)
+	@tail -3 $(FLOW_DIR)/final_gds.log
+
+layout_picture: doc/figures/layout.png
+
+# Drawn at full size, then cut down to a small palette for the documents
+doc/figures/layout.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$(FLOW_DIR)/layout_full.png $(VIEW_RUN) scripts/layout_picture.tcl
+	convert $(FLOW_DIR)/layout_full.png -resize 640x -colors 48 $@
+
+#==============================================================================
+# Hand-off views
+#==============================================================================
+# One session a corner, so that each timing view holds only its own corner
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+views: $(HANDOFF_DIR)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(call stamps,$(FLOW_DIR)/final.odb flow/views.tcl $(SDC_FUNC) constraints/plrx_shift.sdc)
+	@mkdir -p $(HANDOFF_DIR)
+	FLOW_IN=$(FLOW_DIR)/final.odb FLOW_VIEWS=$(VIEW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
+	$(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; false)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+#==============================================================================
+# Sign-off
+#==============================================================================
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
+# The project's own checks follow on sign-off's export and extraction, and
+# run even when sign-off fails.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) checks LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
+
+#==============================================================================
+# Project checks
+#==============================================================================
+# The checks that sign-off does not make. They judge the layout as it stands
+# and never rebuild it. LAYOUT_DB names the database, with its DEF beside it,
+# and SPEF_DIR the extracted parasitics (CORNER.spef), without which they are
+# estimated from placement. A SPEF must come with the DEF that it was
+# extracted from, such as sign-off's own export:
+#   make lane_report clock_report LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+#   make checks LAYOUT_DB=build/flow/3_place.odb
+include tools/simulation.mk
+
+CHECK_DIR      := $(BUILD)/checks
+REPORT_DIR     := $(BUILD)/reports
+REPORT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CHECK_THREADS  := 4
+LAYOUT_DB      ?= $(FLOW_DIR)/final.odb
+LAYOUT_DEF     ?= $(LAYOUT_DB:.odb=.def)
+START_DEF      ?= $(FLOW_DIR)/1_floorplan.def
+SPEF_DIR       ?=
+LAYOUT_ENV      = REPORT_LAYOUT=$(LAYOUT_DEF) REPORT_SPEF_DIR=$(SPEF_DIR)
+SKEWED_ENV     := REPORT_LAYOUT=tests/cases/bad/reports_skewed.def REPORT_SDC=tests/cases/bad/reports_skewed.sdc
+
+.PHONY: checks lane_report clock_report utilization xcheck scan_shift \
+        checks_bad lane_report_bad clock_report_bad utilization_bad xcheck_bad scan_shift_bad
+
+checks:     lane_report clock_report utilization xcheck scan_shift
+checks_bad: lane_report_bad clock_report_bad utilization_bad xcheck_bad scan_shift_bad
+
+# corner_checks SCRIPT, FOLDER, ENVIRONMENT runs one session a corner and
+# every corner, and fails if any did
+define corner_checks
+	@mkdir -p $(2)
+	@status=0; for corner in $(REPORT_CORNERS); do \
+	  REPORT_CORNER=$$corner REPORT_DIR=$(2) FLOW_VIEWS=$(VIEW_DIR) $(3) \
+	    $(CHECK_RUN) scripts/$(1).tcl > $(2)/$(1)_$$corner.log 2>&1 || status=1; \
+	  grep -hE "^(FAIL|Error)|failures at" $(2)/$(1)_$$corner.log; \
+	done; test $$status -eq 0
+endef
+
+#==============================================================================
+# Lane report, clock insertion and skew, utilization
+#==============================================================================
+lane_report: $(MEMORY_VIEWS)
+	$(call corner_checks,lane_report,$(REPORT_DIR),$(LAYOUT_ENV))
+
+clock_report: $(MEMORY_VIEWS)
+	$(call corner_checks,clock_report,$(REPORT_DIR),$(LAYOUT_ENV))
+
+utilization: $(MEMORY_VIEWS)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for stage in start final; do \
+	  layout=$$( [ $$stage = start ] && echo $(START_DEF) || echo $(LAYOUT_DEF) ); \
+	  REPORT_STAGE=$$stage REPORT_LAYOUT=$$layout FLOW_VIEWS=$(VIEW_DIR) \
+	    $(CHECK_RUN) scripts/utilization.tcl > $(REPORT_DIR)/utilization_$$stage.log 2>&1 || status=1; \
+	  grep -hE "^(utilization|PASS|FAIL|Error)" $(REPORT_DIR)/utilization_$$stage.log; \
+	done; test $$status -eq 0
+
+# The small layout of the case puts three delay cells in afe_data[1] and six
+# in the clk_core path to one flop, and fills 0.03% of its core. Each check
+# must reject it for exactly those faults.
+CASE_DIR := $(CHECK_DIR)/cases
+
+lane_report_bad: $(MEMORY_VIEWS)
+	@mkdir -p $(CASE_DIR)
+	@REPORT_CORNER=slow_1p08V_125C REPORT_DIR=$(CASE_DIR) FLOW_VIEWS=$(VIEW_DIR) $(SKEWED_ENV) \
+	  $(CHECK_RUN) scripts/lane_report.tcl > $(CASE_DIR)/lane_report.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|Error)" $(CASE_DIR)/lane_report.log; \
+	  test $$status -ne 0 \
+	  && grep -q "^FAIL offset:afe_data\[1\]:rise" $(CASE_DIR)/lane_report.log \
+	  && grep -q "^FAIL spread:rise:late .* to afe_data\[1\]" $(CASE_DIR)/lane_report.log \
+	  && ! grep -qE "^FAIL [a-z]+:afe_(data\[[02]\]|frame)" $(CASE_DIR)/lane_report.log \
+	  && echo "lane_report_bad: the slow lane was rejected"
+
+clock_report_bad: $(MEMORY_VIEWS)
+	@mkdir -p $(CASE_DIR)
+	@REPORT_CORNER=slow_1p08V_125C REPORT_DIR=$(CASE_DIR) FLOW_VIEWS=$(VIEW_DIR) $(SKEWED_ENV) \
+	  $(CHECK_RUN) scripts/clock_report.tcl > $(CASE_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|Error)" $(CASE_DIR)/clock_report.log; \
+	  test $$status -ne 0 \
+	  && grep -q "^FAIL insertion:clk_core" $(CASE_DIR)/clock_report.log \
+	  && grep -q "^FAIL skew:clk_core" $(CASE_DIR)/clock_report.log \
+	  && ! grep -qE "^FAIL [a-z]+:(afe_clk|hclk)" $(CASE_DIR)/clock_report.log \
+	  && echo "clock_report_bad: the late clk_core branch was rejected"
+
+utilization_bad: $(MEMORY_VIEWS)
+	@mkdir -p $(CASE_DIR)
+	@REPORT_STAGE=start REPORT_LAYOUT=tests/cases/bad/reports_skewed.def FLOW_VIEWS=$(VIEW_DIR) \
+	  $(CHECK_RUN) scripts/utilization.tcl > $(CASE_DIR)/utilization.log 2>&1; status=$$?; \
+	  grep -hE "^(utilization|PASS|FAIL|Error)" $(CASE_DIR)/utilization.log; \
+	  test $$status -ne 0 && grep -q "^FAIL utilization:start" $(CASE_DIR)/utilization.log \
+	  && echo "utilization_bad: the sparse layout was rejected"
+
+#==============================================================================
+# Four-state check of the RTL
+#==============================================================================
+XCHECK_DIR    := $(CHECK_DIR)/xcheck
+KIT_VERILOG   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEMORY_MODELS := RM_IHPSG13_2P_512x32_c2_bm_bist $(MEMORY_MACROS) \
+                 RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+XCHECK_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(foreach model,$(MEMORY_MODELS),$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(RTL_FILES) $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call sim_run,$(XCHECK_DIR)/files.f,plrx_xcheck_tb) > $(XCHECK_DIR)/sim.log 2>&1 \
+	  || (tail -8 $(XCHECK_DIR)/sim.log; false)
+	@grep "^xcheck:" $(XCHECK_DIR)/sim.log
+
+# A copy of the stream output without the reset of dec_valid, made here and
+# never kept as RTL
+XCHECK_BAD := $(XCHECK_DIR)/reset_removed
+
+xcheck_bad:
+	@mkdir -p $(XCHECK_BAD)
+	sed -f tests/cases/bad/xcheck_reset_removed.sed rtl/plrx_stream_out.sv > $(XCHECK_BAD)/plrx_stream_out.sv
+	@! cmp -s rtl/plrx_stream_out.sv $(XCHECK_BAD)/plrx_stream_out.sv || (echo "xcheck_bad: the case changed nothing"; false)
+	@printf '%s\n' $(patsubst rtl/plrx_stream_out.sv,$(XCHECK_BAD)/plrx_stream_out.sv,$(RTL_FILES)) \
+	  $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_BAD)/files.f
+	@$(call sim_run,$(XCHECK_BAD)/files.f,plrx_xcheck_tb) > $(XCHECK_BAD)/sim.log 2>&1; status=$$?; \
+	  grep "xcheck:" $(XCHECK_BAD)/sim.log; \
+	  test $$status -ne 0 && grep -q "dec_valid x" $(XCHECK_BAD)/sim.log \
+	  && echo "xcheck_bad: the copy without the dec_valid reset was rejected"
+
+#==============================================================================
+# Scan shift simulation of the layout's netlist
+#==============================================================================
+# Cell models come from the slow Liberty, and the memories are empty shells,
+# since they are idle in shift mode. The clock gate's model is tb/plrx_scan_cells.sv.
+SCAN_DIR    := $(CHECK_DIR)/scan
+CELL_LIB    := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS  := $(filter %_slow_1p08V_125C.lib,$(MEMORY_VIEWS)) \
+               $(KIT_VERILOG)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SCAN_BENCH  := tb/plrx_scan_cells.sv tb/plrx_scan_tb.sv
+VERILATE     = verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+               --top-module plrx_scan_tb -o plrx_scan_tb
+
+$(SCAN_DIR)/cells.v: $(CELL_LIB) $(MACRO_LIBS)
+	@mkdir -p $(SCAN_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(CELL_LIB); read_liberty -lib $(MACRO_LIBS); \
+	  write_verilog -noattr $@; write_verilog -noattr -blackboxes $(SCAN_DIR)/macros.v"
+
+# scan_sim NETLIST, FOLDER builds and runs the shift testbench
+scan_sim = $(VERILATE) -Mdir $(2)/obj $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v $(SCAN_BENCH) $(1) \
+  > $(2)/verilate.log 2>&1 && $(2)/obj/plrx_scan_tb $$(cat $(SCAN_DIR)/chains.args) > $(2)/sim.log 2>&1
+
+scan_shift: $(SCAN_DIR)/cells.v
+	SCAN_LAYOUT=$(LAYOUT_DB) SCAN_DIR=$(SCAN_DIR) FLOW_VIEWS=$(VIEW_DIR) \
+	  $(LAYOUT_RUN) scripts/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1 || (tail -5 $(SCAN_DIR)/chains.log; false)
+	@grep "^scan:" $(SCAN_DIR)/chains.log
+	@$(call scan_sim,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)) \
+	  || (tail -5 $(SCAN_DIR)/verilate.log; grep "scan:" $(SCAN_DIR)/sim.log; false)
+	@grep "scan:" $(SCAN_DIR)/sim.log
+
+# A copy of the netlist with the scan input of one flop cut. The chain
+# that holds it must fail and the others pass.
+scan_shift_bad: scan_shift
+	@mkdir -p $(SCAN_DIR)/cut
+	sed -f tests/cases/bad/scan_chain_cut.sed $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/cut/netlist.v
+	@! cmp -s $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cut/netlist.v || (echo "scan_shift_bad: the case changed nothing"; false)
+	@$(call scan_sim,$(SCAN_DIR)/cut/netlist.v,$(SCAN_DIR)/cut); status=$$?; \
+	  grep "scan:" $(SCAN_DIR)/cut/sim.log; \
+	  test $$status -ne 0 && grep -q "FAIL, 1 of 8 chains" $(SCAN_DIR)/cut/sim.log \
+	  && echo "scan_shift_bad: the cut chain was rejected"
+
+#==============================================================================
+# Equivalence of the placed netlist
+#==============================================================================
+include tools/equivalence.mk
+include tools/presence.mk
+
+#==============================================================================
+# Continuous integration
+#==============================================================================
+.PHONY: ci
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

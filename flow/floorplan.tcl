@@ -165,7 +165,11 @@ proc place_row {names y_edge orient align} {
 }
 
 place_row {channel_ram0 fft_ram1 fft_ram2}          $core_top  R0 top
-place_row {channel_ram1 channel_ram2 fft_ram0}      $back_line MX bottom
+# The memories' Metal4 supply pins reach their back edges, so rows C1 and C2
+# stand a little apart, or the VDD pins of one row meet the VSS pins of the
+# other.
+set back_gap 2.0
+place_row {channel_ram1 channel_ram2 fft_ram0}      [expr {$back_line + $back_gap}] MX bottom
 place_row {deinterleave_ram0 deinterleave_ram1}     $back_line R0 top
 place_row {deinterleave_ram2}                       $core_bottom MX bottom
 
@@ -273,7 +277,7 @@ foreach inst [$block getInsts] {
 # The placer closes every region to cells of no region, so the channel beside
 # row C1, at the mouth where the clock pins enter, is left to the top-level
 # cells.
-set mouth_top [expr {$back_line + $row_c1_height}]
+set mouth_top [expr {$back_line + $back_gap + $row_c1_height}]
 unit_region band_b1 [list [list $core_left $mouth_top $core_right $core_top] \
   [list $core_left $back_line $row_c1_end $mouth_top]] $band_cells(B1)
 unit_region band_b2 [list [list $core_left $core_bottom $core_right $back_line]] $band_cells(B2)

@@ -8,3 +8,10 @@ full_aim,full RTL 67185 cells,place,0.158,0.000,-0.462,,,,place_full.rst
 full_repair,full RTL 67185 cells,place,0.819,0.000,-0.462,0.097,,1319232,place_full.rst
 full_lanes,full RTL 68216 cells,place,0.816,0.000,-0.032,0.096,,1321734,place_full.rst
 full_gap_rows,full RTL 68216 cells,place,0.816,0.000,-0.001,0.095,,1321759,floorplan.rst
+cts_listed_nets,full RTL 68216 cells,cts,,,,,,,clock_trunk.rst
+cts_tap_balance,full RTL 68216 cells,cts,0.632,0.000,0.055,,,,clock_trunk.rst
+route_back_to_back,full RTL 68216 cells,route,0.638,0.000,0.066,0,125,,route_first.rst
+route_first_signoff,full RTL 68216 cells,final,0.469,0.000,-0.664,0,3,,route_first.rst
+route_both_modes,full RTL 68216 cells,final,0.551,0.000,0.082,0,3,,route_first.rst
+route_slew_repair,full RTL 68216 cells,final,0.509,0.000,0.069,0,7,1463000,route_first.rst
+signoff_full1,full RTL 68202 cells,signoff,0.624,0.000,0.014,0,,1457840,signoff_first.rst

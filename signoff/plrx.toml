@@ -56,3 +56,67 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_equalizer.channel_ram*.sram/A_DOUT*", "u_deinterleaver.deinterleave_ram*.sram/A_DOUT*", "u_viterbi.survivor_ram.sram/A_DOUT*"]
 reason = "the Liberty load limit of 6.4e-14 pF is below any wire; the SDC holds these pins to the 0.064 pF that the delay tables cover"
+
+# Design exceptions
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the afe_clk or hclk flops to the clk_core flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
+
+# Clock domain crossings
+# The three functional clocks are mutually asynchronous, and every crossing
+# between them is built as an asynchronous converter.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.acknowledge_level", "u_ahb_bridge.request_level", "u_registers.irq_core",
+        "u_sample_fifo*.overflow_toggle", "u_sample_fifo*.read_ack", "u_sample_fifo*.read_clearing",
+        "u_sample_fifo*.read_gray", "u_sample_fifo*.write_ack", "u_sample_fifo*.write_clearing",
+        "u_sample_fifo*.write_gray"]
+reason = "four-phase bridge levels, the interrupt level, the sample FIFOs' Gray pointers and their clear and overflow handshakes, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asserted asynchronously and released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["afe_rst_n"]
+to = ["u_afe_reset_sync.stage1", "u_afe_reset_sync.stage2"]
+reason = "asserted asynchronously and released through the AFE reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_bridge.core_alive"]
+reason = "the core's out-of-reset flag, cleared by rst_core_n, reaches the bus side through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_write_data", "u_ahb_bridge.held_address"]
+to = ["u_registers.access_write", "u_registers.access_data", "u_registers.access_address"]
+reason = "held by the bus side from the request until the acknowledge, and taken by the core side after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.response_error", "u_ahb_bridge.response_data"]
+to = ["u_ahb_slave.state", "u_ahb_slave.read_data"]
+reason = "held by the core side with the acknowledge and taken by the bus side after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo*.memory"]
+to = ["u_decimator.g_history[*].front", "u_registers.sample_first"]
+reason = "FIFO words written a cycle before the write pointer moves and read only below the synchronised write pointer"
+
+# Scan inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location, with lockup latches between domains"
