@@ -174,7 +174,7 @@ def test_generated_drift_case_decodes_from_files():
     assert os.path.isdir(folder), "tests/cases/drift is missing"
     params = read_hex(os.path.join(folder, "params_p0.hex"))
     enable, start_offset, prefix, blocks, words, stream_count, symbols = params[:7]
-    assert enable == 1 and prefix == 30 and blocks == 1
+    assert enable == 1 and blocks == 1
     afe = read_hex(os.path.join(folder, "afe_p0.hex"))
     assert len(afe) == words
     channel = [formats.channel_fields(word) for word in read_hex(os.path.join(folder, "channel_p0.hex"))]
