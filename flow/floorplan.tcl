@@ -165,10 +165,14 @@ proc place_row {names y_edge orient align} {
 }
 
 place_row {channel_ram0 fft_ram1 fft_ram2}          $core_top  R0 top
-# The memories' Metal4 supply pins reach their back edges, so rows C1 and C2
-# stand a little apart, or the VDD pins of one row meet the VSS pins of the
-# other.
-set back_gap 2.0
+# Rows C1 and C2 stand back_gap apart. Back to back, the memories' Metal4
+# supply pins, which reach their back edges, join the VDD pins of one row to
+# the VSS pins of the other. The array n-well columns reach those edges too.
+# Sign-off's DRC keeps a memory's n-well where another memory's n-well
+# faces it (still at 5.9 um), but not the taps that tie its columns to one
+# net. At 2 um every 1.66 um p-well between the columns of both rows broke
+# NW.b1, so the rows stand as far apart as the memories within a row, and
+# the gap holds no cells.
 place_row {channel_ram1 channel_ram2 fft_ram0}      [expr {$back_line + $back_gap}] MX bottom
 place_row {deinterleave_ram0 deinterleave_ram1}     $back_line R0 top
 place_row {deinterleave_ram2}                       $core_bottom MX bottom
@@ -183,7 +187,7 @@ set row_c1_end  [expr {$macro_x(fft_ram0) + $width(fft_ram0)}]
 set opening     [expr {$core_right - $row_n_end}]
 set channel     [expr {$core_right - $row_c1_end}]
 puts [format "floorplan: AHB opening %.1f um, east channel %.1f um, bands B1 %.1f and B2 %.1f um" \
-  $opening $channel [expr {$band_height - $band_b2}] $band_b2]
+  $opening $channel [expr {$band_height - $band_b2 - $back_gap}] $band_b2]
 if {$channel < $east_channel} {
   error "floorplan: east channel of $channel um is below $east_channel um"
 }
@@ -191,8 +195,32 @@ if {$opening < $ahb_opening} {
   error "floorplan: opening of $opening um at the east end of row N is below $ahb_opening um"
 }
 
-# Rows end 2 um short of every macro
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Rows end 3 um short of every macro. A cell's n-well reaches 0.24 um past
+# it, and must stay 1.8 um from a memory's edge n-well, which sign-off sees
+# as a net of its own (NW.b1). At 2 um, rounding to the site left 1.79 um.
+set row_halo 3.0
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+
+# Rows that reach into the gap between rows C1 and C2 start east of row C2
+set gap_east [um [expr {$macro_x(deinterleave_ram1) + $width(deinterleave_ram1) + $row_halo}]]
+set gap_low  [um $back_line]
+set gap_high [um [expr {$back_line + $back_gap}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $gap_low || [$box yMin] >= $gap_high || [$box xMin] >= $gap_east} continue
+  set site   [$row getSite]
+  set pitch  [$site getWidth]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set x_end  [$box xMax]
+  lassign [$row getOrigin] x_start y_start
+  set x_start [expr {$x_start + int(ceil(($gap_east - $x_start) / double($pitch))) * $pitch}]
+  odb::dbRow_destroy $row
+  if {$x_end - $x_start >= $pitch} {
+    odb::dbRow_create $block $name $site $x_start $y_start $orient HORIZONTAL \
+      [expr {($x_end - $x_start) / $pitch}] $pitch
+  }
+}
 
 #==============================================================================
 # Halos and channel blockages

@@ -144,13 +144,17 @@ report_worst_slack -min -digits 3
 set repair_design_args {}
 run_hook repair_options
 
+# Routed nets at maximum RC came out up to 1.7 times slower than their
+# global-route estimate, so slew is repaired here to half of its limit.
+set slew_margin 50
+
 # The first repairs run with the case analysis on scan_en and test_mode
 # lifted, as in the clock stage. Constant nets get no wire estimate, so the
 # estimate follows the lift.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 15 {*}$repair_design_args
+repair_design -slew_margin $slew_margin -cap_margin 15 {*}$repair_design_args
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
 # Memory inputs get 0.1 ns of hold margin, as in the clock stage
 set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] $memory_clock_pins
@@ -184,7 +188,7 @@ foreach mode {shift func} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 15 {*}$repair_design_args
+repair_design -slew_margin $slew_margin -cap_margin 15 {*}$repair_design_args
 foreach mode {shift func} value {1 0} {
   set_mode $mode
   set_case_analysis $value [get_ports {scan_en test_mode}]

@@ -71,6 +71,7 @@ set pin_side_halo   40.0
 set east_channel    130.0
 set ahb_opening     140.0
 set capture_reach   100.0
+set back_gap        20.0
 
 # Units of each band
 set band_units {

@@ -15,3 +15,5 @@ route_first_signoff,full RTL 68216 cells,final,0.469,0.000,-0.664,0,3,,route_fir
 route_both_modes,full RTL 68216 cells,final,0.551,0.000,0.082,0,3,,route_first.rst
 route_slew_repair,full RTL 68216 cells,final,0.509,0.000,0.069,0,7,1463000,route_first.rst
 signoff_full1,full RTL 68202 cells,signoff,0.624,0.000,0.014,0,,1457840,signoff_first.rst
+close1_route,full RTL 68190 cells,final,0.599,0.000,-0.029,0,0,,close1.rst
+signoff_close1,full RTL 68190 cells,signoff,0.600,0.000,0.003,0,,1460737,close1.rst

@@ -238,19 +238,35 @@ foreach name {deinterleave_ram2 survivor_ram} {
 }
 judge $edge_ok rows:edges "row N on the north core edge, row S on the south core edge"
 
-set back_line ""
-set back_ok 1
-foreach name {channel_ram1 channel_ram2 fft_ram0} {
-  if {![info exists macro_box($name)]} { set back_ok 0; continue }
-  set bottom [lindex $macro_box($name) 1]
-  if {$back_line eq ""} { set back_line $bottom }
-  if {abs($bottom - $back_line) > 0.01} { set back_ok 0 }
+# Rows C1 and C2 each keep one back line, back_gap of the flow apart
+proc row_line {names side} {
+  set line ""
+  foreach name $names {
+    if {![info exists ::macro_box($name)]} { return "" }
+    set edge [lindex $::macro_box($name) $side]
+    if {$line eq ""} { set line $edge }
+    if {abs($edge - $line) > 0.01} { return "" }
+  }
+  return $line
 }
-foreach name {deinterleave_ram0 deinterleave_ram1} {
-  if {![info exists macro_box($name)] || $back_line eq ""} { set back_ok 0; continue }
-  if {abs([lindex $macro_box($name) 3] - $back_line) > 0.01} { set back_ok 0 }
+
+set back_line [row_line {channel_ram1 channel_ram2 fft_ram0} 1]
+set c2_line   [row_line {deinterleave_ram0 deinterleave_ram1} 3]
+if {$back_line eq "" || $c2_line eq ""} {
+  judge 0 rows:back_gap "rows C1 and C2 have no common back line each"
+} else {
+  set gap [expr {$back_line - $c2_line}]
+  judge [expr {abs($gap - $back_gap) <= 0.01}] rows:back_gap \
+    [format "rows C1 and C2 stand %.2f um apart, set %.2f um" $gap $back_gap]
+
+  # No cell row in the gap over the width of row C2
+  set gap_box [list [lindex $macro_box(deinterleave_ram0) 0] $c2_line [lindex $macro_box(deinterleave_ram1) 2] $back_line]
+  set gap_rows 0
+  foreach row [$block getRows] {
+    if {[overlaps [box_um [$row getBBox]] $gap_box]} { incr gap_rows }
+  }
+  judge [expr {$gap_rows == 0}] rows:gap_clear "$gap_rows cell rows between rows C1 and C2"
 }
-judge $back_ok rows:back_to_back "rows C1 and C2 share one back line"
 
 set c1_east 0.0
 foreach name {channel_ram1 channel_ram2 fft_ram0} {
@@ -296,7 +312,7 @@ proc port_group {name} {
 
 # Narrower windows from the port table
 proc port_window {name} {
-  global macro_box core_top back_line
+  global macro_box core_top back_line c2_line
   switch -glob -- $name {
     afe_* {
       return [list y [lindex $macro_box(fft_ram0) 3] [lindex $macro_box(fft_ram1) 1] "band B1"]
@@ -305,7 +321,7 @@ proc port_window {name} {
       return [list y $back_line [lindex $macro_box(fft_ram0) 3] "mouth of the east channel"]
     }
     dec_* {
-      return [list y [lindex $macro_box(survivor_ram) 3] $back_line "band B2 and row C2"]
+      return [list y [lindex $macro_box(survivor_ram) 3] $c2_line "band B2 and row C2"]
     }
     test_mode - scan_en - scan_in* - scan_out* {
       return [list x [lindex $macro_box(deinterleave_ram2) 2] [lindex $macro_box(survivor_ram) 0] "gap of row S"]
@@ -320,7 +336,7 @@ set top_level [[$tech findLayer Metal5] getRoutingLevel]
 set side_faults {}
 set window_faults {}
 set layer_faults {}
-set have_windows [expr {[array size macro_box] == 10}]
+set have_windows [expr {[array size macro_box] == 10 && $back_line ne "" && $c2_line ne ""}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -348,7 +364,7 @@ judge [expr {[llength $side_faults] == 0}] pins:sides "[llength $side_faults] po
 if {$have_windows} {
   judge [expr {[llength $window_faults] == 0}] pins:windows "[llength $window_faults] ports outside their window [lrange $window_faults 0 7]"
 } else {
-  judge 0 pins:windows "macros missing, so the pin windows cannot be judged"
+  judge 0 pins:windows "macros missing or rows C1 and C2 uneven, so the pin windows cannot be judged"
 }
 judge [expr {[llength $layer_faults] == 0}] pins:layers "[llength $layer_faults] signal pins above Metal5 [lrange $layer_faults 0 7]"
 
