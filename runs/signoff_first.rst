@@ -106,9 +106,16 @@ NW.b1 (a p-well under 1.8 um between n-wells of different nets). All of
 them are 1.66 um strips inside the memories of rows C1 and C2, from their
 back edges (y = 677.52 um and 679.52 um) over the whole width of the rows,
 and none lies in rows N or S, which hold the same memories. The cause is
-not yet known. The report of the check, the goals, faults and record checks
-and the verdict are in ``build/signoff/full1`` once the run ends.
+traced in runs/close1.rst. The last part of the extra rules was still
+running after more than two and a half hours when the run ended without
+writing its report, so the drc, goals, faults and record checks of this run
+have no verdict, and the run as a whole gave none.
 
-The project's own checks (lane report, clock report, utilization,
-scan shift) were not run on this layout. No ECO edit was made, and the
+The project's lane report, clock report and utilization script were run on
+this layout afterwards with its own extracted parasitics. The clock report
+and utilization passed (clk_core 2.199 to 2.724 ns, skew 0.525 ns at the
+slow corner; starting utilization 55.96%). The lane report failed at the
+slow corner, every lane 0.65 to 0.73 ns after the clock against 0.5 ns,
+because a port buffer on each lane had been resized to a delay cell by a
+repair after the clock stage matched the lanes. No ECO edit was made, and the
 hand-off views were written only for the slow corner of an earlier layout.
