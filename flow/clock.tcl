@@ -238,6 +238,30 @@ dict for {name load} $tap_load {
 }
 puts "clock: trunk of [llength $trunk_cells] buffers, [llength $taps] taps"
 
+#==============================================================================
+# Scan clock feeds
+#==============================================================================
+# scan_clk enters beside clk_core on the east edge, while the AFE and bus
+# multiplexers stand far from it. Left to repair, each feed became a chain of
+# small buffers with slow edges, which clocked the AFE lanes' capture flops
+# about 0.5 ns after the other registers in shift mode, so hold repair put a
+# third delay cell on every lane. Each far multiplexer gets a repeated feed
+# like the trunk's instead.
+foreach mux [list $afe_mux $bus_mux] name {cscan_afe cscan_bus} {
+  set pin   [$mux findITerm A1]
+  set feed  [$pin getNet]
+  set start [pin_xy [[driver_of $feed] findITerm X]]
+  set end   [pin_xy $pin]
+  set reach [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  if {$reach < $trunk_reach} continue
+  set tail [trunk_run ${name}_ $feed $start $end]
+  $mux setDoNotTouch 0
+  $pin disconnect
+  $pin connect $tail
+  $mux setDoNotTouch 1
+  puts [format "clock: scan clock feed to %s over %.0f um" [$mux getName] $reach]
+}
+
 global_connect
 detailed_placement
 foreach inst $trunk_cells {
@@ -549,21 +573,6 @@ repair_timing -hold -hold_margin $hold_margin
 # Shift mode brings hold paths of its own, between the three trees that
 # scan_clk then drives, and into the scan outputs. Both modes are timed
 # together for a second hold repair.
-proc load_modes {} {
-  read_sdc -mode func $::sdc_func
-  set_mode shift
-  foreach corner {slow fast} {
-    set libraries {}
-    foreach library [get_libs *] {
-      if {[string match "*_${corner}_*" [get_name $library]]} {
-        lappend libraries [get_name $library]
-      }
-    }
-    define_scene shift_$corner -mode shift -liberty $libraries
-  }
-  read_sdc -mode shift constraints/plrx_shift.sdc
-  set_mode func
-}
 
 # Clock latency of the registers at the slow corner, from the functional
 # constraints alone
