@@ -112,11 +112,16 @@ $(FLOW_DIR)/6_finish.odb: $(call stamps,$(FLOW_DIR)/5_route.odb $(SETUP) flow/fi
 	$(call run_stage,finish,6_finish,$(FLOW_DIR)/5_route.odb)
 	@cat $(FLOW_DIR)/reports/6_finish_summary.txt
 
-# The ECO stage writes the final database, DEF and netlist, with or
-# without edits.
-$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow/eco.tcl $(SDC_FUNC))
+$(FLOW_DIR)/6_extract.spef: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow/extract.tcl)
+	$(call run_stage,extract,6_extract,$(FLOW_DIR)/6_finish.odb)
+
+# The ECO stage repairs on the extracted parasitics and writes the final
+# database, DEF and netlist, with or without edits.
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(FLOW_DIR)/6_extract.spef $(SETUP) flow/eco.tcl $(SDC_FUNC) constraints/plrx_shift.sdc)
 	$(call run_stage,eco,final,$(FLOW_DIR)/6_finish.odb)
 	@cat $(FLOW_DIR)/reports/final_summary.txt
+
+$(FLOW_DIR)/final.odb: export ECO_SPEF = $(FLOW_DIR)/6_extract.spef
 
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)/$(FLOW_DIR)

@@ -161,21 +161,6 @@ set_clock_uncertainty -hold [expr {0.05 + $hold_margin}] $memory_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold in shift mode too, with both modes timed together
-proc load_modes {} {
-  read_sdc -mode func $::sdc_func
-  set_mode shift
-  foreach corner {slow fast} {
-    set libraries {}
-    foreach library [get_libs *] {
-      if {[string match "*_${corner}_*" [get_name $library]]} {
-        lappend libraries [get_name $library]
-      }
-    }
-    define_scene shift_$corner -mode shift -liberty $libraries
-  }
-  read_sdc -mode shift constraints/plrx_shift.sdc
-  set_mode func
-}
 
 load_modes
 estimate_parasitics -global_routing

@@ -111,6 +111,23 @@ proc run_hook {name} {
   }
 }
 
+# Shift mode beside the functional mode, both corners each
+proc load_modes {} {
+  read_sdc -mode func $::sdc_func
+  set_mode shift
+  foreach corner {slow fast} {
+    set libraries {}
+    foreach library [get_libs *] {
+      if {[string match "*_${corner}_*" [get_name $library]]} {
+        lappend libraries [get_name $library]
+      }
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  read_sdc -mode shift constraints/plrx_shift.sdc
+  set_mode func
+}
+
 proc stage_out {} {
   return $::env(FLOW_OUT)
 }
