@@ -120,3 +120,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location, with lockup latches between domains"
+
+# Design rules
+# The main deck runs in full. The kit's extra rules are left out, as a
+# release of a block over 10,000 cells leaves them out, because they ran
+# over 2.5 hours on this die without an end.
+[decks]
+extra_rules = false
