@@ -97,6 +97,12 @@ from = ["u_ahb_bridge.core_alive"]
 reason = "the core's out-of-reset flag, cleared by rst_core_n, reaches the bus side through a two-stage synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_sample_fifo*.u_read_reset_sync.stage1"]
+reason = "the synchronised core reset, as data, tells each FIFO's write side through a two-stage synchroniser that the read side is out of reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_write_data", "u_ahb_bridge.held_address"]
 to = ["u_registers.access_write", "u_registers.access_data", "u_registers.access_address"]
