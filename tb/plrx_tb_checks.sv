@@ -222,7 +222,7 @@ module plrx_tb_checks (
   logic        block_error;
   bit          core_reset_held = 1'b0;
   bit          word_offered = 1'b0;
-  logic [38:0] offered_word;
+  logic [39:0] offered_word;
 
   always @(negedge rst_core_n) begin
     held_pending   = 1'b0;
@@ -234,7 +234,7 @@ module plrx_tb_checks (
       if (core_reset_held && dec_valid !== 1'b0) begin
         report("dec_valid high during rst_core_n");
       end
-      if (core_reset_held && {dec_error, dec_last, dec_phase, dec_keep, dec_data} !== 39'h0) begin
+      if (core_reset_held && {dec_error, dec_last, dec_phase, dec_keep, dec_data} !== 40'h0) begin
         report($sformatf("stream outputs %h during rst_core_n, not their reset values",
                          {dec_error, dec_last, dec_phase, dec_keep, dec_data}));
       end
@@ -253,7 +253,7 @@ module plrx_tb_checks (
       end else if (word_offered && {dec_error, dec_last, dec_phase, dec_keep, dec_data} !== offered_word) begin
         report($sformatf("stream outputs %h with dec_valid 0, not the last word offered %h",
                          {dec_error, dec_last, dec_phase, dec_keep, dec_data}, offered_word));
-      end else if (!word_offered && {dec_error, dec_last, dec_phase, dec_keep, dec_data} !== 39'h0) begin
+      end else if (!word_offered && {dec_error, dec_last, dec_phase, dec_keep, dec_data} !== 40'h0) begin
         report($sformatf("stream outputs %h before the first word, not their reset values",
                          {dec_error, dec_last, dec_phase, dec_keep, dec_data}));
       end
