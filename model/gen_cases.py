@@ -62,13 +62,16 @@ CASES = [
         "name": "offset_phases",
         "tones": "QPSK, 256",
         "purpose": ("Symbols of the three phases a third of a period apart (start offsets 0, 93 and "
-                    "185), so sweeps start at deadlines and equalizer reads meet FFT accesses."),
+                    "185), so sweeps start at deadlines and equalizer reads meet FFT accesses. Every "
+                    "tone of phase 2 has weight 3, so its soft values are about one step from zero "
+                    "and its tracking loop is never corrected, leaving the channel to the LMS update."),
         "phases": [
             {"pattern": uniform_pattern(modem.QPSK), "blocks": 1, "start_offset": 0, "seed": 201,
              "channel": mild(4, 0.30, [(0.0, 1.0), (1.1, 0.20)], snr_db=24.0)},
             {"pattern": uniform_pattern(modem.QPSK), "blocks": 1, "start_offset": 93, "seed": 202,
              "channel": mild(5, 0.70, [(0.0, 1.0), (1.9, -0.20j)], snr_db=24.0)},
             {"pattern": uniform_pattern(modem.QPSK), "blocks": 1, "start_offset": 185, "seed": 203,
+             "weight": 3,
              "channel": mild(6, 0.10, [(0.0, 1.0), (0.6, 0.25)], snr_db=24.0)},
         ],
     },
@@ -112,13 +115,17 @@ CASES = [
                     "block 2 begins, so that block is dropped whole and blocks 0 and 1 are delivered "
                     "intact. Phase 0 starts 290 samples later, so its block 2 begins after the stall "
                     "in the half that its block 0 has released, and all three of its blocks are "
-                    "delivered."),
+                    "delivered. Phase 2 starts 390 samples after phase 1 and sends four blocks, but "
+                    "its frame_blocks is 5, so block 4 begins with the padding of the last symbol. "
+                    "Its blocks take halves 0, 1, 0 and 1, and a second stall that holds block 2 "
+                    "until block 4 begins leaves no free half, so block 4 is dropped."),
         "phases": [
             {"pattern": uniform_pattern(modem.PSK8), "blocks": 3, "start_offset": 300, "seed": 502,
              "channel": mild(10, 0.45, [(0.0, 1.0), (1.3, 0.20j)], snr_db=28.0)},
             {"pattern": uniform_pattern(modem.PSK8), "blocks": 3, "start_offset": 10, "seed": 501,
              "channel": mild(9, 0.25, [(0.0, 1.0), (0.9, -0.20)], snr_db=28.0)},
-            None,
+            {"pattern": uniform_pattern(modem.PSK8), "blocks": 4, "frame_blocks": 5, "start_offset": 400,
+             "seed": 503, "channel": mild(11, 0.35, [(0.0, 1.0), (1.7, 0.15j)], snr_db=28.0)},
         ],
     },
 ]
@@ -159,7 +166,7 @@ def channel_knowledge(signal, origin, channel, words, start_offset, symbols, tra
     return response, distortion, noise
 
 
-def tone_map_bytes(pattern, response, distortion, noise):
+def tone_map_bytes(pattern, response, distortion, noise, fixed_weight=None):
     sinr = np.abs(response) ** 2 / np.maximum(distortion + noise, 1e-9)
     active_bins = [modem.SWEEP_BINS[position] for position in range(modem.TONES)
                    if pattern[position] is not None]
@@ -171,6 +178,8 @@ def tone_map_bytes(pattern, response, distortion, noise):
             tone_map[k] = modem.map_byte(0, 0, 0)
             continue
         weight = int(np.clip(np.round(16.0 * sinr[k] / reference), 0, 31))
+        if fixed_weight is not None:
+            weight = fixed_weight
         tone_map[k] = modem.map_byte(1, modulation, weight)
     return tone_map, sinr
 
@@ -198,7 +207,7 @@ def build_phase(phase, spec, words=None):
     channel["gain"] = gain
     response, distortion, noise = channel_knowledge(signal, origin, channel, words, spec["start_offset"],
                                                     count, symbols, spec["seed"] + 7, gain, prefix)
-    tone_map, sinr = tone_map_bytes(spec["pattern"], response, distortion, noise)
+    tone_map, sinr = tone_map_bytes(spec["pattern"], response, distortion, noise, spec.get("weight"))
     w_words = []
     for k in range(modem.TONES):
         active = modem.map_fields(tone_map[k])[0]
@@ -220,11 +229,13 @@ def check_phase(built, slope_compensation=True, taps=None):
                                       slope_compensation=slope_compensation)
     results = modem.decode_blocks(soft, len(built["block_data"]))
 
-    # SNR over the tones that steer the loop, from the known transmitted points
+    # SNR over the tones that steer the loop, or over every active tone where
+    # none does, from the known transmitted points
     weights = np.array([modem.map_fields(byte)[2] for byte in built["tone_map"]])
+    floor = modem.LOOP_WEIGHT if weights.max() >= modem.LOOP_WEIGHT else 0
     error_power = []
     for index in range(2, built["count"]):
-        used = (built["symbols"][index] != 0) & (weights >= modem.LOOP_WEIGHT)
+        used = (built["symbols"][index] != 0) & (weights >= floor)
         error_power.append(np.abs(rotated[index][used] - built["symbols"][index][used]) ** 2)
     snr_db = float(-10 * np.log10(np.mean(np.concatenate(error_power))))
     active = [k for k in range(modem.TONES) if modem.map_fields(built["tone_map"][k])[0]]
@@ -259,7 +270,7 @@ def write_phase(folder, phase, built, words):
         stream = []
     else:
         values = {"enable": 1, "start_offset": built["spec"]["start_offset"],
-                  "prefix_length": built["prefix"], "frame_blocks": len(built["block_data"]),
+                  "prefix_length": built["prefix"], "frame_blocks": built["spec"].get("frame_blocks", len(built["block_data"])),
                   "afe_words": words, "stream_words": formats.WORDS_PER_BLOCK * len(built["block_data"]),
                   "frame_symbols": built["count"]}
         afe = built["afe"]
@@ -321,6 +332,7 @@ def run_case(case, output, cross_taps=0):
         if cross_taps:
             crossed = check_phase(item, taps=cross_taps)
             row["cross"] = "decoded" if all(crossed["match"]) else "FAILED"
+            row["loop"] = max(result["weights"]) >= modem.LOOP_WEIGHT
         rows.append(row)
 
     if output:
@@ -550,7 +562,8 @@ The initial W of each tone is 2048 / H, where H is measured from the training
 symbols of a noiseless pass of the static channel. The weight is 16 times the
 tone's signal-to-noise-and-distortion ratio over the median of the phase's
 active tones, limited to 0..31, where distortion comes from that noiseless
-pass and noise from a noise-only pass.
+pass and noise from a noise-only pass. A case can instead give every active
+tone of a phase one fixed weight.
 """
 
 
@@ -559,7 +572,8 @@ def write_readme(output, summary, arguments):
     lines.append("4. Cases\n========\n\n")
     lines.append("The cases are listed in this table. SNR is measured by the model after\n"
                  "equalization against the transmitted points, over the tones of weight 8\n"
-                 "or more. Corrections are the RS corrections of each block in the model.\n"
+                 "or more, or over every active tone of a phase that has none. Corrections\n"
+                 "are the RS corrections of each block in the model.\n"
                  "Block end gives the frame symbol in which each block's last soft value\n"
                  "arrives.\n\n")
     lines.append(".. list-table::\n   :header-rows: 1\n   :widths: 14 6 12 8 8 8 10 12 10 12\n\n")
@@ -580,10 +594,18 @@ def write_readme(output, summary, arguments):
     lines.append(f"\nThe generator was last run with a {arguments.decimator_taps}-tap decimator "
                  f"and a decimator shift of {arguments.decimator_shift}.")
     if arguments.cross_taps:
-        lines.append(f" It also received every case with a {arguments.cross_taps}-tap decimator, "
-                     "keeping the files, and every case decoded." if all(
-                         row.get("cross") == "decoded" for _, rows, _ in summary for row in rows)
-                     else " A case failed with the other decimator, which is listed in the run output.")
+        failed = [(case["name"], row) for case, rows, _ in summary for row in rows if row.get("cross") != "decoded"]
+        if not failed:
+            lines.append(f" It also received every case with a {arguments.cross_taps}-tap decimator, "
+                         "keeping the files, and every case decoded.")
+        elif all(not row["loop"] for _, row in failed):
+            names = ", ".join(f"phase {row['phase']} of {name}" for name, row in failed)
+            lines.append(f" It also received every case with a {arguments.cross_taps}-tap decimator, "
+                         f"keeping the files, and every case decoded except {names}. No tone of that "
+                         "phase reaches the loop weight, so no tracking loop follows the group delay "
+                         "of the other decimator.")
+        else:
+            lines.append(" A case failed with the other decimator, which is listed in the run output.")
     lines.append("\n")
     with open(os.path.join(output, "README.rst"), "w") as handle:
         handle.write("".join(lines))

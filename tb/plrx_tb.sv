@@ -12,7 +12,7 @@ module plrx_tb;
   localparam real AFE_PERIOD_NS   = 20.833;
   localparam real HCLK_PERIOD_NS  = 15.625;
   localparam real LANE_QUARTER_NS = AFE_PERIOD_NS / 4.0;
-  localparam int  MAX_AFE_WORDS   = 24576;
+  localparam int  MAX_AFE_WORDS   = 32768;
   localparam int  MAX_STREAM      = 240;
   localparam int  BLOCK_WORDS     = 60;
   localparam real DRIVE_NS        = 1.0;
@@ -764,6 +764,9 @@ module plrx_tb;
         if (dec_last === 1'b1 && dec_error === 1'b1) begin
           block_errors[phase]++;
         end
+        if (dec_last === 1'b1) begin
+          $display("phase %0d block %0d taken at AFE word %0d", phase, received_count[phase] / BLOCK_WORDS, lane_word);
+        end
         received_count[phase]++;
       end
     end
@@ -1103,8 +1106,9 @@ module plrx_tb;
   //============================================================================
   // Stream stall
   //============================================================================
-  localparam int  STALL_START_WORD = 8000;
-  localparam real STALL_NS         = 1.5e6;
+  localparam int  STALL_START_WORD  = 8000;
+  localparam real STALL_NS          = 1.5e6;
+  localparam int  SECOND_STALL_WORD = 21600;
 
   task automatic run_stream_stall();
     int stall_phase;
@@ -1126,7 +1130,7 @@ module plrx_tb;
     @(posedge clk_core);
     #(DRIVE_NS);
     dec_ready = 1'b0;
-    if (received_count[0] != 0 || received_count[1] != 0) begin
+    if (received_count[0] != 0 || received_count[1] != 0 || received_count[2] != 0) begin
       fail("a block was sent before the stall began");
     end
     #(STALL_NS);
@@ -1138,33 +1142,58 @@ module plrx_tb;
       fail("no word was offered during the stall");
     end
 
-    wait_stream(1000);
-    while (lane_word < afe_count + 500) begin
+    // Phase 2 has sent blocks 0 and 1, and its block 2 fills half 0. Block 2
+    // is held from its end until block 4 begins, by which time block 3 fills
+    // half 1, so block 4 finds no free half. The release of block 1 from half
+    // 1 must not have freed half 0 as well.
+    wait (lane_word >= SECOND_STALL_WORD);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    dec_ready = 1'b0;
+    if (received_count[2] != 2 * BLOCK_WORDS) begin
+      fail($sformatf("phase 2 sent %0d words before the second stall, expected blocks 0 and 1", received_count[2]));
+    end
+    while (lane_word < afe_count + 200) begin
       wait_core(1000);
     end
-    wait_core(12000);
-    $display("phase 0: %0d stream words, phase 1: %0d stream words", received_count[0], received_count[1]);
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    dec_ready = 1'b1;
+    $display("second stall ended at AFE word %0d", lane_word);
+
+    wait_stream(1000);
+    wait_core(2000);
+    for (int phase = 0; phase < phase_total; phase++) begin
+      $display("phase %0d: %0d stream words, %0d differ, %0d blocks with dec_error", phase, received_count[phase],
+               word_mismatches[phase], block_errors[phase]);
+    end
 
     host_check(phase_address(stall_phase, LOST_COUNT), 32'h1, "LOST_COUNT of the stalled phase");
     host_check(phase_address(0, LOST_COUNT), 32'h0, "LOST_COUNT of phase 0");
-    host_check(phase_address(2, LOST_COUNT), 32'h0, "LOST_COUNT of phase 2");
-    host_check(STATUS_ADDR, 32'h00000200, "STATUS sticky flags after the stall", 32'hFFFFFFC0);
-    host_check(INT_STATUS_ADDR, 32'h00000021, "INT_STATUS after the stall", 32'h00017771);
-    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT with a dropped block");
+    host_check(phase_address(2, LOST_COUNT), 32'h1, "LOST_COUNT of phase 2 after the second stall");
+    host_check(STATUS_ADDR, 32'h00000600, "STATUS sticky flags after the stalls", 32'hFFFFFFC0);
+    host_check(INT_STATUS_ADDR, 32'h00000061, "INT_STATUS after the stalls", 32'h00017771);
+    host_check(BLOCK_COUNT_ADDR, 32'h9, "BLOCK_COUNT with two dropped blocks");
     host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT");
-    host_irq(1'b1, "with lost_block enabled");
+    host_irq(1'b1, "with lost_block of phase 1 enabled");
     host_write(INT_STATUS_ADDR, 32'h00000020);
-    host_check(INT_STATUS_ADDR, 32'h0, "INT_STATUS after clearing lost_block", 32'h00000070);
-    host_irq(1'b0, "after clearing lost_block");
+    host_check(INT_STATUS_ADDR, 32'h00000040, "INT_STATUS after clearing lost_block of phase 1", 32'h00000070);
+    host_irq(1'b0, "with lost_block of phase 2 masked");
+    host_check(STATUS_ADDR, 32'h00000400, "STATUS after clearing lost_block of phase 1", 32'h00000700);
+    host_write(INT_ENABLE_ADDR, 32'h00000040);
+    host_irq(1'b1, "with lost_block of phase 2 enabled");
+    host_write(INT_STATUS_ADDR, 32'h00000040);
+    host_irq(1'b0, "after clearing lost_block of phase 2");
     host_check(STATUS_ADDR, 32'h0, "STATUS after clearing lost_block", 32'h00000700);
     host_write(phase_address(stall_phase, LOST_COUNT), 32'h0);
     host_check(phase_address(stall_phase, LOST_COUNT), 32'h0, "LOST_COUNT after a write");
+    host_check(phase_address(2, LOST_COUNT), 32'h1, "LOST_COUNT of phase 2 after a clear of phase 1");
 
     // Each counter clears alone
     host_write(CORRECTED_COUNT_ADDR, 32'h0);
-    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT after clearing CORRECTED_COUNT");
+    host_check(BLOCK_COUNT_ADDR, 32'h9, "BLOCK_COUNT after clearing CORRECTED_COUNT");
     host_write(UNCORRECTABLE_COUNT_ADDR, 32'h0);
-    host_check(BLOCK_COUNT_ADDR, 32'h5, "BLOCK_COUNT after clearing UNCORRECTABLE_COUNT");
+    host_check(BLOCK_COUNT_ADDR, 32'h9, "BLOCK_COUNT after clearing UNCORRECTABLE_COUNT");
     host_write(BLOCK_COUNT_ADDR, 32'h0);
     host_check(BLOCK_COUNT_ADDR, 32'h0, "BLOCK_COUNT after a write");
     slot = host_read(STATUS_ADDR);
