@@ -67,6 +67,7 @@ module plrx_tb;
   localparam int LANES_CASE     = 1;
   localparam int LANES_NUMBERED = 2;
   localparam int LANES_PATTERN  = 3;
+  localparam int LANES_SILENT   = 4;
 
   // Loop bounds held in variables, so that loops around host sequences are
   // not unrolled into the compiled bench
@@ -352,6 +353,9 @@ module plrx_tb;
   function automatic logic [19:0] lane_word_value(input int phase, input int index);
     if (lane_mode == LANES_NUMBERED) begin
       return numbered_word(phase, index);
+    end
+    if (lane_mode == LANES_SILENT) begin
+      return 20'h00000;
     end
     if (lag_mask & (1 << phase)) begin
       index -= 4 * lag_samples;
@@ -1946,7 +1950,7 @@ module plrx_tb;
   endtask
 
   task automatic run_ahb_access();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.5e6;
     bring_up();
     add_reset_values();
     add_global_fields();
@@ -1968,6 +1972,134 @@ module plrx_tb;
     host_irq(1'b0, "with no event");
     run_script();
     $display("longest AHB wait: %0d hclk cycles", bus_longest_wait);
+    run_silent_phase();
+  endtask
+
+  //============================================================================
+  // Silent phase
+  //============================================================================
+  // Zero AFE words give Y[k] = 0 on every tone, so the LMS update (the error
+  // times the conjugate of Y[k]) must leave W as loaded, on active tones as
+  // well as inactive ones. The reads fall between sweeps.
+  localparam int          SILENT_PHASE  = 2;
+  localparam int          SILENT_SWEEPS = 3;
+  localparam int          SILENT_OFFSET = 32;
+  localparam int          SILENT_PERIOD = 256;
+  localparam logic [31:0] SILENT_TIMING = {8'd255, 8'd8, 16'(SILENT_OFFSET)};
+
+  logic [47:0] silent_word [TONES];
+
+  function automatic logic [47:0] silent_channel_word(input int tone);
+    logic [47:0] pattern;
+    logic [7:0]  map;
+    pattern = channel_pattern(SILENT_PHASE, tone, 2);
+    case (tone % 8)
+      3:       map = 8'h50;
+      6:       map = 8'hF0;
+      default: map = {1'b1, 2'(tone % 3), 5'd16};
+    endcase
+    return {map, 20'($signed(pattern[36:20])), 20'($signed(pattern[16:0]))};
+  endfunction
+
+  function automatic bit silent_active(input int tone);
+    return silent_word[tone][47] && silent_word[tone][46:45] != 2'b11;
+  endfunction
+
+  task automatic check_silent_w(input string when);
+    int          first;
+    logic [19:0] real_seen;
+    logic [19:0] imag_seen;
+    int          changed [2];
+    int          tones [2];
+    int          first_tone [2];
+    logic [39:0] first_seen [2];
+    int          kind;
+    string       name;
+
+    script_chain = 1'b1;
+    first = script_count;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      void'(host_read(channel_address(SILENT_PHASE, tone, W_REAL)));
+      void'(host_read(channel_address(SILENT_PHASE, tone, W_IMAG)));
+    end
+    run_script();
+
+    for (kind = 0; kind < 2; kind++) begin
+      changed[kind]    = 0;
+      tones[kind]      = 0;
+      first_tone[kind] = -1;
+    end
+    for (int tone = 0; tone < tone_total; tone++) begin
+      kind      = silent_active(tone) ? 0 : 1;
+      real_seen = operation_result[first + 2 * tone][19:0];
+      imag_seen = operation_result[first + 2 * tone + 1][19:0];
+      tones[kind]++;
+      if ({imag_seen, real_seen} !== silent_word[tone][39:0]) begin
+        if (changed[kind] == 0) begin
+          first_tone[kind] = tone;
+          first_seen[kind] = {imag_seen, real_seen};
+        end
+        changed[kind]++;
+      end
+    end
+    $display("silent phase %0d %s: W changed on %0d of %0d active and %0d of %0d inactive tones", SILENT_PHASE,
+             when, changed[0], tones[0], changed[1], tones[1]);
+
+    for (kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        name = "active";
+      end else begin
+        name = "inactive";
+      end
+      if (changed[kind] > 0) begin
+        fail($sformatf("silent phase %0d %s: %s tone %0d W_REAL %0d W_IMAG %0d, expected %0d %0d as loaded (Y[k] = 0), %0d of %0d %s tones changed",
+                       SILENT_PHASE, when, name, first_tone[kind],
+                       $signed(first_seen[kind][19:0]), $signed(first_seen[kind][39:20]),
+                       $signed(silent_word[first_tone[kind]][19:0]), $signed(silent_word[first_tone[kind]][39:20]),
+                       changed[kind], tones[kind], name));
+      end
+    end
+  endtask
+
+  // With a prefix of 8 the symbol period is 256 samples, so symbol n ends
+  // 4 (offset + 256 (n + 1)) words after the arm, and its sweep follows the
+  // FFT within about 3,000 cycles. The reads start 64 samples later and end
+  // before the next symbol is swept.
+  task automatic run_silent_phase();
+    int    armed_word;
+    string symbol;
+
+    lanes_start(LANES_SILENT);
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, LMS_STEP_RESET);
+    for (int tone = 0; tone < tone_total; tone++) begin
+      silent_word[tone] = silent_channel_word(tone);
+      host_write(channel_address(SILENT_PHASE, tone, TONE_MAP), {24'h0, silent_word[tone][47:40]});
+      host_write(channel_address(SILENT_PHASE, tone, W_REAL), sign_extend(silent_word[tone][19:0]));
+      host_write(channel_address(SILENT_PHASE, tone, W_IMAG), sign_extend(silent_word[tone][39:20]));
+    end
+    run_script();
+
+    // The start offset lets the decimator's filter clear of earlier words
+    host_write(phase_address(SILENT_PHASE, PHASE_TIMING), SILENT_TIMING);
+    host_write(phase_address(SILENT_PHASE, PHASE_CTRL), 32'h3);
+    run_script();
+    armed_word = lane_word;
+    check_silent_w("before its first sweep");
+
+    for (int sweep = 1; sweep <= SILENT_SWEEPS; sweep++) begin
+      wait (lane_word >= armed_word + 4 * (SILENT_OFFSET + SILENT_PERIOD * sweep + 64));
+      if (sweep <= 2) begin
+        symbol = "training";
+      end else begin
+        symbol = "data";
+      end
+      check_silent_w($sformatf("after sweep %0d (%s symbol)", sweep, symbol));
+    end
+
+    // No deadline_miss, so symbols 0 and 1 were swept in full
+    host_check(STATUS_ADDR, 32'h20, "STATUS with the silent phase running", 32'h0004003F);
+    run_script();
   endtask
 
   //============================================================================
