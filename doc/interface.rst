@@ -553,8 +553,9 @@ The global registers are listed in this table.
      - 0x00000000
      - Cycles of full sweeps, saturating at 2^32 - 1
 
-A full sweep is one in which every enabled running phase had a symbol
-ready. SWEEP_TONES divided by SWEEP_CYCLES is the equalizer's throughput in
+A full sweep is one in which all three phases had a symbol ready, as in
+the sustained workload. Sweeps that serve one or two phases are not
+counted. SWEEP_TONES divided by SWEEP_CYCLES is the equalizer's throughput in
 tones per cycle, which is 1.0 when every cycle of such a sweep equalizes a
 tone. A write to either register clears both.
 

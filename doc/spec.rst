@@ -355,12 +355,16 @@ of 0.25 decimated sample. Setting the phase back by 255 times the last
 slope instead multiplies that slope's noise by 255, and in the reference
 model it left offset_phases, mixed_maps, drift and stall uncorrectable.
 
-The LMS update adapts W[k] on every active tone. The error is the decision
-rotated back by the phase estimate minus Z[k], multiplied by the conjugate
-of Y[k] and shifted right by lms_step_train during the two training symbols
-and by lms_step_data during data symbols. The new W is written back through
-the macro's bit mask, which changes bits [39:0] only, in the write-back slot
-of the same phase. Training symbols give no soft values.
+The LMS update adapts W[k] on every active tone whose Y[k] is not zero. Let
+R be Z[k] rotated by the phase estimate and D the decision (the training
+point during training), on the circle of radius 2048. The update is the
+normalized form W <- W + W (1 - R/D) 2^-s, which near convergence equals
+the reference model's W + 2^-s (D - R) W / R and needs no divider. The
+shift s is lms_step_train during the two training symbols and lms_step_data
+during data symbols. A tone whose Y[k] is zero gives no error, and its W is
+not written. The new W is written back through the macro's bit mask, which
+changes bits [39:0] only, in the write-back slot of the same phase.
+Training symbols give no soft values.
 
 4.5 Sweep start and deadline
 ----------------------------

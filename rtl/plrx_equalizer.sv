@@ -415,6 +415,7 @@ module plrx_equalizer
   logic signed [19:0] weight_real [3:11];
   logic signed [19:0] weight_imag [3:11];
   logic [7:0]         tone_map [3:12];
+  logic               tone_silent [4:12];
   logic [47:0]        channel_word;
 
   assign channel_word = ram_read_data[stage[2].phase];
@@ -431,6 +432,10 @@ module plrx_equalizer
     end
     for (int index = 4; index <= 12; index++) begin
       tone_map[index] <= tone_map[index - 1];
+    end
+    tone_silent[4] <= (tone_real == '0) && (tone_imag == '0);
+    for (int index = 5; index <= 12; index++) begin
+      tone_silent[index] <= tone_silent[index - 1];
     end
   end
 
@@ -645,7 +650,8 @@ module plrx_equalizer
       writeback_real  <= '0;
       writeback_imag  <= '0;
     end else begin
-      writeback_valid <= stage[12].tone && map_active[12];
+      // A tone with Y of zero gives no error to adapt on, so its W stays
+      writeback_valid <= stage[12].tone && map_active[12] && !tone_silent[12];
       writeback_phase <= stage[12].phase;
       writeback_tone  <= stage[12].position + 8'd128;
       writeback_real  <= adapted_real;
