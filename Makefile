@@ -194,13 +194,14 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 #==============================================================================
 # Sign-off
 #==============================================================================
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 
 # The project's own checks follow on sign-off's export and extraction, and
 # run even when sign-off fails.
 signoff: gds
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
