@@ -18,3 +18,4 @@ signoff_full1,full RTL 68202 cells,signoff,0.624,0.000,0.014,0,,1457840,signoff_
 close1_route,full RTL 68190 cells,final,0.599,0.000,-0.029,0,0,,close1.rst
 signoff_close1,full RTL 68190 cells,signoff,0.600,0.000,0.003,0,,1460737,close1.rst
 signoff_full2,full RTL 68180 cells,signoff,0.653,0.000,0.080,0,0,1460300,signoff_second.rst
+signoff_full3,full RTL 68323 cells,signoff,0.665,0.000,0.061,0,0,1460862,signoff_third.rst
