@@ -73,7 +73,8 @@ named below has been run, with the result given. Bench runs are named by their p
      - Every crossing is bounded at 8.333 ns in both directions and
        excluded for hold.
      - Sign-off sdc, constrained and exceptions checks in func (pass in
-       the early run on the placed layout); crossings in the whole run
+       the early run on the placed layout, and in the whole run full3);
+       crossings in run full3 (pass)
    * - R6
      - medium
      - Excluding same-edge pairs of the DDR link removes the one hold check
@@ -173,7 +174,7 @@ named below has been run, with the result given. Bench runs are named by their p
        completes its handshake, and FIFO sides are cleared synchronously
        by synchronized copies, assertion included.
      - test=reset_ahb, test=reset_afe, test=reset_core (pass). Sign-off
-       crossing check in the whole run
+       crossing check in the whole run full3 (pass)
    * - S5
      - high
      - With phases 26,000 cycles apart, a sweep reads one half of an
