@@ -96,7 +96,11 @@ shift simulation passed all eight chains of 1,431 or 1,432 flops.
 
 The kit's extra DRC rules were not run, as a release of a block of this size
 leaves them out. In the first whole run they had not ended after more than
-two and a half hours. The DRC check left density out, since no metal fill is
+two and a half hours. A DRC run on the GDS of this run, from an uncommitted
+copy of the configuration with ``extra_rules = true`` (run drc_extra), ended
+the main deck and five of the six parts of the extra rules with no marker.
+The sixth part had not ended after 110 minutes and was stopped, so the
+extra rules have no verdict. The DRC check left density out, since no metal fill is
 drawn, and treats the memories as the kit's black boxes. The rtl check
 compared 517 of its 37,123 points by 20,000 random cycles rather than by
 proof.
