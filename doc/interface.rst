@@ -665,8 +665,11 @@ table. Offsets 0x14 to 0x1C of each phase block are not mapped.
 A write of a prefix_length below 8 stores 8, and a write of frame_blocks 0
 stores 1, so a read returns the value in use. PHASE_TIMING takes effect at
 once. start_offset is used when an arm takes effect, prefix_length at the
-start of every symbol period and frame_blocks at the end of every block, so
-software changes it only while the phase is idle.
+start of every symbol period and frame_blocks at the end of every block.
+A frame ends at the end of the block in which the blocks taken reach or pass
+frame_blocks. A frame_blocks written mid-frame at or below the blocks already
+taken therefore ends the frame at the end of the block under way, and a value
+above them extends the frame to that count.
 
 Writing 1 to arm while phase_enable is 1 (in the same write or before) and
 the phase is idle moves the phase to armed. In every other case the arm is
@@ -858,7 +861,8 @@ A frame of phase p runs as follows:
    reset value). The first prefix_length - 8 samples are skipped and the
    next 256 are transformed.
 #. Symbols 0 and 1 are training symbols. Data symbols follow.
-#. When the deinterleaver has taken frame_blocks blocks, frame_done is set.
+#. When the deinterleaver has taken frame_blocks blocks (or more, after a
+   lower frame_blocks was written mid-frame), frame_done is set.
    The decimator stops at the end of its current symbol period, the phase
    becomes idle, and the rest of the frame's soft values are discarded.
 

@@ -404,8 +404,10 @@ the phase's bank half at word a div 16, bits [4 (a mod 16) +: 4].
 When the first soft value of a block arrives, the deinterleaver takes a
 free half of the phase's bank. If neither half is free, the whole block of
 4,092 values is dropped, lost_block is set for the phase and its LOST_COUNT
-is incremented. When frame_blocks blocks have been taken, frame_done is set
-and the rest of the symbol is discarded.
+is incremented. At the end of each block the blocks taken are compared with
+frame_blocks. When they have reached or passed it, frame_done is set and the
+rest of the symbol is discarded, so a frame_blocks written mid-frame below
+the blocks already taken ends the frame at the end of the block under way.
 
 4.7 Viterbi decoder and survivor memory
 ---------------------------------------
