@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000 instances
+cells = 64000                      # twice the first estimate of 32,000 instances; size bar 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -68,3 +68,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_eq_tones_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 56% starting utilization, 1.40:1
+# die 2,501.76 x 1,795.50 um, core 2,481.60 x 1,772.82 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 4492000
