@@ -133,8 +133,9 @@ check_floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/3_place.odb
 	CHECK_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_STAGE=floorplan $(CHECK_RUN) scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_DIR)/3_place.def     CHECK_STAGE=placed    $(CHECK_RUN) scripts/check_floorplan.tcl
 
-# The case has fft_ram1 turned away from its band and afe_clk on the north
-# edge. The check must reject it for exactly those faults.
+# The case has fft_ram1 turned away from its band, afe_clk on the north edge
+# and an outline other than the frozen one. The check must reject it for
+# exactly those faults.
 check_floorplan_bad:
 	@mkdir -p $(BUILD)
 	@CHECK_DEF=tests/cases/bad/floorplan_bad.def CHECK_STAGE=floorplan $(CHECK_RUN) scripts/check_floorplan.tcl \
@@ -144,6 +145,8 @@ check_floorplan_bad:
 	  && grep -q "^FAIL orient:fft_ram1" $(BUILD)/check_floorplan_bad.log \
 	  && grep -q "^FAIL facing:fft_ram1" $(BUILD)/check_floorplan_bad.log \
 	  && grep -q "^FAIL pins:sides .*afe_clk (north)" $(BUILD)/check_floorplan_bad.log \
+	  && grep -q "^FAIL outline:die" $(BUILD)/check_floorplan_bad.log \
+	  && grep -q "^FAIL outline:core" $(BUILD)/check_floorplan_bad.log \
 	  && echo "check_floorplan_bad: the bad floorplan was rejected"
 
 #==============================================================================

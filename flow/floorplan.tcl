@@ -59,7 +59,7 @@ foreach name $macro_names {
 }
 
 #==============================================================================
-# Outline from the synthesized area
+# Fixed outline
 #==============================================================================
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -68,20 +68,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-set site_width  0.48
+initialize_floorplan -site CoreSite -die_area $die_box -core_area $core_box
+
 set row_height  3.78
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin_x    [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y    [expr {round($core_margin / $row_height) * $row_height}]
-
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site CoreSite \
-  -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set core_width  [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
+set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

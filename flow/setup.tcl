@@ -63,9 +63,11 @@ set tie_high {sg13g2_tiehi L_HI}
 #==============================================================================
 # Floorplan
 #==============================================================================
+# The outline was fixed at RTL freeze from the 56% starting utilization of
+# run full3, so a later fix moves utilization and not the die.
+set die_box         {0.0 0.0 2501.76 1795.50}
+set core_box        {10.08 11.34 2491.68 1784.16}
 set utilization     0.56
-set aspect_ratio    1.4
-set core_margin     10.0
 set macro_spacing   20.0
 set pin_side_halo   40.0
 set east_channel    130.0

@@ -57,7 +57,6 @@ proc covers {outer inner} {
 # Flow settings
 #==============================================================================
 judge [expr {$utilization == 0.56}]       settings:utilization "starting utilization $utilization"
-judge [expr {$aspect_ratio == 1.4}]       settings:aspect "aspect ratio $aspect_ratio"
 judge [expr {$pin_side_halo >= 40.0}]     settings:halo "pin-side halo $pin_side_halo um"
 judge [expr {$macro_spacing >= 20.0}]     settings:spacing "macro spacing $macro_spacing um"
 judge [expr {$east_channel >= 130.0}]     settings:channel "east channel at least $east_channel um"
@@ -73,6 +72,20 @@ set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set ratio [expr {$core_width / $core_height}]
 judge [expr {abs($ratio - 1.4) <= 0.05}] outline:aspect [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
+
+# Outline fixed at RTL freeze, to the database unit
+proc same_box {box frozen} {
+  foreach value $box target $frozen {
+    if {round($value * $::dbu) != round($target * $::dbu)} {
+      return 0
+    }
+  }
+  return 1
+}
+set frozen_die  {0.0 0.0 2501.76 1795.50}
+set frozen_core {10.08 11.34 2491.68 1784.16}
+judge [same_box $die $frozen_die]   outline:die  "die $die um, frozen at $frozen_die"
+judge [same_box $core $frozen_core] outline:core "core $core um, frozen at $frozen_core"
 
 set cell_area  0.0
 set cell_count 0
