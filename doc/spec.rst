@@ -633,10 +633,29 @@ north-south traffic needs a gap between macros.
 
 The core area is (macro area + standard-cell area) / 0.56, with an aspect
 ratio of 1.4. With the planned 0.64 mm2 of standard cells this gives
-(1.208 + 0.640) / 0.56 = 3.300 mm2, or 2,150 by 1,535 um. The exact outline
-is computed by the floorplan script from the first synthesized area by the
-same formula, rounded to the 0.48 um site and the 3.78 um row, and the die
-adds a 10 um margin on every side. The outline used is recorded in runs/.
+(1.208 + 0.640) / 0.56 = 3.300 mm2, or 2,150 by 1,535 um. Until RTL freeze
+the floorplan computed the outline from the synthesized area by the same
+formula, rounded to the 0.48 um site and the 3.78 um row, with a margin of
+about 10 um on every side.
+
+At RTL freeze the outline was fixed at the figures of run full3, given in
+this table. The floorplan now takes them as they stand, so a later fix
+changes the utilization and not the die, and the floorplan check fails when
+the die or the core differs from them. The die area is bounded in the limits
+by a goal of 4,492,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Fixed value
+   * - Die
+     - (0, 0) to (2,501.76, 1,795.50) um
+   * - Core
+     - (10.08, 11.34) to (2,491.68, 1,784.16) um, 2,481.60 x 1,772.82 um (1.40:1)
+   * - Starting utilization
+     - 55.99% with the RTL at freeze (1,255,311 um2 of cells, 1,207,988 um2 of macros)
 
 7.2 Rows and bands
 ------------------
@@ -864,11 +883,19 @@ listed in this table.
    * - Skew and insertion
      - Skew and insertion delay per clock, macro clock pins included
    * - Floorplan and scan targets
-     - Utilization, halos and keep-outs, pin sides, macro orientation and
-       pin facing, routing layers Metal1 to Metal5, and the chains once
-       stitched
+     - The fixed outline, utilization, halos and keep-outs, pin sides, macro
+       orientation and pin facing, routing layers Metal1 to Metal5, and the
+       chains once stitched
 
 The block is flat, so no timing across levels is needed. The specification
 and the reference model come before the RTL, and the self-checking
 top-level testbench is written from this specification and the Block
 Interface by a developer other than the RTL's author.
+
+12. RTL Freeze
+==============
+
+The RTL was frozen at commit c2cf551, the design signed off by run full3,
+and the outline was fixed with it (section 7.1). From then on a change to
+rtl/ is made only for a reason given by a report, a review or a failing
+test, and its commit names that reason.
