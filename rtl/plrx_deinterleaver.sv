@@ -142,7 +142,9 @@ module plrx_deinterleaver (
     remaining = LAST_POSITION - base_position;
     block_ends = (take_count != 2'd0) && (remaining < 12'(take_count));
     leftover = take_count - remaining[1:0] - 2'd1;
-    frame_closes = block_ends && ((base_taken + 8'd1) == cfg_frame_blocks[record_phase]);
+    // A frame_blocks written mid-frame below the blocks taken ends the frame
+    // at this block, rather than after the count wraps
+    frame_closes = block_ends && ((9'(base_taken) + 9'd1) >= 9'(cfg_frame_blocks[record_phase]));
 
     // Values placed in an 18-nibble view of the packing register
     // Nibbles are written at constant indices, because a variable-offset write
