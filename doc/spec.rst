@@ -899,3 +899,16 @@ The RTL was frozen at commit c2cf551, the design signed off by run full3,
 and the outline was fixed with it (section 7.1). From then on a change to
 rtl/ is made only for a reason given by a report, a review or a failing
 test, and its commit names that reason.
+The changes made since freeze are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Commit
+     - Change and reason
+   * - 213eb35
+     - The deinterleaver ends a frame when the blocks taken reach or pass
+       frame_blocks, not only when they equal it. The testbench run
+       test=frame_end, which lowers frame_blocks mid-frame, failed because
+       the frame ran on until the block count wrapped.
