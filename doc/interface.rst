@@ -288,7 +288,10 @@ section 2.
        transfer is accepted. The core domain keeps running. A write that the
        core side had already taken is completed in full, and a write that
        it had not taken is not done. The first NONSEQ transfer in the cycle
-       after release is accepted.
+       after release is accepted. Its data phase has wait states until the
+       core side has completed a request left from before the reset, and a
+       response to that request never passes for it. At power-up rst_core_n
+       is asserted together with hresetn.
 
 The core reset is released through a two-stage synchronizer, so the core
 logic leaves reset at the second clk_core edge after rst_core_n rises.

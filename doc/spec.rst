@@ -137,11 +137,15 @@ alone does.
        never compares its pointer with a write pointer from the other side
        of the reset. The rest of the core keeps running.
    * - hresetn
-     - Clears the AHB slave and the hclk side of the bridge only. The core
-       side completes the handshake that it is in, so a request that it has
-       taken is done in full, and it takes a new request only after its
-       acknowledge has returned low. The hclk side of the irq synchronizer
-       is cleared, so irq is 0.
+     - Clears the AHB slave and the transfer that the hclk side of the
+       bridge holds for it. A four-phase handshake under way is not cut:
+       both sides complete it on the request fields that it started with,
+       so a request that the core side has taken is done in full, and its
+       acknowledge answers no transfer. A transfer accepted after release
+       waits in its data phase until that handshake has ended. The
+       handshake state of the hclk side is cleared while the core is in
+       reset, which every power-up includes. The hclk side of the irq
+       synchronizer is cleared, so irq is 0.
 
 After any reset, delivery of samples restarts at the first whole word
 framed by afe_frame after both sides of the FIFO are out of reset. No port

@@ -40,43 +40,51 @@ module plrx_ahb_bridge (
 
   bus_state_t  bus_state;
   logic        bus_pending;
+  logic        request_owned;
   logic        request_level;
   logic        acknowledge_seen;
   logic        core_alive_seen;
+  logic        launch;
+  logic        done_by_core;
+  logic        done_without_core;
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_write_data;
 
-  // Held request fields have no reset: a reset that races a request gives no access or the real one
+  // A request is launched only once the handshake before it has ended
+  assign launch = (bus_state == BUS_IDLE) && (bus_pending || req_valid) && !acknowledge_seen && core_alive_seen;
+
+  // Held request fields have no reset and change only at a launch, so that a
+  // handshake left running by hresetn ends on the fields that it started with.
+  // The slave holds the data phase, and with it hwdata, until req_done.
   always_ff @(posedge hclk) begin
-    if (req_valid) begin
+    if (launch) begin
       held_write <= req_write;
       held_address <= req_address;
       held_write_data <= req_write_data;
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // Handshake state
+  // request_level and bus_state are not cleared by hresetn: a reset that cut
+  // the four-phase handshake short would let the core side take a truncated
+  // request or hand its acknowledge to the next transfer. They are cleared
+  // while the core side is in reset, which every power-up includes.
+  always_ff @(posedge hclk) begin
+    if (!core_alive_seen) begin
       bus_state <= BUS_IDLE;
-      bus_pending <= 1'b0;
       request_level <= 1'b0;
     end else begin
-      if (req_valid) begin
-        bus_pending <= 1'b1;
-      end
       case (bus_state)
         BUS_IDLE: begin
-          // A new request waits for the acknowledge of an earlier one to fall
-          if ((bus_pending || req_valid) && !acknowledge_seen) begin
+          if (launch) begin
             request_level <= 1'b1;
             bus_state <= BUS_REQUEST;
           end
         end
         BUS_REQUEST: begin
-          if (acknowledge_seen || !core_alive_seen) begin
+          if (acknowledge_seen) begin
             request_level <= 1'b0;
-            bus_pending <= 1'b0;
             bus_state <= BUS_DRAIN;
           end
         end
@@ -89,12 +97,36 @@ module plrx_ahb_bridge (
     end
   end
 
+  // Transfer of the slave in hand
+  // Only a request launched since hresetn answers the slave. A transfer whose
+  // core side enters reset ends at once with ERROR.
+  assign done_by_core = (bus_state == BUS_REQUEST) && request_owned && (acknowledge_seen || !core_alive_seen);
+  assign done_without_core = (bus_state != BUS_REQUEST) && bus_pending && !core_alive_seen && !acknowledge_seen;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_pending <= 1'b0;
+      request_owned <= 1'b0;
+    end else begin
+      if (launch || done_without_core) begin
+        bus_pending <= 1'b0;
+      end else if (req_valid) begin
+        bus_pending <= 1'b1;
+      end
+      if (launch) begin
+        request_owned <= 1'b1;
+      end else if (done_by_core) begin
+        request_owned <= 1'b0;
+      end
+    end
+  end
+
   // Core-side response fields are stable while the acknowledge is high
   logic [31:0] response_data;
   logic        response_error;
   logic        acknowledge_level;
 
-  assign req_done = (bus_state == BUS_REQUEST) & (acknowledge_seen | ~core_alive_seen);
+  assign req_done = done_by_core | done_without_core;
   assign req_read_data = response_data;
   assign req_error = ~acknowledge_seen | response_error;
   assign core_ready = core_alive_seen;

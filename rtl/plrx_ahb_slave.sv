@@ -81,7 +81,8 @@ module plrx_ahb_slave (
     end
   end
 
-  // Bridge request in the first data-phase cycle, when write data is on the bus
+  // Bridge request in the first data-phase cycle. The master holds hwdata
+  // through the wait states, so the bridge may take it later.
   assign req_valid = (state == START);
   assign req_write = phase_write;
   assign req_address = phase_address;
