@@ -916,3 +916,9 @@ The changes made since freeze are listed in this table.
        frame_blocks, not only when they equal it. The testbench run
        test=frame_end, which lowers frame_blocks mid-frame, failed because
        the frame ran on until the block count wrapped.
+   * - f7f0ef5
+     - The AHB bridge completes a four-phase handshake that hresetn meets,
+       instead of dropping the request level, and answers the slave only
+       for a request launched since hresetn. The testbench run
+       test=reset_ahb, with clk_core at 30 MHz and hclk at 64 MHz, lost the
+       first write after hresetn and returned a stale read.
