@@ -133,3 +133,26 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 # over 2.5 hours on this die without an end.
 [decks]
 extra_rules = false
+
+# Hand-off views
+# The views that the chip reads as text are committed as built by make views
+# and copied by make handoff.
+[[rebuilt]]
+committed = "handoff/plrx.lef"
+built = "build/handoff/plrx.lef"
+
+[[rebuilt]]
+committed = "handoff/plrx_*_func.lib"
+built = "build/handoff/plrx_*_func.lib"
+
+[[rebuilt]]
+committed = "handoff/plrx_*_shift.lib"
+built = "build/handoff/plrx_*_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/plrx_func.sdc"
+built = "build/handoff/plrx_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/plrx_shift.sdc"
+built = "build/handoff/plrx_shift.sdc"
