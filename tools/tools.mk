@@ -16,7 +16,6 @@ SYNTH_RUN     = THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL  := laypnr
 LAYOUT_RUN    = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 LAYOUT_HOOKS := tools/hooks
-VIEWS_RUN     = $(LAYOUT_TOOL) -threads $(VIEWS_THREADS) -exit
 
 #==============================================================================
 # Pictures and checks
