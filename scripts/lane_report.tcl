@@ -121,7 +121,9 @@ foreach edge {rise fall} {
 #==============================================================================
 set text "$corner\n[string repeat - [string length $corner]]\n\n"
 append text "Layout ``$layout``, parasitics $parasitics. Delays are in ns, each as\n"
-append text "late/early, from the lane pin to D and from the afe_clk pin to CK.\n\n"
+append text "late/early, from the lane pin to D and from the afe_clk pin to CK. Each\n"
+append text "lane's offset from the clock is held to $offset_limit ns, and the spread\n"
+append text "between lanes at one edge to $spread_limit ns.\n\n"
 append text ".. list-table::\n   :header-rows: 1\n\n"
 foreach heading {Lane Edge "Capture flop" "Data" "Clock" "Offset" "Setup slack" "Hold slack" Result} {
   append text [expr {$heading eq "Lane" ? "   * - " : "     - "}]$heading\n
