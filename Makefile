@@ -373,8 +373,8 @@ sdc_check: $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(HANDOFF_SDCS)) $(MEMORY_VIEWS)
 	  grep -hE "^(PASS|FAIL|  )|^sdc_check:|^Error" $(SDC_CHECK_DIR)/$$sdc.log; \
 	done; test $$status -eq 0
 
-# A copy of the func SDC that loses one reference pin and sources the
-# sign-off helper. The check must reject it for both.
+# A copy of the func SDC that loses one reference pin and sources the SDC
+# procedures of the sign-off installation. The check must reject it for both.
 sdc_check_bad: $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(TOP)_func.sdc) $(MEMORY_VIEWS)
 	@mkdir -p $(SDC_CHECK_DIR)/bad
 	sed -f tests/cases/bad/sdc_standalone.sed $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_CHECK_DIR)/bad/$(TOP)_func.sdc

@@ -2,10 +2,10 @@
 # views_constraints.tcl
 # Stand-alone hand-off constraints of one mode
 #------------------------------------------------------------------------------
-# The block's constraints place the port budgets at the mean clock arrival of
-# the built tree, through a helper of the sign-off installation. Read here on
-# the final layout with every hand-off corner loaded, they are written out
-# again with the chosen reference pins named, and source nothing.
+# The block's constraints place the port budgets at the mean clock arrival
+# of the built tree, through SDC procedures of the sign-off installation.
+# Read here on the final layout with every hand-off corner loaded, they are
+# written out again with the chosen reference pins named, and source nothing.
 source flow/views_setup.tcl
 
 set mode    $::env(HANDOFF_MODE)

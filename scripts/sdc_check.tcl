@@ -51,7 +51,7 @@ link_design plrx
 # Text
 #==============================================================================
 # The chip's owner has no sign-off installation, so the file may source
-# nothing and may not call its helpers
+# nothing and may not call its procedures
 set source [open $sdc]
 set text   [read $source]
 close $source
