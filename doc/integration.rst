@@ -11,36 +11,128 @@ Awaji-PLRX Integration Notes
 1. Hand-off Views
 =================
 
-The block is delivered as the views in this table, all built by
-``make views`` into ``build/handoff/`` from the final database.
+The block is delivered as the views in this table. ``make views`` builds
+all of them into ``build/handoff/`` from the final database, and
+``make handoff`` copies those that the chip reads as text into
+``handoff/``, where they are committed. Each committed view opens with a
+line that names the make target and the run whose layout it was made from
+(``HANDOFF_RUN``, for example ``make views handoff HANDOFF_RUN=full4``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Committed
      - Notes
    * - Layout
      - plrx.gds
+     - no
      - Cells, memories and routing merged; no fill beyond filler cells
    * - Abstract
      - plrx.lef
+     - yes
      - Pins on their edges, supply pins on TopMetal1, Metal1 to Metal5
        obstructed over the whole block
    * - Timing
-     - plrx_slow_1p08V_125C.lib, plrx_typ_1p20V_25C.lib,
-       plrx_fast_1p32V_m40C.lib
-     - One session for each corner, written from constraints without
-       boundary drivers, so the chip's own drivers count once
-   * - Netlist
-     - plrx.v
-     - Final netlist with scan chains, lockup latches and clock trees
-   * - Parasitics
-     - plrx_CORNER.spef
-     - Extracted from the final layout, one file for each corner
+     - plrx_CORNER_func.lib, plrx_CORNER_shift.lib
+     - yes
+     - Six views, one for each corner and mode, each written in a session
+       of its own
    * - Constraints
      - plrx_func.sdc, plrx_shift.sdc
-     - The block's constraints by mode, as sign-off reads them
+     - yes
+     - The block's constraints of each mode as read on the final layout,
+       with no file sourced
+   * - Netlist
+     - plrx.v
+     - no
+     - Final netlist with scan chains, lockup latches and clock trees,
+       filler cells left out
+   * - Parasitics
+     - plrx_CORNER.spef
+     - no
+     - Extracted from the final layout, one file for each corner
+   * - Lane report
+     - lane_report.rst
+     - yes
+     - Arrivals and slack of the AFE lanes at the slow and fast corners,
+       from sign-off's export and extraction (``make handoff_lanes``)
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+memories' fast views are characterized at -55 C and stand in for -40 C.
+
+1.1 Views by Mode
+-----------------
+
+The chip times the block with the views of the mode that it is in, as this
+table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip mode
+     - test_mode
+     - scan_en
+     - Timing views
+     - Constraints for flat timing
+   * - Functional
+     - 0
+     - 0
+     - plrx_CORNER_func.lib
+     - plrx_func.sdc
+   * - Scan shift and capture
+     - 1
+     - 1 in shift, 0 in capture
+     - plrx_CORNER_shift.lib
+     - plrx_shift.sdc
+
+A func view times clk_core, afe_clk and hclk. It has no arcs on scan_in,
+test_mode and scan_en, which the functional constraints hold or exclude.
+Its clock-to-output arcs on scan_out are false paths in plrx_func.sdc and
+are not used. A shift view times every port against scan_clk. It is
+written with scan_en and test_mode free, so that it carries their setup and
+hold arcs, and those of the scan ports, for both shift and capture cycles.
+plrx_shift.sdc gives scan_en and test_mode no input delay, because sign-off
+holds both at 1, so a chip that times its capture cycles flat must set
+them.
+
+1.2 How the Views Are Made
+--------------------------
+
+The parasitics are extracted once from the final layout by OpenRCX with
+the platform's extraction rules, as sign-off extracts them. The rules hold one nominal model, so the
+capacitance of the slow and fast corners is scaled by 1.12 and 0.88 in the
+SPEF, as sign-off's own extraction does.
+
+The constraints of the block place every port budget at the mean clock
+arrival of the built tree, through SDC procedures of the sign-off
+installation that pick a register clock pin near that mean. The hand-off
+SDC of each mode is made by reading the block's SDC on the final database,
+with the clock tree built and the parasitics of all three corners loaded,
+and writing it out again with write_sdc. The chosen pins then stand in the file
+as -reference_pin arguments, and the file sources nothing. ``make
+sdc_check`` reads each hand-off SDC alone, in a fresh session, on the
+hand-off netlist and accepts no message of the reader. The written file
+keeps the constraints but not their comments, so the reasons for the
+exceptions stay in ``constraints/``.
+
+Each timing view is written from the hand-off SDC of its mode without its
+set_driving_cell lines, so that the chip's own drivers count once. The
+delay arcs of a view carry no derates, and its setup and hold arcs carry
+the block's own 5% derates. Neither carries clock uncertainty. The chip
+applies its own cell derates to the delay arcs as to any cell, and no
+check derate to the block's setup and hold arcs. The timing model
+leaves out exceptions that use -through or -to, so the func views also hold
+the same-edge setup arcs of the AFE lanes, which plrx_func.sdc excludes.
+Those arcs give a lane a whole period where the opposite edge gives it
+half of one, so they bind nothing, and the chip may exclude them as
+plrx_func.sdc does.
+
+``make view_check`` compares a set of arcs of the views (stream and bus
+outputs and inputs, and the AFE lanes at both edges) with flat timing of
+sign-off's export and extraction at the same corner and mode. Its table and
+the run that it was made on are recorded in the run records.
 
 2. Physical Interface
 =====================
