@@ -176,9 +176,10 @@ doc/figures/layout.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 #==============================================================================
 # Hand-off views
 #==============================================================================
-# One session a corner for the parasitics and timing views, and one a mode
-# for the constraints. HANDOFF_RUN names the run whose layout the views come
-# from, and each committed view carries it in its first line.
+# One extraction for every corner, one session a mode for the constraints,
+# and one a corner and mode for the timing views. HANDOFF_RUN names the run
+# whose layout the views come from, and each committed view carries it in
+# its first line.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift
@@ -204,6 +205,9 @@ define views_session
 endef
 
 VIEWS_INPUTS := $(call stamps,$(FLOW_DIR)/final.odb flow/views_setup.tcl tools/views.mk) $(MEMORY_VIEWS)
+
+# The ECO stage writes the DEF beside the final database
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
 # One extraction serves every corner, as each scales only the capacitance
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) &: \
