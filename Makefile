@@ -251,8 +251,9 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?=
 
 # The project's own checks follow on sign-off's export and extraction, and
-# run even when sign-off fails.
-signoff: gds
+# run even when sign-off fails. The views are built first, since sign-off
+# holds the committed ones to them.
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
