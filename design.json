@@ -85,7 +85,7 @@
       "+test=mixed_maps",
       "+test=drift",
       "+test=reset_core",
-      "+test=reset_core +release_pair=1",
+      "+test=frame_end",
       "+test=reset_afe",
       "+test=reset_ahb",
       "+test=stream_stall",

@@ -68,6 +68,7 @@ module plrx_tb;
   localparam int LANES_NUMBERED = 2;
   localparam int LANES_PATTERN  = 3;
   localparam int LANES_SILENT   = 4;
+  localparam int LANES_TONE     = 5;
 
   // Loop bounds held in variables, so that loops around host sequences are
   // not unrolled into the compiled bench
@@ -246,10 +247,12 @@ module plrx_tb;
     end
   end
 
+  real bus_period_ns = HCLK_PERIOD_NS;
+
   initial begin
     hclk = 1'b0;
     forever begin
-      #(HCLK_PERIOD_NS / 2.0);
+      #(bus_period_ns / 2.0);
       hclk = ~hclk;
     end
   end
@@ -346,6 +349,18 @@ module plrx_tb;
     return {number, 2'(phase)};
   endfunction
 
+  // A cosine at fs/8 with x[n + 4] = -x[n], at gain code 7. Mixed by
+  // exp(-j pi n / 4) it repeats every four words, so every decimated sample
+  // is the same value, about 44 + 44j by the reference model's decimator,
+  // and an FFT window of it has Y[k] = 0 for every k but 0.
+  localparam int TONE_PHASE = 0;
+
+  function automatic logic [19:0] tone_word(input int index);
+    logic [15:0] sample [8] = '{16'sd11314, 16'sd0, -16'sd11314, -16'sd16000,
+                                -16'sd11314, 16'sd0, 16'sd11314, 16'sd16000};
+    return {4'd7, sample[index % 8]};
+  endfunction
+
   // A lagged phase sends zero words first and its case words later
   int lag_samples = 0;
   int lag_mask    = 0;
@@ -356,6 +371,9 @@ module plrx_tb;
     end
     if (lane_mode == LANES_SILENT) begin
       return 20'h00000;
+    end
+    if (lane_mode == LANES_TONE) begin
+      return (phase == TONE_PHASE) ? tone_word(index) : 20'h00000;
     end
     if (lag_mask & (1 << phase)) begin
       index -= 4 * lag_samples;
@@ -731,6 +749,7 @@ module plrx_tb;
   bit stream_compare = 1'b0;
   int stream_errors = 0;
   int word_mismatches [3];
+  logic [39:0] last_phase_word [3];
   int block_errors [3];
 
   initial begin
@@ -771,6 +790,7 @@ module plrx_tb;
         if (dec_last === 1'b1) begin
           $display("phase %0d block %0d taken at AFE word %0d", phase, received_count[phase] / BLOCK_WORDS, lane_word);
         end
+        last_phase_word[phase] = word;
         received_count[phase]++;
       end
     end
@@ -1972,7 +1992,6 @@ module plrx_tb;
     host_irq(1'b0, "with no event");
     run_script();
     $display("longest AHB wait: %0d hclk cycles", bus_longest_wait);
-    run_silent_phase();
   endtask
 
   //============================================================================
@@ -2061,45 +2080,183 @@ module plrx_tb;
     end
   endtask
 
-  // With a prefix of 8 the symbol period is 256 samples, so symbol n ends
-  // 4 (offset + 256 (n + 1)) words after the arm, and its sweep follows the
-  // FFT within about 3,000 cycles. The reads start 64 samples later and end
-  // before the next symbol is swept.
-  task automatic run_silent_phase();
-    int    armed_word;
-    string symbol;
-
-    lanes_start(LANES_SILENT);
+  function automatic void add_silent_load();
     script_chain = 1'b1;
-    host_write(LMS_STEP_ADDR, LMS_STEP_RESET);
     for (int tone = 0; tone < tone_total; tone++) begin
       silent_word[tone] = silent_channel_word(tone);
       host_write(channel_address(SILENT_PHASE, tone, TONE_MAP), {24'h0, silent_word[tone][47:40]});
       host_write(channel_address(SILENT_PHASE, tone, W_REAL), sign_extend(silent_word[tone][19:0]));
       host_write(channel_address(SILENT_PHASE, tone, W_IMAG), sign_extend(silent_word[tone][39:20]));
     end
-    run_script();
+  endfunction
 
-    // The start offset lets the decimator's filter clear of earlier words
+  //============================================================================
+  // LMS update on a known tone
+  //============================================================================
+  // Phase 0 receives the cosine of tone_word, so Y[0] is about 44 + 44j and
+  // every other Y[k] is 0. Tone 0 starts from W = 3 - j and W stays below
+  // 36 in each part, so W Y / 2^14 lies in [0, 1/2) in both parts and Z, and
+  // with it R, is exactly 0 whatever the rounding. The update
+  // W (1 - R/D) 2^-s of section 4.4 then adds W 2^-s, which is exact while W
+  // is a multiple of 2^s. Every other active tone has W = 0, which no update
+  // changes, and gives soft values of 0.
+  localparam logic [31:0] TONE_LMS_STEP = 32'h00000100;
+  localparam int          LMS_CHECKS    = 4;
+  localparam int          LMS_PLAIN     = 3;
+
+  logic [19:0] lms_real;
+  logic [19:0] lms_imag;
+  int          lms_plain_tone [LMS_PLAIN] = '{5, 77, 200};
+  logic [7:0]  lms_plain_map  [LMS_PLAIN] = '{8'h50, 8'hF0, 8'h10};
+
+  function automatic logic [39:0] lms_plain_w(input int index);
+    return {20'(32'h12345 * (index + 1)), 20'(32'h6789A * (index + 3))};
+  endfunction
+
+  function automatic void add_lms_load();
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(TONE_PHASE, tone, TONE_MAP), 32'h000000D0);
+      host_write(channel_address(TONE_PHASE, tone, W_REAL), 32'h0);
+      host_write(channel_address(TONE_PHASE, tone, W_IMAG), 32'h0);
+    end
+    for (int index = 0; index < LMS_PLAIN; index++) begin
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], TONE_MAP), {24'h0, lms_plain_map[index]});
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], W_REAL), sign_extend(lms_plain_w(index)[19:0]));
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], W_IMAG), sign_extend(lms_plain_w(index)[39:20]));
+    end
+    lms_real = 20'sd3;
+    lms_imag = -20'sd1;
+    host_write(channel_address(TONE_PHASE, 0, W_REAL), sign_extend(lms_real));
+    host_write(channel_address(TONE_PHASE, 0, W_IMAG), sign_extend(lms_imag));
+  endfunction
+
+  function automatic logic [19:0] lms_step(input logic [19:0] value, input int shift);
+    if (($signed(value) % (1 << shift)) != 0) begin
+      fail($sformatf("LMS expectation: W %0d is not a multiple of 2^%0d", $signed(value), shift));
+    end
+    return value + 20'($signed(value) >>> shift);
+  endfunction
+
+  // W of tone 0 exactly, W = 0 kept on two active tones, and the inactive
+  // tones untouched
+  function automatic void add_lms_checks(input string when);
+    script_chain = 1'b1;
+    host_check(channel_address(TONE_PHASE, 0, W_REAL), sign_extend(lms_real),
+               $sformatf("LMS update %s: tone 0 W_REAL", when));
+    host_check(channel_address(TONE_PHASE, 0, W_IMAG), sign_extend(lms_imag),
+               $sformatf("LMS update %s: tone 0 W_IMAG", when));
+    host_check(channel_address(TONE_PHASE, 1, W_REAL), 32'h0, $sformatf("LMS update %s: tone 1 W_REAL", when));
+    host_check(channel_address(TONE_PHASE, 255, W_IMAG), 32'h0, $sformatf("LMS update %s: tone 255 W_IMAG", when));
+    for (int index = 0; index < LMS_PLAIN; index++) begin
+      host_check(channel_address(TONE_PHASE, lms_plain_tone[index], W_REAL), sign_extend(lms_plain_w(index)[19:0]),
+                 $sformatf("LMS update %s: inactive tone W_REAL", when));
+      host_check(channel_address(TONE_PHASE, lms_plain_tone[index], W_IMAG), sign_extend(lms_plain_w(index)[39:20]),
+                 $sformatf("LMS update %s: inactive tone W_IMAG", when));
+    end
+  endfunction
+
+  //============================================================================
+  // Frame end after a lower frame_blocks
+  //============================================================================
+  // Phase 0 gives 759 soft values a symbol, so block 0 ends in data symbol 5
+  // and block 1 in data symbol 10 (frame symbol 12). frame_blocks starts at
+  // 1 and is raised to 3 while block 0 is under way, which extends the frame.
+  // It is lowered to 1 once block 0 has left on the stream and block 1 is
+  // under way, so the frame must end with block 1, and the phase must be
+  // idle at the end of symbol period 13.
+  localparam int FRAME_END_SYMBOLS = 14;
+
+  function automatic logic [31:0] tone_timing(input int blocks);
+    return {8'(blocks), 8'd8, 16'(SILENT_OFFSET)};
+  endfunction
+
+  // With a prefix of 8 the symbol period is 256 samples, and sample 0 is
+  // taken at word 3, so symbol n ends at word 4 (offset + 256 (n + 1)) - 1.
+  // Its sweep follows the FFT within about 3,000 cycles. The reads start 64
+  // samples later and end before the next symbol is swept.
+  task automatic wait_symbols(input int symbols);
+    wait (lane_word >= 4 * (SILENT_OFFSET + SILENT_PERIOD * symbols + 64));
+  endtask
+
+  task automatic run_frame_end();
+    string symbol;
+    int    status_slot;
+    int    done_slot;
+    int    lost_slot;
+    int    shift;
+
+    watchdog_ns = 3.8e6;
+    bring_up();
+    add_lms_load();
+    run_script();
+    add_silent_load();
+    run_script();
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, TONE_LMS_STEP);
+    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1));
+    host_write(phase_address(TONE_PHASE, PHASE_CTRL), 32'h3);
     host_write(phase_address(SILENT_PHASE, PHASE_TIMING), SILENT_TIMING);
     host_write(phase_address(SILENT_PHASE, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h11, "STATUS with phases 0 and 2 armed");
+    add_lms_checks("before the first sweep");
     run_script();
-    armed_word = lane_word;
     check_silent_w("before its first sweep");
 
-    for (int sweep = 1; sweep <= SILENT_SWEEPS; sweep++) begin
-      wait (lane_word >= armed_word + 4 * (SILENT_OFFSET + SILENT_PERIOD * sweep + 64));
-      if (sweep <= 2) begin
-        symbol = "training";
-      end else begin
-        symbol = "data";
+    // Sweeps 1 and 2 are training symbols, 3 and 4 data symbols
+    lanes_start(LANES_TONE);
+    for (int sweep = 1; sweep <= LMS_CHECKS; sweep++) begin
+      wait_symbols(sweep);
+      shift    = (sweep <= 2) ? int'(TONE_LMS_STEP[3:0]) : int'(TONE_LMS_STEP[11:8]);
+      lms_real = lms_step(lms_real, shift);
+      lms_imag = lms_step(lms_imag, shift);
+      add_lms_checks($sformatf("after sweep %0d (step %0d)", sweep, shift));
+      run_script();
+      if (sweep <= SILENT_SWEEPS) begin
+        symbol = (sweep <= 2) ? "training" : "data";
+        check_silent_w($sformatf("after sweep %0d (%s symbol)", sweep, symbol));
       end
-      check_silent_w($sformatf("after sweep %0d (%s symbol)", sweep, symbol));
     end
 
-    // No deadline_miss, so symbols 0 and 1 were swept in full
-    host_check(STATUS_ADDR, 32'h20, "STATUS with the silent phase running", 32'h0004003F);
+    // No deadline_miss, so every symbol so far was swept in full
+    host_check(STATUS_ADDR, 32'h22, "STATUS with phases 0 and 2 running", 32'h0007003F);
+    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(3));
     run_script();
+
+    // Lower frame_blocks once block 0 has been sent
+    while (received_count[TONE_PHASE] < BLOCK_WORDS && lane_word < 4 * SILENT_PERIOD * 10) begin
+      wait_core(500);
+    end
+    if (received_count[TONE_PHASE] != BLOCK_WORDS) begin
+      fail($sformatf("frame_blocks raised to 3: phase 0 sent %0d words by AFE word %0d, expected block 0 alone",
+                     received_count[TONE_PHASE], lane_word));
+    end
+    script_chain = 1'b1;
+    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1));
+    host_check(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1), "PHASE_TIMING with frame_blocks lowered to 1");
+    host_check(STATUS_ADDR, 32'h2, "frame_blocks lowered to 1 in block 1: phase 0 running", 32'h3);
+    host_check(INT_STATUS_ADDR, 32'h0, "frame_blocks lowered to 1 in block 1: frame_done of phase 0 before block 1 ends",
+               32'h1);
+    run_script();
+    $display("frame_blocks of phase 0 lowered to 1 at AFE word %0d", lane_word);
+
+    // The frame ends with block 1
+    wait_symbols(FRAME_END_SYMBOLS);
+    status_slot = host_read(STATUS_ADDR);
+    done_slot   = host_read(INT_STATUS_ADDR);
+    lost_slot   = host_read(phase_address(TONE_PHASE, LOST_COUNT));
+    run_script();
+    $display("phase 0: %0d stream words, STATUS %h, INT_STATUS %h at AFE word %0d", received_count[TONE_PHASE],
+             operation_result[status_slot], operation_result[done_slot], lane_word);
+    if (received_count[TONE_PHASE] != 2 * BLOCK_WORDS || operation_result[status_slot][1:0] !== 2'b00 ||
+        operation_result[done_slot][0] !== 1'b1 || operation_result[lost_slot] !== 32'h0) begin
+      fail($sformatf("frame_blocks lowered to 1 with 2 blocks taken: at the end of symbol period %0d phase 0 sent %0d blocks, state %0d, frame_done %b, LOST_COUNT %0d, expected 2 blocks, idle, frame_done 1, LOST_COUNT 0",
+                     FRAME_END_SYMBOLS - 1, received_count[TONE_PHASE] / BLOCK_WORDS, operation_result[status_slot][1:0],
+                     operation_result[done_slot][0], operation_result[lost_slot]));
+    end
+    if (last_phase_word[TONE_PHASE][38] !== 1'b1) begin
+      fail("frame_blocks lowered to 1: the last word of phase 0 did not carry dec_last");
+    end
   endtask
 
   //============================================================================
@@ -2128,6 +2285,7 @@ module plrx_tb;
       "reset_afe":     run_reset_afe();
       "reset_ahb":     run_reset_ahb();
       "ahb_access":    run_ahb_access();
+      "frame_end":     run_frame_end();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
