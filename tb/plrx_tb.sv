@@ -236,10 +236,12 @@ module plrx_tb;
   //============================================================================
   // Clocks
   //============================================================================
-  real core_period_ns = 8.333;
+  real core_period_ns  = 8.333;
+  real core_nominal_ns = 8.333;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_nominal_ns = core_period_ns;
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
@@ -339,7 +341,6 @@ module plrx_tb;
   int          lane_request = LANES_IDLE;
   int          lane_word = 0;
   int          lane_pair = 0;
-  int          lane_next_whole = 0;
   bit          lane_framing = 1'b0;
   logic [19:0] lane_value [3];
 
@@ -408,9 +409,6 @@ module plrx_tb;
     forever begin
       #(LANE_QUARTER_NS);
       afe_clk = 1'b1;
-      if (lane_framing && lane_pair == 0) begin
-        lane_next_whole = lane_word + 1;
-      end
 
       #(LANE_QUARTER_NS);
       if (lane_mode == LANES_PATTERN) begin
@@ -443,8 +441,7 @@ module plrx_tb;
           lane_word = (lane_mode == LANES_NUMBERED) ? 1 : 0;
           pattern_index = 0;
         end
-        lane_framing    = (lane_mode != LANES_IDLE);
-        lane_next_whole = lane_word;
+        lane_framing = (lane_mode != LANES_IDLE);
         for (int phase = 0; phase < phase_total; phase++) begin
           lane_value[phase] = lane_word_value(phase, lane_word);
         end
@@ -1248,22 +1245,62 @@ module plrx_tb;
     end
   endfunction
 
-  // Delivery restarts at the first whole word that starts after both sides
-  // of the FIFO are out of reset. Every release is placed just after the
-  // start of a word, so that the next word starts at least 150 ns after it.
+  // Delivery restarts at the first whole word framed after both sides of
+  // the FIFO are out of reset. afe_rst_n releases the write side at the
+  // second afe_clk rising edge after it rises, so the first word is the one
+  // after the word under way at that edge. rst_core_n releases the write
+  // side through a synchronized copy that the interface does not time. Its
+  // release lies between the second afe_clk edge after rst_core_n rises and
+  // the second afe_clk edge after the core leaves reset, at the second
+  // clk_core edge, and either word is taken where the two differ.
   // The lanes stop before the registers are read, so the count is exact.
-  int release_pair = 3;
+  int   release_pair = 3;
+  int   release_early;
+  int   release_late;
+  event core_released;
+  event afe_released;
 
-  task automatic release_point();
-    wait (lane_framing && lane_pair == release_pair);
+  initial begin
+    forever begin
+      @(core_released);
+      $display("rst_core_n released at %0.3f ns in period %0d of word %0d", $realtime, lane_pair, lane_word);
+      fork
+        begin
+          repeat (2) @(posedge afe_clk);
+          release_early = lane_word + 1;
+        end
+        begin
+          repeat (2) @(posedge clk_core);
+          repeat (2) @(posedge afe_clk);
+          release_late = lane_word + 1;
+        end
+      join
+    end
+  end
+
+  initial begin
+    forever begin
+      @(afe_released);
+      $display("afe_rst_n released at %0.3f ns in period %0d of word %0d", $realtime, lane_pair, lane_word);
+      repeat (2) @(posedge afe_clk);
+      release_early = lane_word + 1;
+      release_late  = release_early;
+    end
+  end
+
+  // Returns a quarter period before the rising edge that starts period K of
+  // a word, never inside a period K already under way
+  task automatic release_point(input int period);
+    wait (lane_framing && lane_pair != period);
+    wait (lane_framing && lane_pair == period);
   endtask
 
-  task automatic check_sample_first(input int first_whole, input string what);
+  task automatic check_sample_first(input string what);
     int first_slot [3];
     int count_slot [3];
+    int first;
     int sent;
     lanes_stop();
-    sent = lane_last_word - first_whole + 1;
     wait_bus(20);
     for (int phase = 0; phase < phase_total; phase++) begin
       first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
@@ -1271,20 +1308,67 @@ module plrx_tb;
     end
     run_script();
     for (int phase = 0; phase < phase_total; phase++) begin
-      if (operation_result[first_slot[phase]] !== {12'h0, numbered_word(phase, first_whole)}) begin
-        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h, expected word %0d (%h)", what, phase,
-                       operation_result[first_slot[phase]], first_whole, numbered_word(phase, first_whole)));
+      first = int'(operation_result[first_slot[phase]][19:2]);
+      if (operation_result[first_slot[phase]] !== {12'h0, numbered_word(phase, first)} ||
+          first < release_early || first > release_late) begin
+        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h, expected word %0d (%h)%s", what, phase,
+                       operation_result[first_slot[phase]], release_early, numbered_word(phase, release_early),
+                       (release_late != release_early) ? $sformatf(" or %0d", release_late) : ""));
+      end else begin
+        sent = lane_last_word - first + 1;
+        if (operation_result[count_slot[phase]] !== 32'(sent)) begin
+          fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d, expected %0d (words %0d to %0d)", what, phase,
+                         operation_result[count_slot[phase]], sent, first, lane_last_word));
+        end
       end
-      if (operation_result[count_slot[phase]] !== 32'(sent)) begin
-        fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d, expected %0d (words %0d to %0d)", what, phase,
-                       operation_result[count_slot[phase]], sent, first_whole, lane_last_word));
-      end
+    end
+  endtask
+
+  // A release at each period of a word, on running lanes, with transfers
+  // from the first cycle that the slave must serve
+  task automatic sweep_core_release();
+    for (int period = 0; period < 10; period++) begin
+      lanes_start(LANES_NUMBERED);
+      wait_bus(20);
+      #(3.7);
+      rst_core_n = 1'b0;
+      #(2000.0);
+      release_point(period);
+      @(posedge clk_core);
+      #(2.9);
+      rst_core_n = 1'b1;
+      -> core_released;
+      wait_core(2);
+      wait_bus(3);
+      script_chain = 1'b1;
+      host_check(ID_ADDR, ID_VALUE, $sformatf("ID after rst_core_n released at period %0d", period));
+      host_check(phase_address(0, PHASE_TIMING), PHASE_TIMING_RESET, "PHASE_TIMING after rst_core_n");
+      run_script(1'b1);
+      wait_bus(100);
+      check_sample_first($sformatf("after rst_core_n released at period %0d", period));
+    end
+  endtask
+
+  task automatic sweep_afe_release();
+    for (int period = 0; period < 10; period++) begin
+      lanes_start(LANES_NUMBERED);
+      wait_bus(20);
+      #(7.3);
+      afe_rst_n = 1'b0;
+      add_sample_clear();
+      run_script();
+      #(2000.0);
+      release_point(period);
+      #(4.1);
+      afe_rst_n = 1'b1;
+      -> afe_released;
+      wait_bus(100);
+      check_sample_first($sformatf("after afe_rst_n released at period %0d", period));
     end
   endtask
 
   task automatic run_reset_core();
     realtime reset_time;
-    int      first_whole;
     int      slot;
 
     watchdog_ns = 1.2e6;
@@ -1332,11 +1416,11 @@ module plrx_tb;
 
     // Release between edges, then back-to-back transfers as soon as the
     // slave must serve them
-    release_point();
+    release_point(release_pair);
     @(posedge clk_core);
     #(2.9);
-    rst_core_n  = 1'b1;
-    first_whole = lane_next_whole;
+    rst_core_n = 1'b1;
+    -> core_released;
     wait_core(2);
     wait_bus(3);
     script_chain = 1'b1;
@@ -1351,13 +1435,13 @@ module plrx_tb;
     run_script(1'b1);
 
     wait_bus(200);
-    check_sample_first(first_whole, "after rst_core_n");
+    check_sample_first("after rst_core_n");
     host_check(STATUS_ADDR, 32'h0, "STATUS after the core reset");
     run_script();
+    sweep_core_release();
   endtask
 
   task automatic run_reset_afe();
-    int first_whole;
     int slot;
 
     watchdog_ns = 1.2e6;
@@ -1390,13 +1474,16 @@ module plrx_tb;
     host_check(STATUS_ADDR, 32'h2, "phase 0 state during the AFE reset", 32'h3);
     run_script();
 
-    release_point();
+    release_point(release_pair);
     #(4.1);
-    afe_rst_n   = 1'b1;
-    first_whole = lane_next_whole;
+    afe_rst_n = 1'b1;
+    -> afe_released;
     wait_bus(200);
-    check_sample_first(first_whole, "after afe_rst_n");
+    check_sample_first("after afe_rst_n");
     host_check(STATUS_ADDR, 32'h0, "STATUS flags after the AFE reset", 32'hFFFFFF00);
+    run_script();
+    sweep_afe_release();
+    host_check(STATUS_ADDR, 32'h0, "STATUS flags after the AFE reset sweep", 32'hFFFFFF00);
     run_script();
   endtask
 
@@ -1415,38 +1502,22 @@ module plrx_tb;
     host_write(address, value);
   endfunction
 
-  task automatic run_reset_ahb();
+  function automatic string clock_note();
+    return $sformatf("clk_core %0.3f ns, hclk %0.3f ns", core_period_ns, bus_period_ns);
+  endfunction
+
+  // hresetn at cycles first, first + step, ... of a write's wait states,
+  // with the first transfers after the release checked
+  task automatic cut_writes(input int attempts, input int first, input int step);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [15:0] target;
     int          target_slot;
-    int          count_slot;
     int          first_read;
-    int          attempts;
+    int          delay;
 
-    watchdog_ns = 1.0e6;
-    bring_up();
-    lanes_start(LANES_NUMBERED);
-
-    keep_value(0, LOOP_GAIN_ADDR, 32'h00000A05, 32'h00000F0F);
-    keep_value(1, INT_ENABLE_ADDR, 32'h00010070, INT_MASK);
-    keep_value(2, phase_address(0, PHASE_TIMING), 32'h03400123, 32'hFFFFFFFF);
-    keep_value(3, phase_address(1, PHASE_TIMING), 32'h05220456, 32'hFFFFFFFF);
-    keep_value(4, phase_address(2, PHASE_TIMING), 32'h07FF0789, 32'hFFFFFFFF);
-    keep_value(5, phase_address(1, PHASE_CTRL), 32'h00000001, 32'h00000000);
-    keep_value(6, channel_address(0, 0, TONE_MAP), 32'h0000005A, 32'h000000FF);
-    keep_value(7, channel_address(0, 0, W_REAL), 32'h00012345, 32'h000FFFFF);
-    keep_value(8, channel_address(0, 0, W_IMAG), 32'hFFFA5A5A, 32'h000FFFFF);
-    keep_value(9, channel_address(2, 1, TONE_MAP), 32'h000000A6, 32'h000000FF);
-    keep_value(10, channel_address(2, 1, W_REAL), 32'hFFF80001, 32'h000FFFFF);
-    keep_value(11, channel_address(1, 128, W_IMAG), 32'h0007FFFF, 32'h000FFFFF);
-    keep_value(12, channel_address(1, 128, TONE_MAP), 32'h00000081, 32'h000000FF);
-    count_slot = host_read(phase_address(0, SAMPLE_COUNT));
-    run_script();
-
-    // hresetn at each cycle of a write's wait states
-    attempts = 16;
-    for (int delay = 0; delay < attempts; delay++) begin
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      delay       = first + attempt * step;
       target_slot = delay % KEPT;
       target      = kept_address[target_slot];
       old_value   = kept_value[target_slot];
@@ -1454,7 +1525,6 @@ module plrx_tb;
       if (target >= 16'h4000 && target[3:0] != 4'h0) begin
         new_value = sign_extend(new_value[19:0]);
       end
-
       @(posedge hclk);
       #(DRIVE_NS);
       hsel   = 1'b1;
@@ -1485,37 +1555,112 @@ module plrx_tb;
       if (delay % 2 == 0) begin
         host_check(ID_ADDR, ID_VALUE, "ID in the first transfer after hresetn");
         first_read = host_read(target);
-        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16));
       end else begin
-        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16));
         first_read = host_read(target);
         host_check(ID_ADDR, ID_VALUE, "ID after hresetn");
       end
-      host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay), "LMS_STEP written right after hresetn");
+      host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16), "LMS_STEP written right after hresetn");
       for (int slot = 0; slot < kept_total; slot++) begin
         void'(host_read(kept_address[slot]));
       end
       run_script(1'b1);
 
       if (operation_result[first_read] !== old_value && operation_result[first_read] !== new_value) begin
-        fail($sformatf("hresetn %0d cycles into a write of %h to %h left %h", delay, new_value, target,
-                       operation_result[first_read]));
+        fail($sformatf("hresetn %0d cycles into a write of %h to %h left %h (%s)", delay, new_value, target,
+                       operation_result[first_read], clock_note()));
       end
       kept_value[target_slot] = operation_result[first_read];
       for (int slot = 0; slot < kept_total; slot++) begin
         if (operation_result[first_read + 3 + slot] !== kept_value[slot]) begin
-          fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h", target, kept_address[slot],
-                         operation_result[first_read + 3 + slot], kept_value[slot]));
+          fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h (%s)", target, kept_address[slot],
+                         operation_result[first_read + 3 + slot], kept_value[slot], clock_note()));
         end
       end
     end
+  endtask
+
+  // Back-to-back reads and writes of registers and channel words
+  function automatic void add_ratio_traffic(input int pass);
+    logic [31:0] value;
+    value = 32'(pass * 32'h00010203);
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, value & 32'h00000F0F);
+    host_write(channel_address(2, 200, W_REAL), sign_extend(value[19:0]));
+    host_check(LMS_STEP_ADDR, value & 32'h00000F0F, {"LMS_STEP written back to back, ", clock_note()});
+    host_check(channel_address(2, 200, W_REAL), sign_extend(value[19:0]), {"W_REAL written back to back, ", clock_note()});
+    host_write(channel_address(2, 200, TONE_MAP), {24'h0, ~value[7:0]});
+    host_check(channel_address(2, 200, TONE_MAP), {24'h0, ~value[7:0]}, {"TONE_MAP written back to back, ", clock_note()});
+    host_check(ID_ADDR, ID_VALUE, {"ID back to back, ", clock_note()});
+    host_write_refused(16'h0048, 32'h0);
+    host_check(LMS_STEP_ADDR, value & 32'h00000F0F, {"LMS_STEP after a refused transfer, ", clock_note()});
+    for (int slot = 0; slot < kept_total; slot++) begin
+      host_check(kept_address[slot], kept_value[slot], {"kept value read back to back, ", clock_note()});
+    end
+  endfunction
+
+  // The clocks are asynchronous, so the bridge must work at any ratio. The
+  // periods change at an hclk edge and stay for one pass of traffic and
+  // hresetn cuts. clk_core is slowed only while the lanes are idle, because
+  // the decimator needs 99 of every 100 cycles at its nominal rate.
+  task automatic run_clock_ratio(input real core_ns, input real bus_ns, input int pass);
+    @(posedge hclk);
+    core_period_ns = core_ns;
+    bus_period_ns  = bus_ns;
+    wait_bus(4);
+    $display("%s from %0.3f ns", clock_note(), $realtime);
+    add_ratio_traffic(pass);
+    run_script();
+    cut_writes(KEPT, 0, (core_ns > bus_ns) ? 3 : 1);
+    add_ratio_traffic(pass + 1);
+    run_script();
+  endtask
+
+  task automatic run_reset_ahb();
+    int count_slot;
+    int count_start;
+    int first_read;
+
+    watchdog_ns = 1.0e6;
+    bring_up();
+    lanes_start(LANES_NUMBERED);
+
+    keep_value(0, LOOP_GAIN_ADDR, 32'h00000A05, 32'h00000F0F);
+    keep_value(1, INT_ENABLE_ADDR, 32'h00010070, INT_MASK);
+    keep_value(2, phase_address(0, PHASE_TIMING), 32'h03400123, 32'hFFFFFFFF);
+    keep_value(3, phase_address(1, PHASE_TIMING), 32'h05220456, 32'hFFFFFFFF);
+    keep_value(4, phase_address(2, PHASE_TIMING), 32'h07FF0789, 32'hFFFFFFFF);
+    keep_value(5, phase_address(1, PHASE_CTRL), 32'h00000001, 32'h00000000);
+    keep_value(6, channel_address(0, 0, TONE_MAP), 32'h0000005A, 32'h000000FF);
+    keep_value(7, channel_address(0, 0, W_REAL), 32'h00012345, 32'h000FFFFF);
+    keep_value(8, channel_address(0, 0, W_IMAG), 32'hFFFA5A5A, 32'h000FFFFF);
+    keep_value(9, channel_address(2, 1, TONE_MAP), 32'h000000A6, 32'h000000FF);
+    keep_value(10, channel_address(2, 1, W_REAL), 32'hFFF80001, 32'h000FFFFF);
+    keep_value(11, channel_address(1, 128, W_IMAG), 32'h0007FFFF, 32'h000FFFFF);
+    keep_value(12, channel_address(1, 128, TONE_MAP), 32'h00000081, 32'h000000FF);
+    count_slot = host_read(phase_address(0, SAMPLE_COUNT));
+    run_script();
+    count_start = int'(operation_result[count_slot]);
+
+    // hresetn at each cycle of a write's wait states
+    cut_writes(16, 0, 1);
+    lanes_stop();
+
+    // Clock ratios well below and above the nominal one
+    run_clock_ratio(33.333, HCLK_PERIOD_NS, 1);
+    run_clock_ratio(core_nominal_ns, 62.5, 3);
+    run_clock_ratio(33.333, 62.5, 5);
+    run_clock_ratio(core_nominal_ns, HCLK_PERIOD_NS, 7);
+    lanes_start(LANES_NUMBERED);
+    wait_bus(100);
 
     // The core kept running
     host_check(STATUS_ADDR, 32'h0, "STATUS after hresetn");
     first_read = host_read(phase_address(0, SAMPLE_COUNT));
     run_script();
-    if (operation_result[first_read] <= operation_result[count_slot]) begin
-      fail("SAMPLE_COUNT stopped across hresetn");
+    if (int'(operation_result[first_read]) <= count_start) begin
+      fail($sformatf("SAMPLE_COUNT %0d after hresetn, %0d before", operation_result[first_read], count_start));
     end
   endtask
 
