@@ -1174,8 +1174,13 @@ module plrx_tb;
     if (received_count[2] != 2 * BLOCK_WORDS) begin
       fail($sformatf("phase 2 sent %0d words before the second stall, expected blocks 0 and 1", received_count[2]));
     end
-    while (lane_word < afe_count + 200) begin
+    // The stall ends once block 4 has been dropped
+    slot = host_read(phase_address(2, LOST_COUNT));
+    run_script();
+    while (operation_result[slot] == 32'h0 && lane_word < afe_count + 200) begin
       wait_core(1000);
+      slot = host_read(phase_address(2, LOST_COUNT));
+      run_script();
     end
     @(posedge clk_core);
     #(DRIVE_NS);
