@@ -38,8 +38,10 @@ named below has been run, with the result given. Bench runs are named by their p
      - Either reset clears the whole FIFO, each side synchronously in its
        own domain. Delivery restarts at the first whole framed word after
        both sides are out of reset.
-     - test=reset_afe, test=reset_core, test=reset_core +release_pair=1
-       (pass)
+     - test=reset_afe (pass, releases at all ten periods of a word).
+       test=reset_core fails at its release in period 9, where every
+       phase delivers the word framed 18 ns after rst_core_n rises (run
+       tb8, testbench notes section 6.1). Its other ten releases pass
    * - R2
      - high
      - An AHB read during a long core reset stalls the bus for the whole
@@ -48,15 +50,22 @@ named below has been run, with the result given. Bench runs are named by their p
      - A synchronized core-ready flag makes the slave answer ERROR and
        start nothing. Held address and data have no reset, and the core
        side completes its handshake (S4).
-     - test=reset_core, test=reset_ahb (pass)
+     - test=reset_core (these checks pass). test=reset_ahb passes at the
+       nominal clocks and fails with clk_core at 30 MHz against hclk at
+       64 MHz (see R3)
    * - R3
      - high
      - With hresetn through a synchronizer, a NONSEQ write in the first
        cycle after reset completes with OKAY but does nothing.
      - hresetn resets the hclk logic directly, timed as an hclk input with
        the 7.0 ns budget, and is synchronized only into clk_core.
-     - test=reset_ahb, test=reset_core (pass). Sign-off recovery and
-       removal on hresetn (see runs/signoff_first.rst)
+     - test=reset_ahb passes at the nominal clocks, with hclk at 16 MHz
+       and with both clocks slow. With clk_core at 30 MHz against hclk at
+       64 MHz, 3 of 13 first transfers after hresetn end with OKAY and no
+       effect (a write of LMS_STEP lost twice, a read of ID returning 0),
+       run tb8, testbench notes section 6.1. test=reset_core (pass of
+       these checks). Sign-off recovery and removal on hresetn (see
+       runs/signoff_first.rst)
    * - R4
      - medium
      - dec_ready low for more than about 1.0 ms at 8PSK leaves no free
@@ -173,8 +182,9 @@ named below has been run, with the result given. Bench runs are named by their p
        asynchronously. hresetn clears only the hclk side, the core side
        completes its handshake, and FIFO sides are cleared synchronously
        by synchronized copies, assertion included.
-     - test=reset_ahb, test=reset_afe, test=reset_core (pass). Sign-off
-       crossing check in the whole run full3 (pass)
+     - test=reset_afe (pass). test=reset_ahb and test=reset_core fail as
+       R3 and R1 give. Sign-off crossing check in the whole run full3
+       (pass)
    * - S5
      - high
      - With phases 26,000 cycles apart, a sweep reads one half of an
