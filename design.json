@@ -85,7 +85,7 @@
       "+test=mixed_maps",
       "+test=drift",
       "+test=reset_core",
-      "+test=frame_end",
+      "+test=lms_update",
       "+test=reset_afe",
       "+test=reset_ahb",
       "+test=stream_stall",

@@ -743,6 +743,7 @@ module plrx_tb;
   // Stream sink
   //============================================================================
   int unexpected_words = 0;
+  int lowered_phase = -1;
   bit stream_compare = 1'b0;
   int stream_errors = 0;
   int word_mismatches [3];
@@ -765,7 +766,7 @@ module plrx_tb;
       word  = {dec_error, dec_last, dec_phase, dec_keep, dec_data};
       phase = int'(dec_phase);
       if (phase < 3) begin
-        if (stream_compare) begin
+        if (stream_compare && phase != lowered_phase) begin
           if (received_count[phase] >= expected_count[phase]) begin
             if (unexpected_words < 4) begin
               fail($sformatf("phase %0d stream word %0d not expected: %h", phase, received_count[phase], word));
@@ -963,11 +964,18 @@ module plrx_tb;
     int corrected_last;
     int blocks;
     int errored;
-    blocks  = expected_blocks(1'b0);
-    errored = expected_blocks(1'b1);
+    int lowered_mask;
+    blocks       = expected_blocks(1'b0);
+    errored      = expected_blocks(1'b1);
+    lowered_mask = 0;
+    if (lowered_phase >= 0) begin
+      blocks       += received_count[lowered_phase] / BLOCK_WORDS;
+      errored      += block_errors[lowered_phase];
+      lowered_mask  = 1 << lowered_phase;
+    end
     wait_idle();
     host_check(STATUS_ADDR, 32'h0, "sticky flags after the frame", 32'hFFFFFFC0);
-    host_check(INT_STATUS_ADDR, 32'(case_phase_mask()) | ((errored > 0) ? 32'h00010000 : 32'h0),
+    host_check(INT_STATUS_ADDR, 32'(case_phase_mask() | lowered_mask) | ((errored > 0) ? 32'h00010000 : 32'h0),
                "INT_STATUS after the frame");
     host_check(BLOCK_COUNT_ADDR, 32'(blocks), "BLOCK_COUNT");
     host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT");
@@ -986,6 +994,9 @@ module plrx_tb;
     corrected_last = host_read(CORRECTED_COUNT_ADDR);
     host_write(CORRECTED_COUNT_ADDR, 32'hFFFFFFFF);
     host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT after a write");
+    if (lowered_phase >= 0) begin
+      host_write(INT_STATUS_ADDR, 32'(lowered_mask) | 32'h00010000);
+    end
     run_script();
     $display("CORRECTED_COUNT %0d", operation_result[corrected]);
     if (corrected_expected >= 0 && operation_result[corrected] !== 32'(corrected_expected)) begin
@@ -1067,8 +1078,17 @@ module plrx_tb;
     watchdog_ns = 1.5e6 + 1.3 * (afe_count + 4 * lag_samples) * 10 * AFE_PERIOD_NS;
     bring_up();
     configure_case(32'(case_phase_mask()));
+    if (lowered_phase >= 0) begin
+      add_lowered_setup(lowered_phase);
+      run_script();
+    end
     stream_compare = 1'b1;
     lanes_start(LANES_CASE);
+    if (lowered_phase >= 0) begin
+      fork
+        run_lowered_frame(lowered_phase);
+      join_none
+    end
     if (figure) begin
       map_writer_run = 1'b1;
       fork
@@ -1076,6 +1096,9 @@ module plrx_tb;
       join_none
     end
     wait_stream(2000);
+    if (lowered_phase >= 0) begin
+      wait (lowered_done);
+    end
     if (figure) begin
       map_writer_run = 1'b0;
       wait (map_writer_done);
@@ -2306,21 +2329,6 @@ module plrx_tb;
     end
   endfunction
 
-  //============================================================================
-  // Frame end after a lower frame_blocks
-  //============================================================================
-  // Phase 0 gives 759 soft values a symbol, so block 0 ends in data symbol 5
-  // and block 1 in data symbol 10 (frame symbol 12). frame_blocks starts at
-  // 1 and is raised to 3 while block 0 is under way, which extends the frame.
-  // It is lowered to 1 once block 0 has left on the stream and block 1 is
-  // under way, so the frame must end with block 1, and the phase must be
-  // idle at the end of symbol period 13.
-  localparam int FRAME_END_SYMBOLS = 14;
-
-  function automatic logic [31:0] tone_timing(input int blocks);
-    return {8'(blocks), 8'd8, 16'(SILENT_OFFSET)};
-  endfunction
-
   // With a prefix of 8 the symbol period is 256 samples, and sample 0 is
   // taken at word 3, so symbol n ends at word 4 (offset + 256 (n + 1)) - 1.
   // Its sweep follows the FFT within about 3,000 cycles. The reads start 64
@@ -2329,14 +2337,15 @@ module plrx_tb;
     wait (lane_word >= 4 * (SILENT_OFFSET + SILENT_PERIOD * symbols + 64));
   endtask
 
-  task automatic run_frame_end();
+  function automatic logic [31:0] lowered_timing(input int blocks);
+    return {8'(blocks), 8'd8, 16'(SILENT_OFFSET)};
+  endfunction
+
+  task automatic run_lms_update();
     string symbol;
-    int    status_slot;
-    int    done_slot;
-    int    lost_slot;
     int    shift;
 
-    watchdog_ns = 3.8e6;
+    watchdog_ns = 1.5e6;
     bring_up();
     add_lms_load();
     run_script();
@@ -2344,7 +2353,7 @@ module plrx_tb;
     run_script();
     script_chain = 1'b1;
     host_write(LMS_STEP_ADDR, TONE_LMS_STEP);
-    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1));
+    host_write(phase_address(TONE_PHASE, PHASE_TIMING), SILENT_TIMING);
     host_write(phase_address(TONE_PHASE, PHASE_CTRL), 32'h3);
     host_write(phase_address(SILENT_PHASE, PHASE_TIMING), SILENT_TIMING);
     host_write(phase_address(SILENT_PHASE, PHASE_CTRL), 32'h3);
@@ -2370,43 +2379,83 @@ module plrx_tb;
 
     // No deadline_miss, so every symbol so far was swept in full
     host_check(STATUS_ADDR, 32'h22, "STATUS with phases 0 and 2 running", 32'h0007003F);
-    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(3));
+    run_script();
+  endtask
+
+  //============================================================================
+  // Frame end after a lower frame_blocks
+  //============================================================================
+  // The phase has every tone active at 8PSK with W = 0, so it gives 768 soft
+  // values of 0 a symbol, and block 0 ends in data symbol 5 and block 1 in
+  // data symbol 10 (frame symbol 12). frame_blocks starts at 1 and is raised
+  // to 3 while block 0 is under way, which extends the frame. It is lowered
+  // to 1 once block 0 has left on the stream and block 1 is under way, so
+  // the frame must end with block 1, and the phase must be idle at the end
+  // of symbol period 13. The phase is armed before the first AFE word.
+  localparam int LOWERED_END_SYMBOLS = 14;
+
+  bit lowered_done = 1'b0;
+
+  function automatic void add_lowered_setup(input int phase);
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(phase, tone, TONE_MAP), 32'h000000D0);
+      host_write(channel_address(phase, tone, W_REAL), 32'h0);
+      host_write(channel_address(phase, tone, W_IMAG), 32'h0);
+    end
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(1));
+    host_write(phase_address(phase, PHASE_CTRL), 32'h1);
+    host_write(phase_address(phase, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h1 << (2 * phase), "STATUS with the phase of the lowered frame armed",
+               32'h3 << (2 * phase));
+  endfunction
+
+  task automatic run_lowered_frame(input int phase);
+    int status_slot;
+    int done_slot;
+    int lost_slot;
+
+    wait_symbols(4);
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(3));
     run_script();
 
     // Lower frame_blocks once block 0 has been sent
-    while (received_count[TONE_PHASE] < BLOCK_WORDS && lane_word < 4 * SILENT_PERIOD * 10) begin
+    while (received_count[phase] < BLOCK_WORDS && lane_word < 4 * SILENT_PERIOD * 10) begin
       wait_core(500);
     end
-    if (received_count[TONE_PHASE] != BLOCK_WORDS) begin
-      fail($sformatf("frame_blocks raised to 3: phase 0 sent %0d words by AFE word %0d, expected block 0 alone",
-                     received_count[TONE_PHASE], lane_word));
+    if (received_count[phase] != BLOCK_WORDS) begin
+      fail($sformatf("frame_blocks raised to 3: phase %0d sent %0d words by AFE word %0d, expected block 0 alone",
+                     phase, received_count[phase], lane_word));
     end
     script_chain = 1'b1;
-    host_write(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1));
-    host_check(phase_address(TONE_PHASE, PHASE_TIMING), tone_timing(1), "PHASE_TIMING with frame_blocks lowered to 1");
-    host_check(STATUS_ADDR, 32'h2, "frame_blocks lowered to 1 in block 1: phase 0 running", 32'h3);
-    host_check(INT_STATUS_ADDR, 32'h0, "frame_blocks lowered to 1 in block 1: frame_done of phase 0 before block 1 ends",
-               32'h1);
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(1));
+    host_check(phase_address(phase, PHASE_TIMING), lowered_timing(1), "PHASE_TIMING with frame_blocks lowered to 1");
+    host_check(STATUS_ADDR, 32'h2 << (2 * phase), "frame_blocks lowered to 1 in block 1: phase running",
+               32'h3 << (2 * phase));
+    host_check(INT_STATUS_ADDR, 32'h0, "frame_blocks lowered to 1 in block 1: frame_done before block 1 ends",
+               32'h1 << phase);
     run_script();
-    $display("frame_blocks of phase 0 lowered to 1 at AFE word %0d", lane_word);
+    $display("frame_blocks of phase %0d lowered to 1 at AFE word %0d", phase, lane_word);
 
     // The frame ends with block 1
-    wait_symbols(FRAME_END_SYMBOLS);
+    wait_symbols(LOWERED_END_SYMBOLS);
     status_slot = host_read(STATUS_ADDR);
     done_slot   = host_read(INT_STATUS_ADDR);
-    lost_slot   = host_read(phase_address(TONE_PHASE, LOST_COUNT));
+    lost_slot   = host_read(phase_address(phase, LOST_COUNT));
     run_script();
-    $display("phase 0: %0d stream words, STATUS %h, INT_STATUS %h at AFE word %0d", received_count[TONE_PHASE],
+    $display("phase %0d: %0d stream words, STATUS %h, INT_STATUS %h at AFE word %0d", phase, received_count[phase],
              operation_result[status_slot], operation_result[done_slot], lane_word);
-    if (received_count[TONE_PHASE] != 2 * BLOCK_WORDS || operation_result[status_slot][1:0] !== 2'b00 ||
-        operation_result[done_slot][0] !== 1'b1 || operation_result[lost_slot] !== 32'h0) begin
-      fail($sformatf("frame_blocks lowered to 1 with 2 blocks taken: at the end of symbol period %0d phase 0 sent %0d blocks, state %0d, frame_done %b, LOST_COUNT %0d, expected 2 blocks, idle, frame_done 1, LOST_COUNT 0",
-                     FRAME_END_SYMBOLS - 1, received_count[TONE_PHASE] / BLOCK_WORDS, operation_result[status_slot][1:0],
-                     operation_result[done_slot][0], operation_result[lost_slot]));
+    if (received_count[phase] != 2 * BLOCK_WORDS || operation_result[status_slot][2 * phase +: 2] !== 2'b00 ||
+        operation_result[done_slot][phase] !== 1'b1 || operation_result[lost_slot] !== 32'h0) begin
+      fail($sformatf("frame_blocks lowered to 1 with 2 blocks taken: at the end of symbol period %0d phase %0d sent %0d blocks, state %0d, frame_done %b, LOST_COUNT %0d, expected 2 blocks, idle, frame_done 1, LOST_COUNT 0",
+                     LOWERED_END_SYMBOLS - 1, phase, received_count[phase] / BLOCK_WORDS,
+                     operation_result[status_slot][2 * phase +: 2], operation_result[done_slot][phase],
+                     operation_result[lost_slot]));
     end
-    if (last_phase_word[TONE_PHASE][38] !== 1'b1) begin
-      fail("frame_blocks lowered to 1: the last word of phase 0 did not carry dec_last");
+    if (last_phase_word[phase][38] !== 1'b1) begin
+      fail($sformatf("frame_blocks lowered to 1: the last word of phase %0d did not carry dec_last", phase));
     end
+    lowered_done = 1'b1;
   endtask
 
   //============================================================================
@@ -2429,13 +2478,16 @@ module plrx_tb;
       "lagged_phases": run_decoding("workload", -1, 1'b0);
       "offset_phases": run_decoding("offset_phases", -1, 1'b0);
       "mixed_maps":    run_decoding("mixed_maps", 1, 1'b0);
-      "drift":         run_decoding("drift", -1, 1'b0);
+      "drift": begin
+        lowered_phase = 1;
+        run_decoding("drift", -1, 1'b0);
+      end
       "stream_stall":  run_stream_stall();
       "reset_core":    run_reset_core();
       "reset_afe":     run_reset_afe();
       "reset_ahb":     run_reset_ahb();
       "ahb_access":    run_ahb_access();
-      "frame_end":     run_frame_end();
+      "lms_update":    run_lms_update();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
