@@ -41,7 +41,7 @@ named below has been run, with the result given. Bench runs are named by their p
      - test=reset_afe (pass, releases at all ten periods of a word).
        test=reset_core fails at its release in period 9, where every
        phase delivers the word framed 18 ns after rst_core_n rises (run
-       tb8, testbench notes section 6.1). Its other ten releases pass
+       tb8_final, testbench notes section 6.1). Its other ten releases pass
    * - R2
      - high
      - An AHB read during a long core reset stalls the bus for the whole
@@ -63,7 +63,7 @@ named below has been run, with the result given. Bench runs are named by their p
        and with both clocks slow. With clk_core at 30 MHz against hclk at
        64 MHz, 3 of 13 first transfers after hresetn end with OKAY and no
        effect (a write of LMS_STEP lost twice, a read of ID returning 0),
-       run tb8, testbench notes section 6.1. test=reset_core (pass of
+       run tb8_final, testbench notes section 6.1. test=reset_core (pass of
        these checks). Sign-off recovery and removal on hresetn (see
        runs/signoff_first.rst)
    * - R4
@@ -152,7 +152,9 @@ named below has been run, with the result given. Bench runs are named by their p
        tone the loop holds the phase it should have there: at the last
        tone of a sweep the phase is set back by twice the sum of the
        slope over the upper half of the band.
-     - test=drift (pass; 0.33 sample of drift over the frame)
+     - test=drift (phase 0 decodes every byte, 0.33 sample of drift over
+       the frame; the run fails on the lowered frame_blocks of phase 1,
+       testbench notes section 6.1)
    * - S2
      - high
      - Decoded bits must leave traceback long before the block's last
