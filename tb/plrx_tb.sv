@@ -2267,7 +2267,7 @@ module plrx_tb;
   // LMS update on a known tone
   //============================================================================
   // Phase 0 receives the cosine of tone_word, so Y[0] is about 44 + 44j and
-  // every other Y[k] is 0. Tone 0 starts from W = 3 - j and W stays below
+  // every other Y[k] is 0 or near it. Tone 0 starts from W = 3 - j and W stays below
   // 36 in each part, so W Y / 2^14 lies in [0, 1/2) in both parts and Z, and
   // with it R, is exactly 0 whatever the rounding. The update
   // W (1 - R/D) 2^-s of section 4.4 then adds W 2^-s, which is exact while W
