@@ -68,6 +68,7 @@ module plrx_tb;
   localparam int LANES_NUMBERED = 2;
   localparam int LANES_PATTERN  = 3;
   localparam int LANES_SILENT   = 4;
+  localparam int LANES_TONE     = 5;
 
   // Loop bounds held in variables, so that loops around host sequences are
   // not unrolled into the compiled bench
@@ -235,10 +236,12 @@ module plrx_tb;
   //============================================================================
   // Clocks
   //============================================================================
-  real core_period_ns = 8.333;
+  real core_period_ns  = 8.333;
+  real core_nominal_ns = 8.333;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_nominal_ns = core_period_ns;
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
@@ -246,10 +249,12 @@ module plrx_tb;
     end
   end
 
+  real bus_period_ns = HCLK_PERIOD_NS;
+
   initial begin
     hclk = 1'b0;
     forever begin
-      #(HCLK_PERIOD_NS / 2.0);
+      #(bus_period_ns / 2.0);
       hclk = ~hclk;
     end
   end
@@ -336,7 +341,6 @@ module plrx_tb;
   int          lane_request = LANES_IDLE;
   int          lane_word = 0;
   int          lane_pair = 0;
-  int          lane_next_whole = 0;
   bit          lane_framing = 1'b0;
   logic [19:0] lane_value [3];
 
@@ -344,6 +348,18 @@ module plrx_tb;
     logic [17:0] number;
     number = 18'(index);
     return {number, 2'(phase)};
+  endfunction
+
+  // A cosine at fs/8 with x[n + 4] = -x[n], at gain code 7. Mixed by
+  // exp(-j pi n / 4) it repeats every four words, so every decimated sample
+  // is the same value, about 44 + 44j by the reference model's decimator,
+  // and an FFT window of it has Y[k] = 0 for every k but 0.
+  localparam int TONE_PHASE = 0;
+
+  function automatic logic [19:0] tone_word(input int index);
+    logic [15:0] sample [8] = '{16'sd11314, 16'sd0, -16'sd11314, -16'sd16000,
+                                -16'sd11314, 16'sd0, 16'sd11314, 16'sd16000};
+    return {4'd7, sample[index % 8]};
   endfunction
 
   // A lagged phase sends zero words first and its case words later
@@ -356,6 +372,9 @@ module plrx_tb;
     end
     if (lane_mode == LANES_SILENT) begin
       return 20'h00000;
+    end
+    if (lane_mode == LANES_TONE) begin
+      return (phase == TONE_PHASE) ? tone_word(index) : 20'h00000;
     end
     if (lag_mask & (1 << phase)) begin
       index -= 4 * lag_samples;
@@ -390,9 +409,6 @@ module plrx_tb;
     forever begin
       #(LANE_QUARTER_NS);
       afe_clk = 1'b1;
-      if (lane_framing && lane_pair == 0) begin
-        lane_next_whole = lane_word + 1;
-      end
 
       #(LANE_QUARTER_NS);
       if (lane_mode == LANES_PATTERN) begin
@@ -425,8 +441,7 @@ module plrx_tb;
           lane_word = (lane_mode == LANES_NUMBERED) ? 1 : 0;
           pattern_index = 0;
         end
-        lane_framing    = (lane_mode != LANES_IDLE);
-        lane_next_whole = lane_word;
+        lane_framing = (lane_mode != LANES_IDLE);
         for (int phase = 0; phase < phase_total; phase++) begin
           lane_value[phase] = lane_word_value(phase, lane_word);
         end
@@ -728,9 +743,11 @@ module plrx_tb;
   // Stream sink
   //============================================================================
   int unexpected_words = 0;
+  int lowered_phase = -1;
   bit stream_compare = 1'b0;
   int stream_errors = 0;
   int word_mismatches [3];
+  logic [39:0] last_phase_word [3];
   int block_errors [3];
 
   initial begin
@@ -749,7 +766,7 @@ module plrx_tb;
       word  = {dec_error, dec_last, dec_phase, dec_keep, dec_data};
       phase = int'(dec_phase);
       if (phase < 3) begin
-        if (stream_compare) begin
+        if (stream_compare && phase != lowered_phase) begin
           if (received_count[phase] >= expected_count[phase]) begin
             if (unexpected_words < 4) begin
               fail($sformatf("phase %0d stream word %0d not expected: %h", phase, received_count[phase], word));
@@ -771,6 +788,7 @@ module plrx_tb;
         if (dec_last === 1'b1) begin
           $display("phase %0d block %0d taken at AFE word %0d", phase, received_count[phase] / BLOCK_WORDS, lane_word);
         end
+        last_phase_word[phase] = word;
         received_count[phase]++;
       end
     end
@@ -946,11 +964,18 @@ module plrx_tb;
     int corrected_last;
     int blocks;
     int errored;
-    blocks  = expected_blocks(1'b0);
-    errored = expected_blocks(1'b1);
+    int lowered_mask;
+    blocks       = expected_blocks(1'b0);
+    errored      = expected_blocks(1'b1);
+    lowered_mask = 0;
+    if (lowered_phase >= 0) begin
+      blocks       += received_count[lowered_phase] / BLOCK_WORDS;
+      errored      += block_errors[lowered_phase];
+      lowered_mask  = 1 << lowered_phase;
+    end
     wait_idle();
     host_check(STATUS_ADDR, 32'h0, "sticky flags after the frame", 32'hFFFFFFC0);
-    host_check(INT_STATUS_ADDR, 32'(case_phase_mask()) | ((errored > 0) ? 32'h00010000 : 32'h0),
+    host_check(INT_STATUS_ADDR, 32'(case_phase_mask() | lowered_mask) | ((errored > 0) ? 32'h00010000 : 32'h0),
                "INT_STATUS after the frame");
     host_check(BLOCK_COUNT_ADDR, 32'(blocks), "BLOCK_COUNT");
     host_check(UNCORRECTABLE_COUNT_ADDR, 32'(errored), "UNCORRECTABLE_COUNT");
@@ -969,6 +994,9 @@ module plrx_tb;
     corrected_last = host_read(CORRECTED_COUNT_ADDR);
     host_write(CORRECTED_COUNT_ADDR, 32'hFFFFFFFF);
     host_check(CORRECTED_COUNT_ADDR, 32'h0, "CORRECTED_COUNT after a write");
+    if (lowered_phase >= 0) begin
+      host_write(INT_STATUS_ADDR, 32'(lowered_mask) | 32'h00010000);
+    end
     run_script();
     $display("CORRECTED_COUNT %0d", operation_result[corrected]);
     if (corrected_expected >= 0 && operation_result[corrected] !== 32'(corrected_expected)) begin
@@ -1050,8 +1078,17 @@ module plrx_tb;
     watchdog_ns = 1.5e6 + 1.3 * (afe_count + 4 * lag_samples) * 10 * AFE_PERIOD_NS;
     bring_up();
     configure_case(32'(case_phase_mask()));
+    if (lowered_phase >= 0) begin
+      add_lowered_setup(lowered_phase);
+      run_script();
+    end
     stream_compare = 1'b1;
     lanes_start(LANES_CASE);
+    if (lowered_phase >= 0) begin
+      fork
+        run_lowered_frame(lowered_phase);
+      join_none
+    end
     if (figure) begin
       map_writer_run = 1'b1;
       fork
@@ -1059,6 +1096,9 @@ module plrx_tb;
       join_none
     end
     wait_stream(2000);
+    if (lowered_phase >= 0) begin
+      wait (lowered_done);
+    end
     if (figure) begin
       map_writer_run = 1'b0;
       wait (map_writer_done);
@@ -1157,8 +1197,13 @@ module plrx_tb;
     if (received_count[2] != 2 * BLOCK_WORDS) begin
       fail($sformatf("phase 2 sent %0d words before the second stall, expected blocks 0 and 1", received_count[2]));
     end
-    while (lane_word < afe_count + 200) begin
+    // The stall ends once block 4 has been dropped
+    slot = host_read(phase_address(2, LOST_COUNT));
+    run_script();
+    while (operation_result[slot] == 32'h0 && lane_word < afe_count + 200) begin
       wait_core(1000);
+      slot = host_read(phase_address(2, LOST_COUNT));
+      run_script();
     end
     @(posedge clk_core);
     #(DRIVE_NS);
@@ -1228,22 +1273,62 @@ module plrx_tb;
     end
   endfunction
 
-  // Delivery restarts at the first whole word that starts after both sides
-  // of the FIFO are out of reset. Every release is placed just after the
-  // start of a word, so that the next word starts at least 150 ns after it.
+  // Delivery restarts at the first whole word framed after both sides of
+  // the FIFO are out of reset. afe_rst_n releases the write side at the
+  // second afe_clk rising edge after it rises, so the first word is the one
+  // after the word under way at that edge. rst_core_n releases the write
+  // side through a synchronized copy that the interface does not time. Its
+  // release lies between the second afe_clk edge after rst_core_n rises and
+  // the second afe_clk edge after the core leaves reset, at the second
+  // clk_core edge, and either word is taken where the two differ.
   // The lanes stop before the registers are read, so the count is exact.
-  int release_pair = 3;
+  int   release_pair = 3;
+  int   release_early;
+  int   release_late;
+  event core_released;
+  event afe_released;
 
-  task automatic release_point();
-    wait (lane_framing && lane_pair == release_pair);
+  initial begin
+    forever begin
+      @(core_released);
+      $display("rst_core_n released at %0.3f ns in period %0d of word %0d", $realtime, lane_pair, lane_word);
+      fork
+        begin
+          repeat (2) @(posedge afe_clk);
+          release_early = lane_word + 1;
+        end
+        begin
+          repeat (2) @(posedge clk_core);
+          repeat (2) @(posedge afe_clk);
+          release_late = lane_word + 1;
+        end
+      join
+    end
+  end
+
+  initial begin
+    forever begin
+      @(afe_released);
+      $display("afe_rst_n released at %0.3f ns in period %0d of word %0d", $realtime, lane_pair, lane_word);
+      repeat (2) @(posedge afe_clk);
+      release_early = lane_word + 1;
+      release_late  = release_early;
+    end
+  end
+
+  // Returns a quarter period before the rising edge that starts period K of
+  // a word, never inside a period K already under way
+  task automatic release_point(input int period);
+    wait (lane_framing && lane_pair != period);
+    wait (lane_framing && lane_pair == period);
   endtask
 
-  task automatic check_sample_first(input int first_whole, input string what);
+  task automatic check_sample_first(input string what);
     int first_slot [3];
     int count_slot [3];
+    int first;
     int sent;
     lanes_stop();
-    sent = lane_last_word - first_whole + 1;
     wait_bus(20);
     for (int phase = 0; phase < phase_total; phase++) begin
       first_slot[phase] = host_read(phase_address(phase, SAMPLE_FIRST));
@@ -1251,20 +1336,67 @@ module plrx_tb;
     end
     run_script();
     for (int phase = 0; phase < phase_total; phase++) begin
-      if (operation_result[first_slot[phase]] !== {12'h0, numbered_word(phase, first_whole)}) begin
-        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h, expected word %0d (%h)", what, phase,
-                       operation_result[first_slot[phase]], first_whole, numbered_word(phase, first_whole)));
+      first = int'(operation_result[first_slot[phase]][19:2]);
+      if (operation_result[first_slot[phase]] !== {12'h0, numbered_word(phase, first)} ||
+          first < release_early || first > release_late) begin
+        fail($sformatf("%s: phase %0d SAMPLE_FIRST %h, expected word %0d (%h)%s", what, phase,
+                       operation_result[first_slot[phase]], release_early, numbered_word(phase, release_early),
+                       (release_late != release_early) ? $sformatf(" or %0d", release_late) : ""));
+      end else begin
+        sent = lane_last_word - first + 1;
+        if (operation_result[count_slot[phase]] !== 32'(sent)) begin
+          fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d, expected %0d (words %0d to %0d)", what, phase,
+                         operation_result[count_slot[phase]], sent, first, lane_last_word));
+        end
       end
-      if (operation_result[count_slot[phase]] !== 32'(sent)) begin
-        fail($sformatf("%s: phase %0d SAMPLE_COUNT %0d, expected %0d (words %0d to %0d)", what, phase,
-                       operation_result[count_slot[phase]], sent, first_whole, lane_last_word));
-      end
+    end
+  endtask
+
+  // A release at each period of a word, on running lanes, with transfers
+  // from the first cycle that the slave must serve
+  task automatic sweep_core_release();
+    for (int period = 0; period < 10; period++) begin
+      lanes_start(LANES_NUMBERED);
+      wait_bus(20);
+      #(3.7);
+      rst_core_n = 1'b0;
+      #(2000.0);
+      release_point(period);
+      @(posedge clk_core);
+      #(2.9);
+      rst_core_n = 1'b1;
+      -> core_released;
+      wait_core(2);
+      wait_bus(3);
+      script_chain = 1'b1;
+      host_check(ID_ADDR, ID_VALUE, $sformatf("ID after rst_core_n released at period %0d", period));
+      host_check(phase_address(0, PHASE_TIMING), PHASE_TIMING_RESET, "PHASE_TIMING after rst_core_n");
+      run_script(1'b1);
+      wait_bus(100);
+      check_sample_first($sformatf("after rst_core_n released at period %0d", period));
+    end
+  endtask
+
+  task automatic sweep_afe_release();
+    for (int period = 0; period < 10; period++) begin
+      lanes_start(LANES_NUMBERED);
+      wait_bus(20);
+      #(7.3);
+      afe_rst_n = 1'b0;
+      add_sample_clear();
+      run_script();
+      #(2000.0);
+      release_point(period);
+      #(4.1);
+      afe_rst_n = 1'b1;
+      -> afe_released;
+      wait_bus(100);
+      check_sample_first($sformatf("after afe_rst_n released at period %0d", period));
     end
   endtask
 
   task automatic run_reset_core();
     realtime reset_time;
-    int      first_whole;
     int      slot;
 
     watchdog_ns = 1.2e6;
@@ -1312,11 +1444,11 @@ module plrx_tb;
 
     // Release between edges, then back-to-back transfers as soon as the
     // slave must serve them
-    release_point();
+    release_point(release_pair);
     @(posedge clk_core);
     #(2.9);
-    rst_core_n  = 1'b1;
-    first_whole = lane_next_whole;
+    rst_core_n = 1'b1;
+    -> core_released;
     wait_core(2);
     wait_bus(3);
     script_chain = 1'b1;
@@ -1331,13 +1463,13 @@ module plrx_tb;
     run_script(1'b1);
 
     wait_bus(200);
-    check_sample_first(first_whole, "after rst_core_n");
+    check_sample_first("after rst_core_n");
     host_check(STATUS_ADDR, 32'h0, "STATUS after the core reset");
     run_script();
+    sweep_core_release();
   endtask
 
   task automatic run_reset_afe();
-    int first_whole;
     int slot;
 
     watchdog_ns = 1.2e6;
@@ -1370,13 +1502,16 @@ module plrx_tb;
     host_check(STATUS_ADDR, 32'h2, "phase 0 state during the AFE reset", 32'h3);
     run_script();
 
-    release_point();
+    release_point(release_pair);
     #(4.1);
-    afe_rst_n   = 1'b1;
-    first_whole = lane_next_whole;
+    afe_rst_n = 1'b1;
+    -> afe_released;
     wait_bus(200);
-    check_sample_first(first_whole, "after afe_rst_n");
+    check_sample_first("after afe_rst_n");
     host_check(STATUS_ADDR, 32'h0, "STATUS flags after the AFE reset", 32'hFFFFFF00);
+    run_script();
+    sweep_afe_release();
+    host_check(STATUS_ADDR, 32'h0, "STATUS flags after the AFE reset sweep", 32'hFFFFFF00);
     run_script();
   endtask
 
@@ -1395,38 +1530,22 @@ module plrx_tb;
     host_write(address, value);
   endfunction
 
-  task automatic run_reset_ahb();
+  function automatic string clock_note();
+    return $sformatf("clk_core %0.3f ns, hclk %0.3f ns", core_period_ns, bus_period_ns);
+  endfunction
+
+  // hresetn at cycles first, first + step, ... of a write's wait states,
+  // with the first transfers after the release checked
+  task automatic cut_writes(input int attempts, input int first, input int step);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [15:0] target;
     int          target_slot;
-    int          count_slot;
     int          first_read;
-    int          attempts;
+    int          delay;
 
-    watchdog_ns = 1.0e6;
-    bring_up();
-    lanes_start(LANES_NUMBERED);
-
-    keep_value(0, LOOP_GAIN_ADDR, 32'h00000A05, 32'h00000F0F);
-    keep_value(1, INT_ENABLE_ADDR, 32'h00010070, INT_MASK);
-    keep_value(2, phase_address(0, PHASE_TIMING), 32'h03400123, 32'hFFFFFFFF);
-    keep_value(3, phase_address(1, PHASE_TIMING), 32'h05220456, 32'hFFFFFFFF);
-    keep_value(4, phase_address(2, PHASE_TIMING), 32'h07FF0789, 32'hFFFFFFFF);
-    keep_value(5, phase_address(1, PHASE_CTRL), 32'h00000001, 32'h00000000);
-    keep_value(6, channel_address(0, 0, TONE_MAP), 32'h0000005A, 32'h000000FF);
-    keep_value(7, channel_address(0, 0, W_REAL), 32'h00012345, 32'h000FFFFF);
-    keep_value(8, channel_address(0, 0, W_IMAG), 32'hFFFA5A5A, 32'h000FFFFF);
-    keep_value(9, channel_address(2, 1, TONE_MAP), 32'h000000A6, 32'h000000FF);
-    keep_value(10, channel_address(2, 1, W_REAL), 32'hFFF80001, 32'h000FFFFF);
-    keep_value(11, channel_address(1, 128, W_IMAG), 32'h0007FFFF, 32'h000FFFFF);
-    keep_value(12, channel_address(1, 128, TONE_MAP), 32'h00000081, 32'h000000FF);
-    count_slot = host_read(phase_address(0, SAMPLE_COUNT));
-    run_script();
-
-    // hresetn at each cycle of a write's wait states
-    attempts = 16;
-    for (int delay = 0; delay < attempts; delay++) begin
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      delay       = first + attempt * step;
       target_slot = delay % KEPT;
       target      = kept_address[target_slot];
       old_value   = kept_value[target_slot];
@@ -1434,7 +1553,6 @@ module plrx_tb;
       if (target >= 16'h4000 && target[3:0] != 4'h0) begin
         new_value = sign_extend(new_value[19:0]);
       end
-
       @(posedge hclk);
       #(DRIVE_NS);
       hsel   = 1'b1;
@@ -1465,37 +1583,112 @@ module plrx_tb;
       if (delay % 2 == 0) begin
         host_check(ID_ADDR, ID_VALUE, "ID in the first transfer after hresetn");
         first_read = host_read(target);
-        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16));
       end else begin
-        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay));
+        host_write(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16));
         first_read = host_read(target);
         host_check(ID_ADDR, ID_VALUE, "ID after hresetn");
       end
-      host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay), "LMS_STEP written right after hresetn");
+      host_check(LMS_STEP_ADDR, 32'h00000C0D ^ 32'(delay % 16), "LMS_STEP written right after hresetn");
       for (int slot = 0; slot < kept_total; slot++) begin
         void'(host_read(kept_address[slot]));
       end
       run_script(1'b1);
 
       if (operation_result[first_read] !== old_value && operation_result[first_read] !== new_value) begin
-        fail($sformatf("hresetn %0d cycles into a write of %h to %h left %h", delay, new_value, target,
-                       operation_result[first_read]));
+        fail($sformatf("hresetn %0d cycles into a write of %h to %h left %h (%s)", delay, new_value, target,
+                       operation_result[first_read], clock_note()));
       end
       kept_value[target_slot] = operation_result[first_read];
       for (int slot = 0; slot < kept_total; slot++) begin
         if (operation_result[first_read + 3 + slot] !== kept_value[slot]) begin
-          fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h", target, kept_address[slot],
-                         operation_result[first_read + 3 + slot], kept_value[slot]));
+          fail($sformatf("hresetn during a write to %h: %h holds %h, expected %h (%s)", target, kept_address[slot],
+                         operation_result[first_read + 3 + slot], kept_value[slot], clock_note()));
         end
       end
     end
+  endtask
+
+  // Back-to-back reads and writes of registers and channel words
+  function automatic void add_ratio_traffic(input int pass);
+    logic [31:0] value;
+    value = 32'(pass * 32'h00010203);
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, value & 32'h00000F0F);
+    host_write(channel_address(2, 200, W_REAL), sign_extend(value[19:0]));
+    host_check(LMS_STEP_ADDR, value & 32'h00000F0F, {"LMS_STEP written back to back, ", clock_note()});
+    host_check(channel_address(2, 200, W_REAL), sign_extend(value[19:0]), {"W_REAL written back to back, ", clock_note()});
+    host_write(channel_address(2, 200, TONE_MAP), {24'h0, ~value[7:0]});
+    host_check(channel_address(2, 200, TONE_MAP), {24'h0, ~value[7:0]}, {"TONE_MAP written back to back, ", clock_note()});
+    host_check(ID_ADDR, ID_VALUE, {"ID back to back, ", clock_note()});
+    host_write_refused(16'h0048, 32'h0);
+    host_check(LMS_STEP_ADDR, value & 32'h00000F0F, {"LMS_STEP after a refused transfer, ", clock_note()});
+    for (int slot = 0; slot < kept_total; slot++) begin
+      host_check(kept_address[slot], kept_value[slot], {"kept value read back to back, ", clock_note()});
+    end
+  endfunction
+
+  // The clocks are asynchronous, so the bridge must work at any ratio. The
+  // periods change at an hclk edge and stay for one pass of traffic and
+  // hresetn cuts. clk_core is slowed only while the lanes are idle, because
+  // the decimator needs 99 of every 100 cycles at its nominal rate.
+  task automatic run_clock_ratio(input real core_ns, input real bus_ns, input int pass);
+    @(posedge hclk);
+    core_period_ns = core_ns;
+    bus_period_ns  = bus_ns;
+    wait_bus(4);
+    $display("%s from %0.3f ns", clock_note(), $realtime);
+    add_ratio_traffic(pass);
+    run_script();
+    cut_writes(KEPT, 0, (core_ns > bus_ns) ? 3 : 1);
+    add_ratio_traffic(pass + 1);
+    run_script();
+  endtask
+
+  task automatic run_reset_ahb();
+    int count_slot;
+    int count_start;
+    int first_read;
+
+    watchdog_ns = 1.0e6;
+    bring_up();
+    lanes_start(LANES_NUMBERED);
+
+    keep_value(0, LOOP_GAIN_ADDR, 32'h00000A05, 32'h00000F0F);
+    keep_value(1, INT_ENABLE_ADDR, 32'h00010070, INT_MASK);
+    keep_value(2, phase_address(0, PHASE_TIMING), 32'h03400123, 32'hFFFFFFFF);
+    keep_value(3, phase_address(1, PHASE_TIMING), 32'h05220456, 32'hFFFFFFFF);
+    keep_value(4, phase_address(2, PHASE_TIMING), 32'h07FF0789, 32'hFFFFFFFF);
+    keep_value(5, phase_address(1, PHASE_CTRL), 32'h00000001, 32'h00000000);
+    keep_value(6, channel_address(0, 0, TONE_MAP), 32'h0000005A, 32'h000000FF);
+    keep_value(7, channel_address(0, 0, W_REAL), 32'h00012345, 32'h000FFFFF);
+    keep_value(8, channel_address(0, 0, W_IMAG), 32'hFFFA5A5A, 32'h000FFFFF);
+    keep_value(9, channel_address(2, 1, TONE_MAP), 32'h000000A6, 32'h000000FF);
+    keep_value(10, channel_address(2, 1, W_REAL), 32'hFFF80001, 32'h000FFFFF);
+    keep_value(11, channel_address(1, 128, W_IMAG), 32'h0007FFFF, 32'h000FFFFF);
+    keep_value(12, channel_address(1, 128, TONE_MAP), 32'h00000081, 32'h000000FF);
+    count_slot = host_read(phase_address(0, SAMPLE_COUNT));
+    run_script();
+    count_start = int'(operation_result[count_slot]);
+
+    // hresetn at each cycle of a write's wait states
+    cut_writes(16, 0, 1);
+    lanes_stop();
+
+    // Clock ratios well below and above the nominal one
+    run_clock_ratio(33.333, HCLK_PERIOD_NS, 1);
+    run_clock_ratio(core_nominal_ns, 62.5, 3);
+    run_clock_ratio(33.333, 62.5, 5);
+    run_clock_ratio(core_nominal_ns, HCLK_PERIOD_NS, 7);
+    lanes_start(LANES_NUMBERED);
+    wait_bus(100);
 
     // The core kept running
     host_check(STATUS_ADDR, 32'h0, "STATUS after hresetn");
     first_read = host_read(phase_address(0, SAMPLE_COUNT));
     run_script();
-    if (operation_result[first_read] <= operation_result[count_slot]) begin
-      fail("SAMPLE_COUNT stopped across hresetn");
+    if (int'(operation_result[first_read]) <= count_start) begin
+      fail($sformatf("SAMPLE_COUNT %0d after hresetn, %0d before", operation_result[first_read], count_start));
     end
   endtask
 
@@ -1972,7 +2165,6 @@ module plrx_tb;
     host_irq(1'b0, "with no event");
     run_script();
     $display("longest AHB wait: %0d hclk cycles", bus_longest_wait);
-    run_silent_phase();
   endtask
 
   //============================================================================
@@ -2061,45 +2253,209 @@ module plrx_tb;
     end
   endtask
 
-  // With a prefix of 8 the symbol period is 256 samples, so symbol n ends
-  // 4 (offset + 256 (n + 1)) words after the arm, and its sweep follows the
-  // FFT within about 3,000 cycles. The reads start 64 samples later and end
-  // before the next symbol is swept.
-  task automatic run_silent_phase();
-    int    armed_word;
-    string symbol;
-
-    lanes_start(LANES_SILENT);
+  function automatic void add_silent_load();
     script_chain = 1'b1;
-    host_write(LMS_STEP_ADDR, LMS_STEP_RESET);
     for (int tone = 0; tone < tone_total; tone++) begin
       silent_word[tone] = silent_channel_word(tone);
       host_write(channel_address(SILENT_PHASE, tone, TONE_MAP), {24'h0, silent_word[tone][47:40]});
       host_write(channel_address(SILENT_PHASE, tone, W_REAL), sign_extend(silent_word[tone][19:0]));
       host_write(channel_address(SILENT_PHASE, tone, W_IMAG), sign_extend(silent_word[tone][39:20]));
     end
-    run_script();
+  endfunction
 
-    // The start offset lets the decimator's filter clear of earlier words
+  //============================================================================
+  // LMS update on a known tone
+  //============================================================================
+  // Phase 0 receives the cosine of tone_word, so Y[0] is about 44 + 44j and
+  // every other Y[k] is 0 or near it. Tone 0 starts from W = 3 - j and W stays below
+  // 36 in each part, so W Y / 2^14 lies in [0, 1/2) in both parts and Z, and
+  // with it R, is exactly 0 whatever the rounding. The update
+  // W (1 - R/D) 2^-s of section 4.4 then adds W 2^-s, which is exact while W
+  // is a multiple of 2^s. Every other active tone has W = 0, which no update
+  // changes, and gives soft values of 0.
+  localparam logic [31:0] TONE_LMS_STEP = 32'h00000100;
+  localparam int          LMS_CHECKS    = 4;
+  localparam int          LMS_PLAIN     = 3;
+
+  logic [19:0] lms_real;
+  logic [19:0] lms_imag;
+  int          lms_plain_tone [LMS_PLAIN] = '{5, 77, 200};
+  logic [7:0]  lms_plain_map  [LMS_PLAIN] = '{8'h50, 8'hF0, 8'h10};
+
+  function automatic logic [39:0] lms_plain_w(input int index);
+    return {20'(32'h12345 * (index + 1)), 20'(32'h6789A * (index + 3))};
+  endfunction
+
+  function automatic void add_lms_load();
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(TONE_PHASE, tone, TONE_MAP), 32'h000000D0);
+      host_write(channel_address(TONE_PHASE, tone, W_REAL), 32'h0);
+      host_write(channel_address(TONE_PHASE, tone, W_IMAG), 32'h0);
+    end
+    for (int index = 0; index < LMS_PLAIN; index++) begin
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], TONE_MAP), {24'h0, lms_plain_map[index]});
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], W_REAL), sign_extend(lms_plain_w(index)[19:0]));
+      host_write(channel_address(TONE_PHASE, lms_plain_tone[index], W_IMAG), sign_extend(lms_plain_w(index)[39:20]));
+    end
+    lms_real = 20'sd3;
+    lms_imag = -20'sd1;
+    host_write(channel_address(TONE_PHASE, 0, W_REAL), sign_extend(lms_real));
+    host_write(channel_address(TONE_PHASE, 0, W_IMAG), sign_extend(lms_imag));
+  endfunction
+
+  function automatic logic [19:0] lms_step(input logic [19:0] value, input int shift);
+    if (($signed(value) % (1 << shift)) != 0) begin
+      fail($sformatf("LMS expectation: W %0d is not a multiple of 2^%0d", $signed(value), shift));
+    end
+    return value + 20'($signed(value) >>> shift);
+  endfunction
+
+  // W of tone 0 exactly, W = 0 kept on two active tones, and the inactive
+  // tones untouched
+  function automatic void add_lms_checks(input string when);
+    script_chain = 1'b1;
+    host_check(channel_address(TONE_PHASE, 0, W_REAL), sign_extend(lms_real),
+               $sformatf("LMS update %s: tone 0 W_REAL", when));
+    host_check(channel_address(TONE_PHASE, 0, W_IMAG), sign_extend(lms_imag),
+               $sformatf("LMS update %s: tone 0 W_IMAG", when));
+    host_check(channel_address(TONE_PHASE, 1, W_REAL), 32'h0, $sformatf("LMS update %s: tone 1 W_REAL", when));
+    host_check(channel_address(TONE_PHASE, 255, W_IMAG), 32'h0, $sformatf("LMS update %s: tone 255 W_IMAG", when));
+    for (int index = 0; index < LMS_PLAIN; index++) begin
+      host_check(channel_address(TONE_PHASE, lms_plain_tone[index], W_REAL), sign_extend(lms_plain_w(index)[19:0]),
+                 $sformatf("LMS update %s: inactive tone W_REAL", when));
+      host_check(channel_address(TONE_PHASE, lms_plain_tone[index], W_IMAG), sign_extend(lms_plain_w(index)[39:20]),
+                 $sformatf("LMS update %s: inactive tone W_IMAG", when));
+    end
+  endfunction
+
+  // With a prefix of 8 the symbol period is 256 samples, and sample 0 is
+  // taken at word 3, so symbol n ends at word 4 (offset + 256 (n + 1)) - 1.
+  // Its sweep follows the FFT within about 3,000 cycles. The reads start 64
+  // samples later and end before the next symbol is swept.
+  task automatic wait_symbols(input int symbols);
+    wait (lane_word >= 4 * (SILENT_OFFSET + SILENT_PERIOD * symbols + 64));
+  endtask
+
+  function automatic logic [31:0] lowered_timing(input int blocks);
+    return {8'(blocks), 8'd8, 16'(SILENT_OFFSET)};
+  endfunction
+
+  task automatic run_lms_update();
+    string symbol;
+    int    shift;
+
+    watchdog_ns = 1.5e6;
+    bring_up();
+    add_lms_load();
+    run_script();
+    add_silent_load();
+    run_script();
+    script_chain = 1'b1;
+    host_write(LMS_STEP_ADDR, TONE_LMS_STEP);
+    host_write(phase_address(TONE_PHASE, PHASE_TIMING), SILENT_TIMING);
+    host_write(phase_address(TONE_PHASE, PHASE_CTRL), 32'h3);
     host_write(phase_address(SILENT_PHASE, PHASE_TIMING), SILENT_TIMING);
     host_write(phase_address(SILENT_PHASE, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h11, "STATUS with phases 0 and 2 armed");
+    add_lms_checks("before the first sweep");
     run_script();
-    armed_word = lane_word;
     check_silent_w("before its first sweep");
 
-    for (int sweep = 1; sweep <= SILENT_SWEEPS; sweep++) begin
-      wait (lane_word >= armed_word + 4 * (SILENT_OFFSET + SILENT_PERIOD * sweep + 64));
-      if (sweep <= 2) begin
-        symbol = "training";
-      end else begin
-        symbol = "data";
+    // Sweeps 1 and 2 are training symbols, 3 and 4 data symbols
+    lanes_start(LANES_TONE);
+    for (int sweep = 1; sweep <= LMS_CHECKS; sweep++) begin
+      wait_symbols(sweep);
+      shift    = (sweep <= 2) ? int'(TONE_LMS_STEP[3:0]) : int'(TONE_LMS_STEP[11:8]);
+      lms_real = lms_step(lms_real, shift);
+      lms_imag = lms_step(lms_imag, shift);
+      add_lms_checks($sformatf("after sweep %0d (step %0d)", sweep, shift));
+      run_script();
+      if (sweep <= SILENT_SWEEPS) begin
+        symbol = (sweep <= 2) ? "training" : "data";
+        check_silent_w($sformatf("after sweep %0d (%s symbol)", sweep, symbol));
       end
-      check_silent_w($sformatf("after sweep %0d (%s symbol)", sweep, symbol));
     end
 
-    // No deadline_miss, so symbols 0 and 1 were swept in full
-    host_check(STATUS_ADDR, 32'h20, "STATUS with the silent phase running", 32'h0004003F);
+    // No deadline_miss, so every symbol so far was swept in full
+    host_check(STATUS_ADDR, 32'h22, "STATUS with phases 0 and 2 running", 32'h0007003F);
     run_script();
+  endtask
+
+  //============================================================================
+  // Frame end after a lower frame_blocks
+  //============================================================================
+  // The phase has every tone active at 8PSK with W = 0, so it gives 768 soft
+  // values of 0 a symbol, and block 0 ends in data symbol 5 and block 1 in
+  // data symbol 10 (frame symbol 12). frame_blocks starts at 1 and is raised
+  // to 3 while block 0 is under way, which extends the frame. It is lowered
+  // to 1 once block 0 has left on the stream and block 1 is under way, so
+  // the frame must end with block 1, and the phase must be idle at the end
+  // of symbol period 13. The phase is armed before the first AFE word.
+  localparam int LOWERED_END_SYMBOLS = 14;
+
+  bit lowered_done = 1'b0;
+
+  function automatic void add_lowered_setup(input int phase);
+    script_chain = 1'b1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      host_write(channel_address(phase, tone, TONE_MAP), 32'h000000D0);
+      host_write(channel_address(phase, tone, W_REAL), 32'h0);
+      host_write(channel_address(phase, tone, W_IMAG), 32'h0);
+    end
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(1));
+    host_write(phase_address(phase, PHASE_CTRL), 32'h1);
+    host_write(phase_address(phase, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h1 << (2 * phase), "STATUS with the phase of the lowered frame armed",
+               32'h3 << (2 * phase));
+  endfunction
+
+  task automatic run_lowered_frame(input int phase);
+    int status_slot;
+    int done_slot;
+    int lost_slot;
+
+    wait_symbols(4);
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(3));
+    run_script();
+
+    // Lower frame_blocks once block 0 has been sent
+    while (received_count[phase] < BLOCK_WORDS && lane_word < 4 * SILENT_PERIOD * 10) begin
+      wait_core(500);
+    end
+    if (received_count[phase] != BLOCK_WORDS) begin
+      fail($sformatf("frame_blocks raised to 3: phase %0d sent %0d words by AFE word %0d, expected block 0 alone",
+                     phase, received_count[phase], lane_word));
+    end
+    script_chain = 1'b1;
+    host_write(phase_address(phase, PHASE_TIMING), lowered_timing(1));
+    host_check(phase_address(phase, PHASE_TIMING), lowered_timing(1), "PHASE_TIMING with frame_blocks lowered to 1");
+    host_check(STATUS_ADDR, 32'h2 << (2 * phase), "frame_blocks lowered to 1 in block 1: phase running",
+               32'h3 << (2 * phase));
+    host_check(INT_STATUS_ADDR, 32'h0, "frame_blocks lowered to 1 in block 1: frame_done before block 1 ends",
+               32'h1 << phase);
+    run_script();
+    $display("frame_blocks of phase %0d lowered to 1 at AFE word %0d", phase, lane_word);
+
+    // The frame ends with block 1
+    wait_symbols(LOWERED_END_SYMBOLS);
+    status_slot = host_read(STATUS_ADDR);
+    done_slot   = host_read(INT_STATUS_ADDR);
+    lost_slot   = host_read(phase_address(phase, LOST_COUNT));
+    run_script();
+    $display("phase %0d: %0d stream words, STATUS %h, INT_STATUS %h at AFE word %0d", phase, received_count[phase],
+             operation_result[status_slot], operation_result[done_slot], lane_word);
+    if (received_count[phase] != 2 * BLOCK_WORDS || operation_result[status_slot][2 * phase +: 2] !== 2'b00 ||
+        operation_result[done_slot][phase] !== 1'b1 || operation_result[lost_slot] !== 32'h0) begin
+      fail($sformatf("frame_blocks lowered to 1 with 2 blocks taken: at the end of symbol period %0d phase %0d sent %0d blocks, state %0d, frame_done %b, LOST_COUNT %0d, expected 2 blocks, idle, frame_done 1, LOST_COUNT 0",
+                     LOWERED_END_SYMBOLS - 1, phase, received_count[phase] / BLOCK_WORDS,
+                     operation_result[status_slot][2 * phase +: 2], operation_result[done_slot][phase],
+                     operation_result[lost_slot]));
+    end
+    if (last_phase_word[phase][38] !== 1'b1) begin
+      fail($sformatf("frame_blocks lowered to 1: the last word of phase %0d did not carry dec_last", phase));
+    end
+    lowered_done = 1'b1;
   endtask
 
   //============================================================================
@@ -2122,12 +2478,16 @@ module plrx_tb;
       "lagged_phases": run_decoding("workload", -1, 1'b0);
       "offset_phases": run_decoding("offset_phases", -1, 1'b0);
       "mixed_maps":    run_decoding("mixed_maps", 1, 1'b0);
-      "drift":         run_decoding("drift", -1, 1'b0);
+      "drift": begin
+        lowered_phase = 1;
+        run_decoding("drift", -1, 1'b0);
+      end
       "stream_stall":  run_stream_stall();
       "reset_core":    run_reset_core();
       "reset_afe":     run_reset_afe();
       "reset_ahb":     run_reset_ahb();
       "ahb_access":    run_ahb_access();
+      "lms_update":    run_lms_update();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
