@@ -27,10 +27,10 @@ module plrx_sample_fifo (
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
   // Lane capture writes a word eleven afe_clk edges after the edge that took
-  // the rising frame bit. One edge of the reset copy's synchronizer is
-  // credited back, so a word is taken once the copy has shown the read side
-  // out of reset for nine cycles.
-  localparam logic [3:0] FRAME_CYCLES = 4'd9;
+  // the rising frame bit. A word is taken once the write side has been out
+  // of reset, and the copy has shown the read side out of reset, for eleven
+  // cycles, so only words framed after both releases are taken.
+  localparam logic [3:0] FRAME_CYCLES = 4'd11;
 
   logic       write_clearing;
   logic       write_ack;
@@ -81,9 +81,11 @@ module plrx_sample_fifo (
     .data_out(read_gray_sync_w)
   );
 
+  // The copy is not cleared by the write reset, so that after afe_rst_n it
+  // shows at once a read side that stayed out of reset
   plrx_sync u_read_reset_sync (
     .clk     (write_clk),
-    .rst_n   (write_rst_n),
+    .rst_n   (1'b1),
     .data_in (read_rst_n),
     .data_out(read_live_w)
   );
