@@ -922,3 +922,9 @@ The changes made since freeze are listed in this table.
        for a request launched since hresetn. The testbench run
        test=reset_ahb, with clk_core at 30 MHz and hclk at 64 MHz, lost the
        first write after hresetn and returned a stale read.
+   * - e4e77af
+     - The sample FIFO takes a word only when both sides have been out of
+       reset for the eleven cycles of capture latency. The testbench run
+       test=reset_core, with rst_core_n released in period 9 of a word,
+       received the word framed 18 ns after the release, before the
+       synchronized copy of the core reset had released the write side.
