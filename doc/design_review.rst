@@ -38,10 +38,11 @@ named below has been run, with the result given. Bench runs are named by their p
      - Either reset clears the whole FIFO, each side synchronously in its
        own domain. Delivery restarts at the first whole framed word after
        both sides are out of reset.
-     - test=reset_afe (pass, releases at all ten periods of a word).
-       test=reset_core fails at its release in period 9, where every
-       phase delivers the word framed 18 ns after rst_core_n rises (run
-       tb8_final, testbench notes section 6.1). Its other ten releases pass
+     - test=reset_afe and test=reset_core (pass, releases at all ten
+       periods of a word, sign-off run bcm). test=reset_core failed at its
+       release in period 9 until commit e4e77af, because the FIFO took the
+       word framed 18 ns after rst_core_n rose (testbench notes section
+       6.1)
    * - R2
      - high
      - An AHB read during a long core reset stalls the bus for the whole
@@ -50,22 +51,21 @@ named below has been run, with the result given. Bench runs are named by their p
      - A synchronized core-ready flag makes the slave answer ERROR and
        start nothing. Held address and data have no reset, and the core
        side completes its handshake (S4).
-     - test=reset_core (these checks pass). test=reset_ahb passes at the
-       nominal clocks and fails with clk_core at 30 MHz against hclk at
-       64 MHz (see R3)
+     - test=reset_core, test=reset_ahb at four clock ratios (pass,
+       sign-off run bcm)
    * - R3
      - high
      - With hresetn through a synchronizer, a NONSEQ write in the first
        cycle after reset completes with OKAY but does nothing.
      - hresetn resets the hclk logic directly, timed as an hclk input with
        the 7.0 ns budget, and is synchronized only into clk_core.
-     - test=reset_ahb passes at the nominal clocks, with hclk at 16 MHz
-       and with both clocks slow. With clk_core at 30 MHz against hclk at
-       64 MHz, 3 of 13 first transfers after hresetn end with OKAY and no
-       effect (a write of LMS_STEP lost twice, a read of ID returning 0),
-       run tb8_final, testbench notes section 6.1. test=reset_core (pass of
-       these checks). Sign-off recovery and removal on hresetn (see
-       runs/signoff_first.rst)
+     - test=reset_ahb at the nominal clocks, with clk_core at 30 MHz
+       against hclk at 64 MHz, with hclk at 16 MHz and with both clocks
+       slow, and test=reset_core (pass, sign-off run bcm). At 30 MHz
+       against 64 MHz, 3 of 13 first transfers after hresetn ended with
+       OKAY and no effect until commit f7f0ef5, because hresetn cut the
+       bridge's handshake short (testbench notes section 6.1). Sign-off
+       recovery and removal on hresetn (see runs/signoff_first.rst)
    * - R4
      - medium
      - dec_ready low for more than about 1.0 ms at 8PSK leaves no free
@@ -152,9 +152,8 @@ named below has been run, with the result given. Bench runs are named by their p
        tone the loop holds the phase it should have there: at the last
        tone of a sweep the phase is set back by twice the sum of the
        slope over the upper half of the band.
-     - test=drift (phase 0 decodes every byte, 0.33 sample of drift over
-       the frame; the run fails on the lowered frame_blocks of phase 1,
-       testbench notes section 6.1)
+     - test=drift (pass, sign-off run bcm; 0.33 sample of drift over the
+       frame)
    * - S2
      - high
      - Decoded bits must leave traceback long before the block's last
@@ -184,9 +183,9 @@ named below has been run, with the result given. Bench runs are named by their p
        asynchronously. hresetn clears only the hclk side, the core side
        completes its handshake, and FIFO sides are cleared synchronously
        by synchronized copies, assertion included.
-     - test=reset_afe (pass). test=reset_ahb and test=reset_core fail as
-       R3 and R1 give. Sign-off crossing check in the whole run full3
-       (pass)
+     - test=reset_ahb, test=reset_afe, test=reset_core (pass, sign-off
+       run bcm, after the fixes that R1 and R3 give). Sign-off crossing
+       check in the whole run full3 (pass)
    * - S5
      - high
      - With phases 26,000 cycles apart, a sweep reads one half of an
@@ -205,3 +204,60 @@ named below has been run, with the result given. Bench runs are named by their p
        overwritten by the later write-back, so W is written while idle.
      - Map writes during a running frame, read back in test=workload
        (pass)
+
+2. Findings After RTL Freeze
+============================
+
+The testbench notes listed two surviving mutants and untested release
+points after RTL freeze, and the register map left one outcome open. Each
+was answered by a test written from the specification, and three of the
+tests found faults of the design, fixed with the test named in the commit
+(specification, section 12). The findings are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - low
+     - A mutant of LMS update bit 12 survived, because no run compared
+       W read back with an exact value.
+     - The bench computes W after updates at LMS steps 0 and 1 on a known
+       input bit for bit from the update formula of section 4.4 and
+       compares the read-back exactly.
+     - test=lms_update (pass, sign-off run bcm). The mutant is caught
+       (testbench notes section 6.3)
+   * - F2
+     - high
+     - Every run used the nominal clock ratio. With clk_core at 30 MHz
+       against hclk at 64 MHz, hresetn in the wait states of a write cut
+       the bridge's handshake short, and the next transfer took the
+       left-over acknowledge: a write was lost and a read returned 0.
+     - The bridge completes a handshake that hresetn meets and answers
+       only requests launched since hresetn (commit f7f0ef5).
+     - test=reset_ahb at four clock ratios (pass, sign-off run bcm). The
+       drain-state mutant is caught
+   * - F3
+     - medium
+     - A frame_blocks written mid-frame below the blocks taken held the
+       phase for 256 blocks.
+     - The interface ends the frame at the end of the block under way,
+       and the deinterleaver closes the frame when the blocks taken reach
+       or pass frame_blocks (commit 213eb35).
+     - test=drift, phase 1 (pass, sign-off run bcm)
+   * - F4
+     - medium
+     - The bench counted a reset release from the port and skipped four
+       release points. Counted from the synchronized release, a core
+       reset released in period 9 of a word gave the word framed 18 ns
+       later, before the write side had left its clear.
+     - The sample FIFO takes a word only after both sides have been out
+       of reset for the eleven cycles of capture latency (commit
+       e4e77af).
+     - test=reset_core and test=reset_afe, all ten periods of a word each
+       (pass, sign-off run bcm)
