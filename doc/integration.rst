@@ -81,9 +81,9 @@ table gives.
      - 0
      - plrx_CORNER_func.lib
      - plrx_func.sdc
-   * - Scan shift and capture
+   * - Scan shift
      - 1
-     - 1 in shift, 0 in capture
+     - 1
      - plrx_CORNER_shift.lib
      - plrx_shift.sdc
 
@@ -96,6 +96,11 @@ hold arcs, and those of the scan ports, for both shift and capture cycles.
 plrx_shift.sdc gives scan_en and test_mode no input delay, because sign-off
 holds both at 1, so a chip that times its capture cycles flat must set
 them.
+
+Scan capture is not a timed mode of the block. The specification's modes
+are functional and scan shift, and sign-off timed only those. The shift
+views carry capture arcs because scan_en is free in them, but no run has
+checked the block's capture cycles against a tester's clock.
 
 1.2 How the Views Are Made
 --------------------------
@@ -191,3 +196,31 @@ The port timing of the block assumes sg13g2_buf_4 drivers and 10 fF loads
 at every port. The AHB-Lite inputs and outputs have 7.0 ns of the hclk
 period outside the block, the stream 3.3 ns of the clk_core period, and the
 scan ports 10.0 ns of the scan_clk period.
+
+6. What the Block Does Not Provide
+==================================
+
+The chip must supply or check the items in this table, since the block
+neither contains them nor was signed off for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Status
+   * - Scan capture timing
+     - Not a timed mode. The specification's modes are functional and scan
+       shift, and sign-off timed only those (section 1.1).
+   * - Memory test
+     - The ten memories have no BIST connection and no scan bypass. Their
+       BIST inputs are tied off, and they are held idle while scan_en is 1,
+       so the logic around their pins is not observed through them in
+       scan.
+   * - Metal fill
+     - Not drawn. The block holds filler cells only, and the kit's density
+       rules were not run on it. The chip fills the block's area with its
+       own.
+   * - The kit's extra DRC rules
+     - Not part of sign-off, as a release of a block over 10,000 cells
+       leaves them out. Section 7 gives the separate runs.
