@@ -1609,6 +1609,70 @@ module plrx_tb;
     end
   endtask
 
+  // hresetn in the wait states of a write that the slave has taken while the
+  // handshake of the write before it drains. The bridge must drop it, and the
+  // transfers after the release, at once or after a pause, get their own
+  // responses.
+  task automatic abandon_pending(input int attempts);
+    logic [31:0] kept_gain;
+    logic [31:0] step_value;
+    int          waits;
+
+    kept_gain = kept_value[0];
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      step_value = 32'h00000A01 ^ 32'(attempt);
+
+      // Two writes of LOOP_GAIN back to back, the second held in its wait states
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hsel   = 1'b1;
+      htrans = NONSEQ;
+      haddr  = LOOP_GAIN_ADDR;
+      hwrite = 1'b1;
+      hsize  = WORD;
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hwdata = kept_gain;
+      waits  = 0;
+      do begin
+        @(negedge hclk);
+        waits++;
+      end while (hreadyout !== 1'b1 && waits <= BUS_TIMEOUT);
+      if (waits > BUS_TIMEOUT) begin
+        fail($sformatf("AHB time-out: write of LOOP_GAIN before hresetn (%s)", clock_note()));
+      end
+      if (hresp !== 1'b0) begin
+        fail($sformatf("write of LOOP_GAIN before hresetn got ERROR (%s)", clock_note()));
+      end
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hsel   = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+      hwdata = kept_gain ^ 32'h00000101;
+      repeat (1 + attempt % 2) @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 1'b0;
+      wait_bus(2);
+      @(posedge hclk);
+      #(DRIVE_NS);
+      hresetn = 1'b1;
+
+      // The first transfer goes out in the cycle after the release or up to
+      // 12 cycles later, which places it before, during and after any
+      // request that the bridge might still launch for the cut write
+      if (attempt >= 2) begin
+        wait_bus(4 * (attempt / 2) - 1);
+      end
+      script_chain = 1'b1;
+      host_write(LMS_STEP_ADDR, step_value);
+      host_check(LMS_STEP_ADDR, step_value, {"LMS_STEP after hresetn cut a waiting write, ", clock_note()});
+      host_check(LOOP_GAIN_ADDR, kept_gain, {"LOOP_GAIN write cut by hresetn before the core took it, ", clock_note()});
+      host_check(ID_ADDR, ID_VALUE, {"ID after hresetn cut a waiting write, ", clock_note()});
+      run_script(1'b1);
+    end
+  endtask
+
   // Back-to-back reads and writes of registers and channel words
   function automatic void add_ratio_traffic(input int pass);
     logic [31:0] value;
@@ -1641,6 +1705,9 @@ module plrx_tb;
     add_ratio_traffic(pass);
     run_script();
     cut_writes(KEPT, 0, (core_ns > bus_ns) ? 3 : 1);
+    if (core_ns > 2.0 * bus_ns) begin
+      abandon_pending(8);
+    end
     add_ratio_traffic(pass + 1);
     run_script();
   endtask
