@@ -163,9 +163,35 @@ The four clocks enter on ports of the same name, and each functional clock
 passes a multiplexer that selects scan_clk while test_mode is 1. The
 functional clocks are asynchronous to one another, and every crossing is
 built as an asynchronous converter, so no clock tree of the chip needs to
-be balanced against the block's. clk_core's insertion delay inside the
-block is about 2.2 to 2.7 ns at the slow corner; the chip times its own
-stream paths with the timing views, which include it.
+be balanced against the block's. The chip times its own stream, bus and
+lane paths with the timing views, which include the insertion delays. The
+insertion delays measured by the project's clock report on the release
+layout (run full4) are given in this table, from the clock pin to every
+register and memory clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m40C (ns)
+   * - clk_core
+     - 10,669 registers, 13 memory pins
+     - 2.284 to 2.756 (skew 0.472)
+     - 0.991 to 1.210 (skew 0.219)
+   * - afe_clk
+     - 686 registers
+     - 1.243 to 1.327 (skew 0.084)
+     - 0.551 to 0.605 (skew 0.055)
+   * - hclk
+     - 113 registers
+     - 2.349 to 2.366 (skew 0.017)
+     - 1.000 to 1.005 (skew 0.005)
+
+scan_clk reaches every register through the clock multiplexers, with the
+latencies of the shift views. The clock report does not measure it
+separately.
 
 afe_clk and the four AFE lanes must reach the block's pins with the
 relation that the specification gives: data valid from 3.0 ns before to
@@ -224,3 +250,26 @@ neither contains them nor was signed off for them.
    * - The kit's extra DRC rules
      - Not part of sign-off, as a release of a block over 10,000 cells
        leaves them out. Section 7 gives the separate runs.
+
+7. The Kit's Extra DRC Rules
+============================
+
+Sign-off ran the kit's main DRC deck, which is clean, and left out the
+kit's extra rules, as a release of a block over 10,000 cells does. They
+were run separately, with a copy of the sign-off configuration in the
+build folder that turns them on, as this table gives. Each run is recorded
+in the run records (``runs/drc_extra.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - GDS
+     - Result
+   * - drc_extra2
+     - Layout of run full3
+     - Clean: the main deck and all six parts of the extra rules with no
+       marker, in 105 minutes
+   * - drc_extra_rel
+     - Release layout (runs full4 and release1)
+     - See the run records
