@@ -48,8 +48,9 @@ utilization on the fixed core is 55.95% against 55.99%.
 2. Result
 =========
 
-Run full4 ended in SIGNOFF PASS in 68 minutes, and the project's own checks
-passed on its export and extraction. These are its last lines.
+Run full4 ended in SIGNOFF PASS, and the project's own checks passed on its
+export and extraction, in 74 minutes together. These are the last lines of
+sign-off.
 
 ::
 
@@ -59,6 +60,19 @@ passed on its export and extraction. These are its last lines.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS plrx: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's own checks printed these lines.
+
+::
+
+   lanes: 0 failures at slow_1p08V_125C
+   lanes: 0 failures at fast_1p32V_m40C
+   clocks: 0 failures at slow_1p08V_125C
+   clocks: 0 failures at fast_1p32V_m40C
+   PASS utilization:start 55.95% against 56% +- 1
+   utilization: final 60.62% of build/signoff/full4/layout/final.def (91691 cells 1458950 um2, macros 1207988 um2, core 4399430 um2)
+   xcheck: PASS, no control output unknown in 200 core cycles after reset
+   scan: PASS, 8 chains shifted 1496 bits each
 
 The main figures of runs full3 and full4 are compared in this table.
 
