@@ -272,4 +272,5 @@ in the run records (``runs/drc_extra.rst``).
        marker, in 105 minutes
    * - drc_extra_rel
      - Release layout (runs full4 and release1)
-     - See the run records
+     - Clean: the main deck and all six parts of the extra rules with no
+       marker, in 113 minutes

@@ -65,3 +65,58 @@ The time of each part is given in this table, from the deck's own logs.
    * - Main deck (front end, back end, wells)
      - 13, 14, 12
      - 0
+
+2. Run drc_extra_rel, release layout
+====================================
+
+The run read the GDS of the release layout (commit 51e98b5, GDS md5
+cb6a41c4fb3d69fe14495d8c135ec95b), copied aside when ``make gds`` had
+written it, and ran beside the whole runs full4 and release1. It ended
+after 113 minutes with no marker. Its lines are these.
+
+::
+
+   PASS  drc          3 of 3 items passed, 6773 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The time of each part is given in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+     - Markers
+   * - extra0
+     - 102
+     - 0
+   * - extra1
+     - 16
+     - 0
+   * - extra2
+     - 32
+     - 0
+   * - extra3
+     - 31
+     - 0
+   * - extra4
+     - 56
+     - 0
+   * - extra5
+     - 19
+     - 0
+   * - Main deck (front end, back end, wells)
+     - 14, 21, 14
+     - 0
+
+An earlier start of this run with two cores ran the extra rules as one
+deck. It was stopped after six minutes and started again with four, which
+splits them into the six parts above.
+
+3. Not Checked
+==============
+
+The memories are the kit's black boxes in both runs, and density was not
+checked, since the block draws no metal fill. The extra rules are not part
+of the sign-off verdict of any whole run.
