@@ -111,7 +111,7 @@ The time of each part is given in this table.
      - 0
 
 An earlier start of this run with two cores ran the extra rules as one
-deck. It was stopped after six minutes and started again with four, which
+deck. It was stopped after about twelve minutes and started again with four, which
 splits them into the six parts above.
 
 3. Not Checked
