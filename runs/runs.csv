@@ -20,3 +20,4 @@ signoff_close1,full RTL 68190 cells,signoff,0.600,0.000,0.003,0,,1460737,close1.
 signoff_full2,full RTL 68180 cells,signoff,0.653,0.000,0.080,0,0,1460300,signoff_second.rst
 signoff_full3,full RTL 68323 cells,signoff,0.665,0.000,0.061,0,0,1460862,signoff_third.rst
 signoff_full4,full RTL 68250 cells,signoff,0.657,0.000,0.055,0,0,1458950,closure.rst
+signoff_release1,full RTL 68250 cells,signoff --release,0.657,0.000,0.055,0,0,1458950,release1.rst
