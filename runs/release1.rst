@@ -60,3 +60,26 @@ passed, in 78 minutes beside other jobs. These are its verdict lines.
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_eq_tones_per_cycle=1 synth_cells=68250 die_area_um2=4.4919e+06 core_area_um2=4.3994e+06 cell_area_um2=1.4589e+06 wire_length_um=6.3991e+06 power_mw=78.974 period_ns=8.333 setup_slack_ns=0.65705 hold_slack_ns=0.054584 timed_endpoints=49084 exceptions=14 excepted_endpoints=532 max_delays_ns=8.333
    SIGNOFF PASS plrx: 31 passed; not applicable: frozen, levels, faults
+
+The project's own checks then ran on the run's export and extraction and
+printed these lines. The whole command took 90 minutes.
+
+::
+
+   lanes: 0 failures at slow_1p08V_125C
+   lanes: 0 failures at fast_1p32V_m40C
+   clocks: 0 failures at slow_1p08V_125C
+   clocks: 0 failures at fast_1p32V_m40C
+   PASS utilization:start 55.95% against 56% +- 1
+   utilization: final 60.62% of build/signoff/release1/layout/final.def (91691 cells 1458950 um2, macros 1207988 um2, core 4399430 um2)
+   xcheck: PASS, no control output unknown in 200 core cycles after reset
+   scan: PASS, 8 chains shifted 1496 bits each
+
+The lane report of this export is committed as ``handoff/lane_report.rst``.
+Its figures, and the clock report's, equal those of run full4 on the same
+layout.
+
+Not part of this run: the kit's extra DRC rules, which a release of a block
+of this size leaves out and which ran clean separately
+(``runs/drc_extra.rst``), and density, since no fill is drawn. The RTL
+check rested 517 of its 37,153 compare points on 20,000 random cycles.
