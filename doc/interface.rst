@@ -473,8 +473,9 @@ the named registers gets the ERROR response.
 
    * - Addresses
      - Region
-   * - 0x0000 to 0x0044
-     - Global registers (section 6.2)
+   * - 0x0000 to 0x006C
+     - Global registers (section 6.2) and memory test registers (section
+       6.5)
    * - 0x0100 to 0x0150
      - Phase registers, 0x20 bytes per phase (section 6.3)
    * - 0x4000 to 0x6FFC
@@ -555,6 +556,28 @@ The global registers are listed in this table.
      - RC
      - 0x00000000
      - Cycles of full sweeps, saturating at 2^32 - 1
+   * - 0x0060
+     - MBIST_CTRL
+     - RW, WO
+     - 0x03FF0000
+     - Memory test control (section 6.5)
+   * - 0x0064
+     - MBIST_STATUS
+     - RO
+     - 0x00000000
+     - Memory test status (section 6.5)
+   * - 0x0068
+     - MBIST_DIAG
+     - RO
+     - 0x00000000
+     - First failing port, element and address (section 6.5)
+   * - 0x006C
+     - MBIST_CYCLES
+     - RO
+     - 0x00000000
+     - [15:0] cycles of the memory test under way or the last one
+
+The addresses 0x0048 to 0x005C are not mapped.
 
 A full sweep is one in which all three phases had a symbol ready, as in
 the sustained workload. Sweeps that serve one or two phases are not
@@ -721,6 +744,113 @@ The channel RAM is not reset, so the host loads the map and W of every tone
 of a phase before it arms the phase for the first time. The field number is
 the chan_field code of the datapath (0 map, 1 W real, 2 W imaginary).
 
+
+6.5 Memory test registers
+-------------------------
+
+The memory test of the Awaji-PLRX Specification, section 10.2, is run
+through the registers in this section. Memory numbers m and port indices p
+are those of that section: fft_ram0 to fft_ram2 are m = 0 to 2 with port B
+at p = 10 to 12, channel_ram0 to channel_ram2 are m = 3 to 5,
+deinterleave_ram0 to deinterleave_ram2 are m = 6 to 8, and survivor_ram is
+m = 9. Port A of memory m is p = m.
+
+The fields of MBIST_CTRL are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 12 48
+
+   * - Bits
+     - Field
+     - Type
+     - Reset
+     - Meaning
+   * - [0]
+     - start
+     - WO
+     - 0
+     - Writing 1 starts a test with the fields of the same write
+   * - [1]
+     - check_enable
+     - RW
+     - 0
+     - Check mode: the expected data of memory check_memory is inverted
+   * - [7:4]
+     - check_memory
+     - RW
+     - 0
+     - Memory m whose expected data check mode inverts. 10 to 15 name no
+       memory.
+   * - [25:16]
+     - memory_select
+     - RW
+     - 0x3FF
+     - Bit m selects memory m for the test
+
+The fields of MBIST_STATUS are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - busy
+     - A test is running
+   * - [1]
+     - done
+     - A test has ended since the last start or rst_core_n
+   * - [2]
+     - pass
+     - done is 1 and every fail bit is 0
+   * - [28:16]
+     - fail
+     - Bit p is 1 when a read through port p returned a word other than
+       the expected one during the test under way or the last one
+
+The fields of MBIST_DIAG are given in this table. They describe the first
+failing read of the test. Where several ports fail first in one cycle,
+the lowest port index is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31]
+     - valid
+     - A read has failed
+   * - [27:24]
+     - port
+     - Port index p of the first failing read
+   * - [19:16]
+     - element
+     - Element (0 to 13) of the first failing read
+   * - [8:0]
+     - address
+     - Word address of the first failing read
+
+A write of MBIST_CTRL with start 1, while no test runs and no phase is
+armed or running, stores the fields and starts a test. The start clears
+done, pass, fail, MBIST_DIAG and MBIST_CYCLES, and busy reads 1 from the
+next cycle. The test takes exactly 24,580 clk_core cycles (204.8 us at
+120 MHz) when memory_select names an fft_ram and 12,292 cycles (102.4 us)
+when it does not, and MBIST_CYCLES then holds that figure. At the end
+busy falls, done rises and INT_STATUS bit 17 (mbist_done) is set. The test
+passes when pass is 1. Every selected memory that was tested holds
+undefined data afterwards.
+
+In check mode, with check_memory naming a selected memory m, that memory's
+ports fail and no other's: fail bit m, and also bit 10 + m for an fft_ram,
+pass 0, and MBIST_DIAG valid with port m, element 1 and address 0. Check
+mode naming a memory that is not selected, or check_memory of 10 to 15,
+changes nothing. Check mode shows a tester that the compare and fail path
+of each memory work.
 
 7. Channel Word and Tone Map
 ============================
@@ -911,6 +1041,9 @@ after the clk_core edge that made it.
    * - [16]
      - uncorrectable
      - The RS decoder found a codeword it could not correct
+   * - [17]
+     - mbist_done
+     - A memory test has ended (section 6.5)
 
 BLOCK_COUNT, CORRECTED_COUNT and UNCORRECTABLE_COUNT count once per
 codeword when the RS decoder has finished it, no later than the cycle in
@@ -985,3 +1118,25 @@ visible in the data.
      - The counter stays at 0xFFFF.
    * - Events of two phases in one cycle
      - Each sets its own bit and counter. Both are kept.
+   * - MBIST_CTRL write while a memory test runs
+     - ERROR response and no effect, whatever the value. The test goes on
+       and its length does not change.
+   * - MBIST_CTRL start while a phase is armed or running
+     - ERROR response and no effect. No field is stored and no test starts.
+   * - PHASE_CTRL write with arm (bit 1) set while a memory test runs
+     - ERROR response and no effect. phase_enable keeps its value and the
+       phase stays idle. A PHASE_CTRL write with bit 1 at 0 is served as
+       usual.
+   * - Channel array access while a memory test runs
+     - ERROR response and no effect, for reads and writes alike.
+   * - Other register accesses while a memory test runs
+     - Served as usual, so MBIST_STATUS can be polled.
+   * - rst_core_n during a memory test
+     - The test stops. MBIST_CTRL, MBIST_STATUS, MBIST_DIAG and
+       MBIST_CYCLES return to their reset values, and every memory returns
+       to the datapath. Memory contents are undefined.
+   * - hresetn or afe_rst_n during a memory test
+     - No effect on the test.
+   * - A phase armed after a memory test
+     - The tone maps and W hold undefined values after the test, so the
+       host writes the map and W of every tone of the phase first.

@@ -128,7 +128,8 @@ alone does.
        The AHB slave learns through a synchronized core-ready flag that the
        core is in reset, then answers every transfer with ERROR and starts
        no request. A request that the core had already taken also ends with
-       ERROR. dec_valid is 0. Macro contents are not cleared.
+       ERROR. dec_valid is 0. A memory test stops and its status is
+       cleared. Macro contents are not cleared.
    * - afe_rst_n
      - Clears lane capture, the deserializers and the write sides of the
        sample FIFOs. The read side of each FIFO is cleared synchronously in
@@ -280,6 +281,14 @@ figures, and the testbench measures the ones that the ports show.
      - plrx_registers
      - One request at a time
      - 1 cycle, or up to 5 for a channel RAM
+   * - Memory test sequencer
+     - plrx_mbist
+     - One memory operation per cycle to all selected memories
+     - 12,292 or 24,580 cycles per test (section 10.2)
+   * - Memory test collar
+     - plrx_mbist_collar
+     - One per memory wrapper, one compare per port per cycle
+     - Compare 2 cycles after the operation
 
 VIT_ACS is 16. The first synthesis can change it within 8 to 32 (section
 4.8), and the count chosen and its reason are recorded in runs/.
@@ -486,8 +495,9 @@ had a symbol ready. It must be at least 1.0.
 ----------
 
 Every macro sits behind a wrapper (``rtl/plrx_sram_*.sv``) that ties the
-BIST inputs inactive and A_DLY and B_DLY to 1, and forces the memory
-enables off while scan_en is 1. Each macro's read data goes straight into a
+BIST inputs inactive and A_DLY and B_DLY to 1, holds the memory test's
+collar and input multiplexer (section 10.2), and forces the memory enables
+off while scan_en is 1. Each macro's read data goes straight into a
 flip-flop with no logic in between (section 6.1). The macros are listed in
 this table.
 
@@ -681,7 +691,8 @@ shows from north to south. R0 faces a macro's pins south and MX north.
    * - Band B1
      - about 428
      - AFE capture and decimator at the west end, FFT and equalizer in the
-       middle, demapper, AHB slave, bridge and register file at the east end
+       middle, demapper, AHB slave, bridge, register file and memory test
+       sequencer at the east end
    * - Row C1
      - 219.77
      - channel_ram1, channel_ram2, fft_ram0 from the west core edge, MX
@@ -835,6 +846,9 @@ east end of B1.
 10. Test
 ========
 
+10.1 Scan
+---------
+
 Every flop is a scan flop, in 8 chains of balanced length driven by
 scan_clk through the three root multiplexers. Chain 0 starts with every
 afe_clk flop and chain 1 with every hclk flop, and each is completed with
@@ -845,14 +859,274 @@ scan_clk is low and so holds the last bit of the earlier segment for half a
 period. Chain 0 also holds the four falling-edge lane capture flops, and
 each rising-to-falling link passes its bit in half a period, so chain 0
 shifts in four cycles fewer than its length. The tester takes each chain's
-shift count from the chain order that the layout flow writes.
+shift count from the chain order that the layout flow writes. The flops of
+the memory test are on the chains like every other functional flop. The
+spare flops of section 10.3 are the only flops off the chains.
 
 Clock gates are sg13g2_slgcp_1 behind ``plrx_clock_gate``, with scan_en on
 their test input, so that every gated register shifts. While scan_en is 1
-the macro wrappers force the memory enables off. Synchronizers, clock
-gates, clock multiplexers and SRAMs are used only through their wrappers.
-scan_out is tied low in the RTL, and the chains are stitched by location
-after the first global placement.
+the macro wrappers force the memory enables off, behind the memory test's
+input multiplexer. Synchronizers, clock gates, clock multiplexers and SRAMs
+are used only through their wrappers. scan_out is tied low in the RTL, and
+the chains are stitched by location after the first global placement.
+
+Scan reaches neither the memory arrays nor the nets from the wrappers to the
+macros' functional input pins. Those are covered by the memory test.
+
+10.2 Memory built-in self-test
+------------------------------
+
+The memory test runs a March test on every memory through the macros'
+functional pins, at 120 MHz on each memory's functional clock. The macros'
+own BIST ports stay tied off, so BIST_EN never switches. The test therefore
+covers the nets from the wrapper to every functional input pin, the
+macro's input multiplexer and the read data up to the read register, which
+neither scan nor a test through the BIST ports observes.
+
+The sequencer ``plrx_mbist`` (instance ``u_mbist``) sits on clk_core beside
+the register file at the east end of band B1. Each memory wrapper holds a
+collar, ``plrx_mbist_collar`` (instance ``collar``). The sequencer sends
+every collar the same operation on 17 wires, from flops with no logic
+behind them, and one select and one invert level per memory. Each collar
+generates the write data, drives its macro through a multiplexer between
+the datapath's last logic and the macro's input pins, compares the word in
+the wrapper's read register with the expected one and returns one mismatch
+bit per port. The read path from the macro to its register gains no logic.
+
+The operation word is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - An operation in this cycle
+   * - write
+     - 1
+     - 1 for a write, 0 for a read
+   * - port_b
+     - 1
+     - 0 for port A of every memory, 1 for port B of the two-port memories
+   * - address
+     - 9
+     - Word address. A memory of 256 words takes part only while bit 8 is 0.
+   * - data
+     - 2
+     - Pattern: 0 all zeros, 1 all ones, 2 even bits set (0x...5555), 3 odd
+       bits set (0x...AAAA)
+   * - checker
+     - 1
+     - Invert the pattern at odd addresses
+   * - mask
+     - 2
+     - Bits written: 0 or 3 every bit, 1 the even bits, 2 the odd bits
+
+The word written, and the word expected from a read, is the pattern
+inverted when checker and address bit 0 are both 1. In check mode the
+collar of the chosen memory also inverts every expected word. While its
+select flop is 1, a collar drives MEN, WEN, ADDR, DIN and BM of both ports
+of its macro, and REN stays the inverse of WEN. The port that the operation
+does not name gets MEN 0. While the select flop is 0 the macro's pins carry
+the datapath's values unchanged. scan_en forces MEN to 0 behind the
+multiplexer.
+
+The memories are numbered as this table gives. The number m selects the
+memory in MBIST_CTRL, and the port index p names a port in MBIST_STATUS and
+MBIST_DIAG.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - m
+     - Memory
+     - Words x bits
+     - Port index
+   * - 0 to 2
+     - fft_ram0 to fft_ram2
+     - 512 x 32
+     - p = m for port A, p = 10 + m for port B
+   * - 3 to 5
+     - channel_ram0 to channel_ram2
+     - 256 x 48
+     - p = m
+   * - 6 to 8
+     - deinterleave_ram0 to deinterleave_ram2
+     - 512 x 64
+     - p = m
+   * - 9
+     - survivor_ram
+     - 256 x 64
+     - p = m
+
+A test has a port A pass over every selected memory and then, if any
+fft_ram is selected, a port B pass over the selected fft_rams. The two
+ports of a two-port memory are never used in the same cycle. Each pass runs
+the fourteen elements of the next table over the word addresses 0 to 511,
+with no idle cycle between operations, addresses, elements or passes.
+"Up" is address 0 to 511 and "down" 511 to 0. In the checkerboard elements,
+0 is pattern 2 and 1 is pattern 3, with checker set, so neighbouring bits of
+a word and the words of neighbouring addresses hold opposite values. In the solid elements, 0 is
+pattern 0 and 1 is pattern 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 38 40
+
+   * - Element
+     - Order
+     - Operations at each address
+     - Background
+   * - 0
+     - up
+     - write 0
+     - checkerboard
+   * - 1
+     - up
+     - read 0, write 1
+     - checkerboard
+   * - 2
+     - up
+     - read 1, write 0
+     - checkerboard
+   * - 3
+     - down
+     - read 0, write 1
+     - checkerboard
+   * - 4
+     - down
+     - read 1, write 0
+     - checkerboard
+   * - 5
+     - up
+     - read 0
+     - checkerboard
+   * - 6 to 11
+     - as 0 to 5
+     - as 0 to 5
+     - solid
+   * - 12
+     - up
+     - write all ones with mask 1, read pattern 2
+     - solid
+   * - 13
+     - up
+     - write pattern 3 with mask 2, read all ones
+     - solid
+
+Elements 0 to 5 and 6 to 11 are each a March C- test of 10 operations per
+word. Element 11 leaves every word at 0. In element 12 the odd bits must
+keep their 0 under a write of 1, and in element 13 the even bits must keep
+their 1 under a write of 0, so every write-mask bit is seen both to block a
+write and to pass one.
+
+A pass takes 512 x (1 + 2 + 2 + 2 + 2 + 1) x 2 + 512 x (2 + 2) = 12,288
+operations. The test's operation count L is 12,288 with no fft_ram
+selected and 24,576 with one or more. Counted from the cycle in which the
+sequencer takes the start (cycle 0), the test runs as this table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cycle
+     - Event
+   * - 1
+     - busy rises, and the select and invert levels are loaded
+   * - 2 + k
+     - Operation k (0 to L - 1) is on the macro's input pins
+   * - 4 + k
+     - The word read by operation k is in the wrapper's read register and
+       is compared
+   * - 5 + k
+     - Its mismatch bit is 1 if the compare failed, and the sequencer takes
+       it into the fail bits and MBIST_DIAG
+   * - L + 4
+     - Last cycle with busy 1
+   * - L + 5
+     - busy 0, done 1, pass and the fail bits final, INT_STATUS bit
+       mbist_done set, collars back to the datapath one cycle later
+
+A test therefore takes exactly L + 4 cycles: 12,292 cycles (102.4 us at
+120 MHz) without an fft_ram and 24,580 cycles (204.8 us) with one. Each
+fft_ram takes 24,576 operations, 12,288 a port, each deinterleave_ram
+12,288 and each channel_ram and the survivor_ram 6,144. All selected
+memories run together, so the whole test lasts as long as its longest
+memory.
+
+The test detects, on every port it covers, the faults in the first table
+below and leaves out those in the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Detected
+     - Element that detects it
+   * - Stuck-at faults of every cell
+     - Elements 1 to 5 and 7 to 11
+   * - Transition faults, both directions
+     - Elements 1 to 4 and 7 to 10
+   * - Address decoder faults: a word not reached, a word reached from two
+       addresses, an address reaching two words
+     - March C- with both orders
+   * - Unlinked inversion, idempotent and state coupling faults between
+       words
+     - March C-
+   * - Coupling between neighbouring bits of one word
+     - The checkerboard background, elements 0 to 5
+   * - A write-mask pin stuck at either value, a mask decode fault
+     - Elements 12 and 13
+   * - A stuck or open functional input net (MEN, WEN, ADDR, DIN, BM)
+       between the wrapper and the macro, or a read-data net up to the read
+       register
+     - As the cell fault that it causes
+   * - Port B path faults of a two-port memory
+     - The port B pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Not detected
+     - Reason
+   * - Data retention faults
+     - The test has no pause
+   * - Read disturb beyond one read, neighbourhood pattern-sensitive
+       faults
+     - Outside March C-
+   * - Faults that need both ports of a two-port memory at once
+     - Each port is tested alone
+   * - The macros' BIST ports, A_DLY and B_DLY
+     - Tied off in function and in test
+   * - Repair
+     - The macros have no redundancy
+
+Requests that meet a running test are decided in the register file, as the
+Block Interface gives. A start is refused while any phase is armed or
+running, and an arm or a host array access is refused while the test runs,
+so no functional access reaches a memory under test. rst_core_n stops the
+test and clears its status. Memory contents are undefined after a test, so
+the host writes the tone map and W of every tone of a phase before it arms
+it again.
+
+10.3 Spare cells
+----------------
+
+About one percent of the placed cells are spare cells for a later
+metal-only change. They stand in clusters about 200 um apart over both
+logic bands, each holding two-input NAND and NOR gates, inverters, buffers,
+AND-OR and OR-AND gates, two-input multiplexers, XOR gates and scan flops.
+They are placed after global placement, after the scan chains are
+stitched, with their inputs tied. The gates are dont_touch. The flops stay
+off the scan chains and are left to the clock tree builder like any other
+register. Their names start with ``spare_``, and ``scripts/spare_cells.tcl``
+lists the name, cell and place of each from the final layout. The spare
+cells are placed after the starting utilization is taken.
 
 
 11. Sign-off
