@@ -67,7 +67,7 @@ set_keep_registers
 set_keep_hierarchy -in_place {
   plrx_afe_capture plrx_sample_fifo plrx_decimator plrx_fft plrx_equalizer
   plrx_demapper plrx_deinterleaver plrx_viterbi plrx_rs_decoder plrx_stream_out
-  plrx_ahb_slave plrx_ahb_bridge plrx_registers
+  plrx_ahb_slave plrx_ahb_bridge plrx_registers plrx_mbist
 }
 
 read_rtl -top $top {*}$rtl_files
