@@ -6,6 +6,7 @@
     "rtl/plrx_clock_gate.sv",
     "rtl/plrx_sync.sv",
     "rtl/plrx_reset_sync.sv",
+    "rtl/plrx_mbist_collar.sv",
     "rtl/plrx_sram_2p_512x32.sv",
     "rtl/plrx_sram_1p_256x48.sv",
     "rtl/plrx_sram_1p_512x64.sv",
@@ -25,6 +26,7 @@
     "rtl/plrx_ahb_slave.sv",
     "rtl/plrx_ahb_bridge.sv",
     "rtl/plrx_registers.sv",
+    "rtl/plrx_mbist.sv",
     "rtl/plrx.sv"
   ],
   "inc": [],

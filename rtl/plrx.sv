@@ -186,6 +186,14 @@ module plrx
   logic [19:0]      chan_read_data;
 
   //============================================================================
+  // Memory test broadcast and results
+  //============================================================================
+  mbist_op_t        bist_op;
+  logic [9:0]       bist_select;
+  logic [9:0]       bist_invert;
+  logic [12:0]      bist_mismatch;
+
+  //============================================================================
   // Decimator
   //============================================================================
   logic        sample_write;
@@ -257,7 +265,12 @@ module plrx
     .eq_read        (eq_read),
     .eq_read_phase  (eq_read_phase),
     .eq_read_address(eq_read_address),
-    .eq_read_data   (eq_read_data)
+    .eq_read_data   (eq_read_data),
+    .bist_op        (bist_op),
+    .bist_select    (bist_select[2:0]),
+    .bist_invert    (bist_invert[2:0]),
+    .bist_mismatch_a(bist_mismatch[2:0]),
+    .bist_mismatch_b(bist_mismatch[12:10])
   );
 
   //============================================================================
@@ -307,7 +320,11 @@ module plrx
     .eq_kind           (eq_kind),
     .eq_first_tone     (eq_first_tone),
     .sweep_tone        (sweep_tone),
-    .sweep_cycle       (sweep_cycle)
+    .sweep_cycle       (sweep_cycle),
+    .bist_op           (bist_op),
+    .bist_select       (bist_select[5:3]),
+    .bist_invert       (bist_invert[5:3]),
+    .bist_mismatch_a   (bist_mismatch[5:3])
   );
 
   logic            soft_valid;
@@ -390,7 +407,11 @@ module plrx
     .rs_read_word     (rs_read_word),
     .rs_read_valid    (rs_read_valid),
     .rs_read_data     (rs_read_data),
-    .rs_block_release (rs_block_release)
+    .rs_block_release (rs_block_release),
+    .bist_op          (bist_op),
+    .bist_select      (bist_select[8:6]),
+    .bist_invert      (bist_invert[8:6]),
+    .bist_mismatch_a  (bist_mismatch[8:6])
   );
 
   plrx_viterbi #(
@@ -410,7 +431,11 @@ module plrx
     .byte_word_ready  (byte_word_ready),
     .byte_word_index  (byte_word_index),
     .byte_word_data   (byte_word_data),
-    .decode_done      (decode_done)
+    .decode_done      (decode_done),
+    .bist_op          (bist_op),
+    .bist_select      (bist_select[9]),
+    .bist_invert      (bist_invert[9]),
+    .bist_mismatch_a  (bist_mismatch[9])
   );
 
   logic       out_valid;
@@ -481,6 +506,19 @@ module plrx
   logic [31:0] reg_read_data;
   logic        reg_error;
   logic        irq_core;
+  logic        mbist_start;
+  logic        mbist_check_enable;
+  logic [3:0]  mbist_check_memory;
+  logic [9:0]  mbist_memory_select;
+  logic        mbist_busy;
+  logic        mbist_done;
+  logic        mbist_done_event;
+  logic [12:0] mbist_fail;
+  logic        mbist_diag_valid;
+  logic [3:0]  mbist_diag_port;
+  logic [3:0]  mbist_diag_element;
+  logic [8:0]  mbist_diag_address;
+  logic [15:0] mbist_cycles;
 
   plrx_ahb_slave u_ahb_slave (
     .hclk          (bus_clk),
@@ -569,7 +607,42 @@ module plrx
     .chan_write_data    (chan_write_data),
     .chan_ack           (chan_ack),
     .chan_read_data     (chan_read_data),
+    .mbist_start        (mbist_start),
+    .mbist_check_enable (mbist_check_enable),
+    .mbist_check_memory (mbist_check_memory),
+    .mbist_memory_select(mbist_memory_select),
+    .mbist_busy         (mbist_busy),
+    .mbist_done         (mbist_done),
+    .mbist_done_event   (mbist_done_event),
+    .mbist_fail         (mbist_fail),
+    .mbist_diag_valid   (mbist_diag_valid),
+    .mbist_diag_port    (mbist_diag_port),
+    .mbist_diag_element (mbist_diag_element),
+    .mbist_diag_address (mbist_diag_address),
+    .mbist_cycles       (mbist_cycles),
     .irq_core           (irq_core)
+  );
+
+  plrx_mbist u_mbist (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .start        (mbist_start),
+    .check_enable (mbist_check_enable),
+    .check_memory (mbist_check_memory),
+    .memory_select(mbist_memory_select),
+    .busy         (mbist_busy),
+    .done         (mbist_done),
+    .done_event   (mbist_done_event),
+    .fail         (mbist_fail),
+    .diag_valid   (mbist_diag_valid),
+    .diag_port    (mbist_diag_port),
+    .diag_element (mbist_diag_element),
+    .diag_address (mbist_diag_address),
+    .cycles       (mbist_cycles),
+    .bist_op      (bist_op),
+    .bist_select  (bist_select),
+    .bist_invert  (bist_invert),
+    .mismatch     (bist_mismatch)
   );
 
   //============================================================================

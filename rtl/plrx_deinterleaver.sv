@@ -34,7 +34,11 @@ module plrx_deinterleaver (
   input  logic [4:0]      rs_read_word,
   output logic            rs_read_valid,
   output logic [63:0]     rs_read_data,
-  input  logic            rs_block_release
+  input  logic            rs_block_release,
+  input  plrx_pkg::mbist_op_t bist_op,
+  input  logic [2:0]      bist_select,
+  input  logic [2:0]      bist_invert,
+  output logic [2:0]      bist_mismatch_a
 );
 
   localparam int PHASES = 3;
@@ -558,36 +562,51 @@ module plrx_deinterleaver (
   assign read_word = bank_read_data[read_phase];
 
   plrx_sram_1p_512x64 deinterleave_ram0 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (bank_enable[0]),
-    .write     (bank_write[0]),
-    .address   (bank_address[0]),
-    .write_data(bank_write_data[0]),
-    .write_mask({64{1'b1}}),
-    .read_data (bank_read_data[0])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (bank_read_data[0]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[0]),
+    .bist_invert(bist_invert[0]),
+    .mismatch_a (bist_mismatch_a[0])
   );
 
   plrx_sram_1p_512x64 deinterleave_ram1 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (bank_enable[1]),
-    .write     (bank_write[1]),
-    .address   (bank_address[1]),
-    .write_data(bank_write_data[1]),
-    .write_mask({64{1'b1}}),
-    .read_data (bank_read_data[1])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (bank_read_data[1]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[1]),
+    .bist_invert(bist_invert[1]),
+    .mismatch_a (bist_mismatch_a[1])
   );
 
   plrx_sram_1p_512x64 deinterleave_ram2 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (bank_enable[2]),
-    .write     (bank_write[2]),
-    .address   (bank_address[2]),
-    .write_data(bank_write_data[2]),
-    .write_mask({64{1'b1}}),
-    .read_data (bank_read_data[2])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
+    .write_mask ({64{1'b1}}),
+    .read_data  (bank_read_data[2]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[2]),
+    .bist_invert(bist_invert[2]),
+    .mismatch_a (bist_mismatch_a[2])
   );
 
 endmodule

@@ -45,7 +45,12 @@ module plrx_equalizer
   output logic [1:0]        eq_kind,
   output logic              eq_first_tone,
   output logic              sweep_tone,
-  output logic              sweep_cycle
+  output logic              sweep_cycle,
+
+  input  mbist_op_t         bist_op,
+  input  logic [2:0]        bist_select,
+  input  logic [2:0]        bist_invert,
+  output logic [2:0]        bist_mismatch_a
 );
 
   //============================================================================
@@ -337,36 +342,51 @@ module plrx_equalizer
   end
 
   plrx_sram_1p_256x48 channel_ram0 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (ram_enable[0]),
-    .write     (ram_write[0]),
-    .address   (ram_address[0]),
-    .write_data(ram_write_data[0]),
-    .write_mask(ram_write_mask[0]),
-    .read_data (ram_read_data[0])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[0]),
+    .write      (ram_write[0]),
+    .address    (ram_address[0]),
+    .write_data (ram_write_data[0]),
+    .write_mask (ram_write_mask[0]),
+    .read_data  (ram_read_data[0]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[0]),
+    .bist_invert(bist_invert[0]),
+    .mismatch_a (bist_mismatch_a[0])
   );
 
   plrx_sram_1p_256x48 channel_ram1 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (ram_enable[1]),
-    .write     (ram_write[1]),
-    .address   (ram_address[1]),
-    .write_data(ram_write_data[1]),
-    .write_mask(ram_write_mask[1]),
-    .read_data (ram_read_data[1])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[1]),
+    .write      (ram_write[1]),
+    .address    (ram_address[1]),
+    .write_data (ram_write_data[1]),
+    .write_mask (ram_write_mask[1]),
+    .read_data  (ram_read_data[1]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[1]),
+    .bist_invert(bist_invert[1]),
+    .mismatch_a (bist_mismatch_a[1])
   );
 
   plrx_sram_1p_256x48 channel_ram2 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (ram_enable[2]),
-    .write     (ram_write[2]),
-    .address   (ram_address[2]),
-    .write_data(ram_write_data[2]),
-    .write_mask(ram_write_mask[2]),
-    .read_data (ram_read_data[2])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (ram_enable[2]),
+    .write      (ram_write[2]),
+    .address    (ram_address[2]),
+    .write_data (ram_write_data[2]),
+    .write_mask (ram_write_mask[2]),
+    .read_data  (ram_read_data[2]),
+    .bist_op    (bist_op),
+    .bist_select(bist_select[2]),
+    .bist_invert(bist_invert[2]),
+    .mismatch_a (bist_mismatch_a[2])
   );
 
   // Host access answered when its read data leaves the wrapper flop

@@ -21,7 +21,12 @@ module plrx_fft (
   input  logic        eq_read,
   input  logic [1:0]  eq_read_phase,
   input  logic [8:0]  eq_read_address,
-  output logic [31:0] eq_read_data
+  output logic [31:0] eq_read_data,
+  input  plrx_pkg::mbist_op_t bist_op,
+  input  logic [2:0]  bist_select,
+  input  logic [2:0]  bist_invert,
+  output logic [2:0]  bist_mismatch_a,
+  output logic [2:0]  bist_mismatch_b
 );
 
   //============================================================================
@@ -387,6 +392,7 @@ module plrx_fft (
 
   plrx_sram_2p_512x32 fft_ram0 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .a_enable    (ram_a_enable[0]),
     .a_write     (ram_a_write[0]),
@@ -397,11 +403,17 @@ module plrx_fft (
     .b_write     (ram_b_write[0]),
     .b_address   (ram_b_address[0]),
     .b_write_data(result_y),
-    .b_read_data (ram_b_read_data[0])
+    .b_read_data (ram_b_read_data[0]),
+    .bist_op     (bist_op),
+    .bist_select (bist_select[0]),
+    .bist_invert (bist_invert[0]),
+    .mismatch_a  (bist_mismatch_a[0]),
+    .mismatch_b  (bist_mismatch_b[0])
   );
 
   plrx_sram_2p_512x32 fft_ram1 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .a_enable    (ram_a_enable[1]),
     .a_write     (ram_a_write[1]),
@@ -412,11 +424,17 @@ module plrx_fft (
     .b_write     (ram_b_write[1]),
     .b_address   (ram_b_address[1]),
     .b_write_data(result_y),
-    .b_read_data (ram_b_read_data[1])
+    .b_read_data (ram_b_read_data[1]),
+    .bist_op     (bist_op),
+    .bist_select (bist_select[1]),
+    .bist_invert (bist_invert[1]),
+    .mismatch_a  (bist_mismatch_a[1]),
+    .mismatch_b  (bist_mismatch_b[1])
   );
 
   plrx_sram_2p_512x32 fft_ram2 (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .a_enable    (ram_a_enable[2]),
     .a_write     (ram_a_write[2]),
@@ -427,7 +445,12 @@ module plrx_fft (
     .b_write     (ram_b_write[2]),
     .b_address   (ram_b_address[2]),
     .b_write_data(result_y),
-    .b_read_data (ram_b_read_data[2])
+    .b_read_data (ram_b_read_data[2]),
+    .bist_op     (bist_op),
+    .bist_select (bist_select[2]),
+    .bist_invert (bist_invert[2]),
+    .mismatch_a  (bist_mismatch_a[2]),
+    .mismatch_b  (bist_mismatch_b[2])
   );
 
   //============================================================================

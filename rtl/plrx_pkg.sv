@@ -43,4 +43,29 @@ package plrx_pkg;
   localparam int CODEWORD_BYTES = 255;
   localparam int DATA_BYTES = 239;
 
+  // Memory test
+  localparam int MBIST_MEMORIES = 10;
+  localparam int MBIST_PORTS = 13;
+  localparam int MBIST_ELEMENTS = 14;
+
+  // Memory test data and mask codes
+  localparam logic [1:0] PATTERN_ZEROS = 2'd0;
+  localparam logic [1:0] PATTERN_ONES = 2'd1;
+  localparam logic [1:0] PATTERN_EVEN = 2'd2;
+  localparam logic [1:0] PATTERN_ODD = 2'd3;
+  localparam logic [1:0] MASK_ALL = 2'd0;
+  localparam logic [1:0] MASK_EVEN = 2'd1;
+  localparam logic [1:0] MASK_ODD = 2'd2;
+
+  // Memory test operation, the same to every collar
+  typedef struct packed {
+    logic       valid;
+    logic       write;
+    logic       port_b;
+    logic [8:0] address;
+    logic [1:0] data;
+    logic       checkerboard;
+    logic [1:0] mask;
+  } mbist_op_t;
+
 endpackage

@@ -53,6 +53,21 @@ module plrx_registers
   input  logic             chan_ack,
   input  logic [19:0]      chan_read_data,
 
+  // Memory test
+  output logic             mbist_start,
+  output logic             mbist_check_enable,
+  output logic [3:0]       mbist_check_memory,
+  output logic [9:0]       mbist_memory_select,
+  input  logic             mbist_busy,
+  input  logic             mbist_done,
+  input  logic             mbist_done_event,
+  input  logic [12:0]      mbist_fail,
+  input  logic             mbist_diag_valid,
+  input  logic [3:0]       mbist_diag_port,
+  input  logic [3:0]       mbist_diag_element,
+  input  logic [8:0]       mbist_diag_address,
+  input  logic [15:0]      mbist_cycles,
+
   output logic             irq_core
 );
 
@@ -71,6 +86,10 @@ module plrx_registers
   localparam logic [15:0] ADDR_UNCORRECTABLE_COUNT = 16'h0038;
   localparam logic [15:0] ADDR_SWEEP_TONES = 16'h0040;
   localparam logic [15:0] ADDR_SWEEP_CYCLES = 16'h0044;
+  localparam logic [15:0] ADDR_MBIST_CTRL = 16'h0060;
+  localparam logic [15:0] ADDR_MBIST_STATUS = 16'h0064;
+  localparam logic [15:0] ADDR_MBIST_DIAG = 16'h0068;
+  localparam logic [15:0] ADDR_MBIST_CYCLES = 16'h006C;
   localparam logic [31:0] BLOCK_ID = 32'h504C_5258;
 
   // Request held for the access
@@ -126,14 +145,30 @@ module plrx_registers
       ADDR_CORRECTED_COUNT,
       ADDR_UNCORRECTABLE_COUNT,
       ADDR_SWEEP_TONES,
-      ADDR_SWEEP_CYCLES: register_mapped = 1'b1;
+      ADDR_SWEEP_CYCLES,
+      ADDR_MBIST_CTRL,
+      ADDR_MBIST_STATUS,
+      ADDR_MBIST_DIAG,
+      ADDR_MBIST_CYCLES: register_mapped = 1'b1;
       default: register_mapped = in_phase_region & (phase_offset <= 5'h10) & (phase_offset[1:0] == 2'b00);
     endcase
   end
 
-  // Register accesses finish one cycle after the request; channel accesses wait for their slot
-  assign channel_access = access_pending & in_channel_region & channel_field_legal;
+  // Register accesses finish one cycle after the request; channel accesses wait for their slot.
+  // The channel window is closed while the memory test runs, so its accesses end as unmapped.
+  assign channel_access = access_pending & in_channel_region & channel_field_legal & ~mbist_busy;
   assign register_access = access_pending & ~channel_access;
+
+  // Requests refused while the memory test runs or a phase is in use
+  logic phase_in_use;
+  logic mbist_ctrl_refused;
+  logic arm_refused;
+  logic access_refused;
+
+  assign phase_in_use = (phase_armed != '0) | (phase_running != '0);
+  assign mbist_ctrl_refused = (access_address == ADDR_MBIST_CTRL) & (mbist_busy | (access_data[0] & phase_in_use));
+  assign arm_refused = in_phase_region & (phase_offset == 5'h00) & access_data[1] & mbist_busy;
+  assign access_refused = access_write & (mbist_ctrl_refused | arm_refused);
 
   //============================================================================
   // Write strobes
@@ -147,12 +182,13 @@ module plrx_registers
   logic       write_corrected_count;
   logic       write_uncorrectable_count;
   logic       write_sweep_counters;
+  logic       write_mbist_ctrl;
   logic [2:0] write_phase_ctrl;
   logic [2:0] write_phase_timing;
   logic [2:0] write_lost_count;
   logic [2:0] write_sample_count;
 
-  assign write_strobe = register_access & ~response_sent & access_write & register_mapped;
+  assign write_strobe = register_access & ~response_sent & access_write & register_mapped & ~access_refused;
   assign write_loop_gain = write_strobe & (access_address == ADDR_LOOP_GAIN);
   assign write_lms_step = write_strobe & (access_address == ADDR_LMS_STEP);
   assign write_int_status = write_strobe & (access_address == ADDR_INT_STATUS);
@@ -161,6 +197,7 @@ module plrx_registers
   assign write_corrected_count = write_strobe & (access_address == ADDR_CORRECTED_COUNT);
   assign write_uncorrectable_count = write_strobe & (access_address == ADDR_UNCORRECTABLE_COUNT);
   assign write_sweep_counters = write_strobe & ((access_address == ADDR_SWEEP_TONES) | (access_address == ADDR_SWEEP_CYCLES));
+  assign write_mbist_ctrl = write_strobe & (access_address == ADDR_MBIST_CTRL);
 
   always_comb begin
     for (int phase = 0; phase < PHASES; phase++) begin
@@ -218,15 +255,36 @@ module plrx_registers
   end
 
   //============================================================================
+  // Memory test control
+  //============================================================================
+  // A start stores the fields in the same write, so the sequencer takes both together
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+      mbist_check_enable <= 1'b0;
+      mbist_check_memory <= '0;
+      mbist_memory_select <= '1;
+    end else begin
+      mbist_start <= write_mbist_ctrl & access_data[0];
+      if (write_mbist_ctrl) begin
+        mbist_check_enable <= access_data[1];
+        mbist_check_memory <= access_data[7:4];
+        mbist_memory_select <= access_data[25:16];
+      end
+    end
+  end
+
+  //============================================================================
   // Interrupt status
   //============================================================================
-  logic [16:0] int_status;
-  logic [16:0] int_enable;
-  logic [16:0] int_event;
-  logic [16:0] int_clear;
+  logic [17:0] int_status;
+  logic [17:0] int_enable;
+  logic [17:0] int_event;
+  logic [17:0] int_clear;
 
-  assign int_event = {block_uncorrectable, 1'b0, deadline_miss, 1'b0, fifo_overflow, 1'b0, lost_block, 1'b0, frame_done};
-  assign int_clear = write_int_status ? access_data[16:0] : '0;
+  assign int_event = {mbist_done_event, block_uncorrectable, 1'b0, deadline_miss, 1'b0, fifo_overflow, 1'b0, lost_block,
+                      1'b0, frame_done};
+  assign int_clear = write_int_status ? access_data[17:0] : '0;
 
   // A new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,7 +295,7 @@ module plrx_registers
     end else begin
       int_status <= (int_status & ~int_clear) | int_event;
       if (write_int_enable) begin
-        int_enable <= access_data[16:0] & 17'h1_7777;
+        int_enable <= access_data[17:0] & 18'h3_7777;
       end
       irq_core <= |(int_status & int_enable);
     end
@@ -334,11 +392,17 @@ module plrx_registers
   // Read data
   //============================================================================
   logic [31:0] status_word;
+  logic [31:0] mbist_ctrl_word;
+  logic [31:0] mbist_status_word;
+  logic [31:0] mbist_diag_word;
   logic [31:0] register_read;
 
   assign status_word = {13'd0, int_status[14:12], 1'b0, int_status[10:8], 1'b0, int_status[6:4],
                         2'd0, phase_running[2], phase_armed[2], phase_running[1], phase_armed[1],
                         phase_running[0], phase_armed[0]};
+  assign mbist_ctrl_word = {6'd0, mbist_memory_select, 8'd0, mbist_check_memory, 2'd0, mbist_check_enable, 1'b0};
+  assign mbist_status_word = {3'd0, mbist_fail, 13'd0, mbist_done & (mbist_fail == '0), mbist_done, mbist_busy};
+  assign mbist_diag_word = {mbist_diag_valid, 3'd0, mbist_diag_port, 4'd0, mbist_diag_element, 7'd0, mbist_diag_address};
 
   always_comb begin
     register_read = '0;
@@ -348,13 +412,17 @@ module plrx_registers
       ADDR_LOOP_GAIN: register_read = {20'd0, cfg_loop_ki, 4'd0, cfg_loop_kp};
       ADDR_LMS_STEP: register_read = {20'd0, cfg_lms_step_data, 4'd0, cfg_lms_step_train};
       ADDR_STATUS: register_read = status_word;
-      ADDR_INT_STATUS: register_read = {15'd0, int_status};
-      ADDR_INT_ENABLE: register_read = {15'd0, int_enable};
+      ADDR_INT_STATUS: register_read = {14'd0, int_status};
+      ADDR_INT_ENABLE: register_read = {14'd0, int_enable};
       ADDR_BLOCK_COUNT: register_read = {16'd0, block_count};
       ADDR_CORRECTED_COUNT: register_read = {16'd0, corrected_count};
       ADDR_UNCORRECTABLE_COUNT: register_read = {16'd0, uncorrectable_count};
       ADDR_SWEEP_TONES: register_read = sweep_tones;
       ADDR_SWEEP_CYCLES: register_read = sweep_cycles;
+      ADDR_MBIST_CTRL: register_read = mbist_ctrl_word;
+      ADDR_MBIST_STATUS: register_read = mbist_status_word;
+      ADDR_MBIST_DIAG: register_read = mbist_diag_word;
+      ADDR_MBIST_CYCLES: register_read = {16'd0, mbist_cycles};
       default: begin
         for (int phase = 0; phase < PHASES; phase++) begin
           if (in_phase_region && (phase_index == 2'(phase))) begin
@@ -412,7 +480,7 @@ module plrx_registers
       end else if (register_access && !response_sent) begin
         reg_done <= 1'b1;
         reg_read_data <= access_write ? 32'd0 : register_read;
-        reg_error <= ~register_mapped;
+        reg_error <= ~register_mapped | access_refused;
         response_sent <= 1'b1;
       end
     end

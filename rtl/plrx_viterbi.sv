@@ -19,7 +19,11 @@ module plrx_viterbi #(
   input  logic            byte_word_ready,
   output logic [4:0]      byte_word_index,
   output logic [63:0]     byte_word_data,
-  output logic            decode_done
+  output logic            decode_done,
+  input  plrx_pkg::mbist_op_t bist_op,
+  input  logic            bist_select,
+  input  logic            bist_invert,
+  output logic            bist_mismatch_a
 );
 
   //============================================================================
@@ -371,14 +375,19 @@ module plrx_viterbi #(
   end
 
   plrx_sram_1p_256x64 survivor_ram (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (survivor_enable),
-    .write     (survivor_write),
-    .address   (survivor_address),
-    .write_data(survivor_write_data),
-    .write_mask({64{1'b1}}),
-    .read_data (survivor_read_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .enable     (survivor_enable),
+    .write      (survivor_write),
+    .address    (survivor_address),
+    .write_data (survivor_write_data),
+    .write_mask ({64{1'b1}}),
+    .read_data  (survivor_read_data),
+    .bist_op    (bist_op),
+    .bist_select(bist_select),
+    .bist_invert(bist_invert),
+    .mismatch_a (bist_mismatch_a)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
