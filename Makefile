@@ -464,6 +464,49 @@ xcheck_bad:
 	  && echo "xcheck_bad: the copy without the dec_valid reset was rejected"
 
 #==============================================================================
+# Unit bench of the memory test
+#==============================================================================
+# One run of the sequencer and four collars through every planted-fault
+# case. It fails when the summary line is missing or when the failing cases
+# are not exactly the listed misses. A miss is a fault that the test does not
+# detect, and the specification says so (section 10.2): an enable stuck at 1
+# on a single-port memory of 512 words, which has no idle cycle in the test.
+MBIST_DIR    := $(CHECK_DIR)/mbist_unit
+MBIST_FILES  := rtl/plrx_pkg.sv rtl/plrx_mbist.sv rtl/plrx_mbist_collar.sv \
+                tb/unit/plrx_mbist_memory.sv tb/unit/plrx_mbist_tb.sv
+MBIST_MISSES := enable_deinterleave_stuck_at_1
+
+.PHONY: mbist_unit mbist_unit_bad
+
+mbist_unit:
+	@mkdir -p $(MBIST_DIR)
+	@printf '%s\n' $(MBIST_FILES) > $(MBIST_DIR)/files.f
+	@$(call sim_run,$(MBIST_DIR)/files.f,plrx_mbist_tb) > $(MBIST_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E "^MBIST (CASE|FAIL|ERROR)" $(MBIST_DIR)/sim.log; \
+	  grep "^mbist_unit:" $(MBIST_DIR)/sim.log || tail -8 $(MBIST_DIR)/sim.log; \
+	  failed=$$(sed -n 's/^MBIST FAIL \([a-z0-9_]*\) .*/\1/p' $(MBIST_DIR)/sim.log | sort | tr '\n' ' '); \
+	  listed=$$(printf '%s\n' $(MBIST_MISSES) | sort | tr '\n' ' '); \
+	  grep -q "^mbist_unit: [0-9]* passed, $(words $(MBIST_MISSES)) failed$$" $(MBIST_DIR)/sim.log \
+	  && test "$$failed" = "$$listed" \
+	  && echo "mbist_unit: the failing cases are the listed misses: $$listed"
+
+# The bench is told of a stuck cell that the model does not plant, then of
+# no fault while the model plants one. Each run must fail for that reason.
+mbist_unit_bad:
+	@mkdir -p $(MBIST_DIR)/bad
+	@printf '%s\n' $(MBIST_FILES) > $(MBIST_DIR)/bad/files.f
+	@status=0; \
+	$(call sim_run,$(MBIST_DIR)/bad/files.f,plrx_mbist_tb) +case=stuck_at_1 +plant=clean \
+	  > $(MBIST_DIR)/bad/told_not_planted.log 2>&1 && status=1; \
+	grep -h "^MBIST ERROR" $(MBIST_DIR)/bad/told_not_planted.log; \
+	grep -q "^MBIST ERROR case stuck_at_1.*fault not detected" $(MBIST_DIR)/bad/told_not_planted.log || status=1; \
+	$(call sim_run,$(MBIST_DIR)/bad/files.f,plrx_mbist_tb) +case=clean +plant=stuck_at_1 \
+	  > $(MBIST_DIR)/bad/planted_not_told.log 2>&1 && status=1; \
+	grep -h "^MBIST ERROR" $(MBIST_DIR)/bad/planted_not_told.log; \
+	grep -q "^MBIST ERROR case clean.*clean case failed" $(MBIST_DIR)/bad/planted_not_told.log || status=1; \
+	test $$status -eq 0 && echo "mbist_unit_bad: both runs with a wrong fault were rejected"
+
+#==============================================================================
 # Scan shift simulation of the layout's netlist
 #==============================================================================
 # Cell models come from the slow Liberty, and the memories are empty shells,
