@@ -918,7 +918,7 @@ The operation word is given in this table.
      - 2
      - Pattern: 0 all zeros, 1 all ones, 2 even bits set (0x...5555), 3 odd
        bits set (0x...AAAA)
-   * - checker
+   * - checkerboard
      - 1
      - Invert the pattern at odd addresses
    * - mask
@@ -926,13 +926,16 @@ The operation word is given in this table.
      - Bits written: 0 or 3 every bit, 1 the even bits, 2 the odd bits
 
 The word written, and the word expected from a read, is the pattern
-inverted when checker and address bit 0 are both 1. In check mode the
+inverted when checkerboard and address bit 0 are both 1. In check mode the
 collar of the chosen memory also inverts every expected word. While its
 select flop is 1, a collar drives MEN, WEN, ADDR, DIN and BM of both ports
-of its macro, and REN stays the inverse of WEN. The port that the operation
-does not name gets MEN 0. While the select flop is 0 the macro's pins carry
-the datapath's values unchanged. scan_en forces MEN to 0 behind the
-multiplexer.
+of its macro, and REN stays the inverse of WEN. During a read, DIN carries
+the complement of the expected word, so that a WEN stuck at 1 writes a word
+that the compare rejects. The port of a two-port memory that the operation
+does not name gets MEN 0 and WEN 1 with the other port's address, data and
+mask, so that a MEN stuck at 1 on it changes the word under test. While the
+select flop is 0 the macro's pins carry the datapath's values unchanged.
+scan_en forces MEN to 0 behind the multiplexer.
 
 The memories are numbered as this table gives. The number m selects the
 memory in MBIST_CTRL, and the port index p names a port in MBIST_STATUS and
@@ -969,7 +972,7 @@ ports of a two-port memory are never used in the same cycle. Each pass runs
 the fourteen elements of the next table over the word addresses 0 to 511,
 with no idle cycle between operations, addresses, elements or passes.
 "Up" is address 0 to 511 and "down" 511 to 0. In the checkerboard elements,
-0 is pattern 2 and 1 is pattern 3, with checker set, so neighbouring bits of
+0 is pattern 2 and 1 is pattern 3, with checkerboard set, so neighbouring bits of
 a word and the words of neighbouring addresses hold opposite values. In the solid elements, 0 is
 pattern 0 and 1 is pattern 1.
 
@@ -1083,8 +1086,10 @@ below and leaves out those in the second.
      - Elements 12 and 13
    * - A stuck or open functional input net (MEN, WEN, ADDR, DIN, BM)
        between the wrapper and the macro, or a read-data net up to the read
-       register
-     - As the cell fault that it causes
+       register, except the one in the next table
+     - As the cell fault that it causes. A MEN stuck at 1 on a two-port
+       memory is seen through the idle port's write, and on a memory of
+       256 words through the addresses 256 to 511, where it should be idle.
    * - Port B path faults of a two-port memory
      - The port B pass
 
@@ -1099,6 +1104,10 @@ below and leaves out those in the second.
    * - Read disturb beyond one read, neighbourhood pattern-sensitive
        faults
      - Outside March C-
+   * - MEN stuck at 1 on a deinterleave_ram
+     - A single-port memory of 512 words is accessed in every cycle of the
+       port A pass, so a MEN that never falls changes nothing the test can
+       see
    * - Faults that need both ports of a two-port memory at once
      - Each port is tested alone
    * - The macros' BIST ports, A_DLY and B_DLY

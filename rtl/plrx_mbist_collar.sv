@@ -108,7 +108,9 @@ module plrx_mbist_collar
   assign odd_value = ((bist_op.data == PATTERN_ONES) | (bist_op.data == PATTERN_ODD)) ^ flip;
   assign even_written = (bist_op.mask != MASK_ODD);
   assign odd_written = (bist_op.mask != MASK_EVEN);
-  assign test_word = {HALF_BITS{odd_value, even_value}};
+  // A read drives the complement of the expected word, so that a write
+  // enable stuck at 1 writes a word that the compare rejects
+  assign test_word = {HALF_BITS{odd_value ^ ~bist_op.write, even_value ^ ~bist_op.write}};
   assign test_mask = {HALF_BITS{odd_written, even_written}};
 
   //============================================================================
@@ -134,11 +136,16 @@ module plrx_mbist_collar
   //============================================================================
   logic a_read1;
   logic a_read2;
+  logic idle_a;
 
   assign test_a_enable = bist_op.valid & ~bist_op.port_b & in_range;
 
+  // The idle port of a two-port memory is set to write, so that an enable
+  // stuck at 1 changes the word that the other port is testing
+  assign idle_a = (TWO_PORT == 1) & bist_op.port_b;
+
   assign a_macro_enable = select_q ? test_a_enable : a_enable;
-  assign a_macro_write = select_q ? bist_op.write : a_write;
+  assign a_macro_write = select_q ? (bist_op.write | idle_a) : a_write;
   assign a_macro_address = select_q ? bist_op.address[ADDRESS_BITS-1:0] : a_address;
   assign a_macro_write_data = select_q ? test_word : a_write_data;
   assign a_macro_mask = select_q ? test_mask : a_write_mask;
@@ -166,7 +173,7 @@ module plrx_mbist_collar
     assign test_b_enable = bist_op.valid & bist_op.port_b & in_range;
 
     assign b_macro_enable = select_q ? test_b_enable : b_enable;
-    assign b_macro_write = select_q ? bist_op.write : b_write;
+    assign b_macro_write = select_q ? (bist_op.write | ~bist_op.port_b) : b_write;
     assign b_macro_address = select_q ? bist_op.address[ADDRESS_BITS-1:0] : b_address;
     assign b_macro_write_data = select_q ? test_word : b_write_data;
     assign b_macro_mask = select_q ? test_mask : b_write_mask;
