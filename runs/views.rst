@@ -230,10 +230,144 @@ most 16 ps, on hrdata[0] at slow), and every setup or hold figure within
 AFE lanes at the rising edge at slow (-0.169 and -0.181 ns flat), where the
 view is 4 ps lower. The same figures at the falling edge agree to the
 picosecond. On the full3 layout, the first run of the check, delays were
-within 1% (27 ps) and 15 such lane hold rows were 1 to 3 ps over 2%. The
-cause of these few picoseconds was not traced.
+within 1% (27 ps) and 15 such lane hold rows were 1 to 3 ps over 2%.
+Section 4 traces these few picoseconds.
 
-4. Other Checks
+4. The Lane Hold Rows
+=====================
+
+Each AFE lane port is captured by two flops of u_afe_capture, rise_data at
+the rising edge of afe_clk and fall_data, behind the inverter
+u_afe_capture._021_, at the falling edge. afe_clk reaches both through the
+clock mux u_afe_clock_mux.mux (sg13g2_mux2_2) on its input A0. The select S
+is held at 0 by the case analysis on test_mode.
+
+The flat figures of the release layout were made again in OpenROAD with
+scripts/view_check.tcl and scripts/view_check.py, on copies of the release
+build and sign-off's export and extraction of run full4. At slow and fast
+func they came out equal in every digit to those behind section 3. The paths
+of afe_data[0] were then reported with ``report_checks -format
+full_clock_expanded``, in OpenROAD and in the router on the same DEF, SPEF
+and constraints. From that session the router wrote the slow func view
+again, identical to the hand-off view below its header lines, so its path
+reports hold the terms of the view. The view's figure is its table entry at
+zero transitions, read with no interpolation.
+
+The terms of the two checks of afe_data[0] that differ are listed below
+(slow_1p08V_125C, func, data rising, derated as in the check, ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Hold, rising edge, flat
+     - Hold, rising edge, view
+     - Setup, falling edge, flat
+     - Setup, falling edge, view
+   * - Data delay, port to D
+     - 1.15522
+     - 1.15522
+     - 1.27692
+     - 1.27692
+   * - Transition at afe_clk
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Delay of the clock mux
+     - 0.18327
+     - 0.18326
+     - 0.20947
+     - 0.20944
+   * - Transition at the mux output X
+     - 0.08793
+     - 0.08138
+     - 0.08188
+     - 0.08885
+   * - Delay of clkbuf_0__0649_
+     - 0.14623
+     - 0.14224
+     - 0.13454
+     - 0.13801
+   * - Clock latency at CLK
+     - 1.24248
+     - 1.23886
+     - 1.09939
+     - 1.10315
+   * - Library hold or setup time
+     - -0.25639
+     - -0.25642
+     - 0.33060
+     - 0.33063
+   * - Common path removed
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Figure
+     - -0.16912
+     - -0.17277
+     - 0.50813
+     - 0.50440
+
+The data delays, the mux delay and the library times agree within
+0.03 ps. Both sides derate the clock and the data path by 1.05 late and 0.95
+early, and the clock port switches with no transition in both. No common
+path is removed, because the data path starts at a port. The difference
+lies in the clock latency, and it starts at the transition of the mux
+output, which sets the delay of the first clock buffer. The router takes
+that transition from the arc A0 to X that afe_clk passes through. OpenROAD
+takes the worst transition over every arc into X, the arcs from S included,
+although S is constant. ``report_dcalc`` on the mux gives the arc from A0
+a driver transition of 0.08118 ns rising and 0.08868 ns falling. The late
+rising transition of 0.08793 ns is instead that of the arc from S rising to
+X rising, and the early falling one of 0.08188 ns that of S rising to X
+falling. These two move by about 7 ps and the other two by under 0.4 ps, so
+the difference shows on hold at the rising edge and setup at the falling
+edge, which use them, and not on the two other checks.
+
+The check was run again with the arc from S disabled in the flat session,
+by one line added to its copy of the constraints::
+
+   set_disable_timing -from S -to X [get_cells u_afe_clock_mux.mux]
+
+The two rows over 2% then changed as follows (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Liberty
+     - Flat
+     - Flat, arc from S disabled
+   * - afe_data[0] hold_rising rise_constraint late
+     - -0.17277
+     - -0.16912 (-2.2%)
+     - -0.17327 (+0.3%)
+   * - afe_data[2] hold_rising rise_constraint late
+     - -0.18428
+     - -0.18062 (-2.0%)
+     - -0.18477 (+0.3%)
+
+Every lane row at slow func then lay within 0.5 ps of the view and none
+over 2%, and the figures of the other ports did not change. At
+fast_1p32V_m40C the largest lane difference fell from 0.9 to 0.3 ps.
+With the same arc disabled in the core and bus clock muxes as well, the late
+clock-to-output figures of dec_data[0] and hrdata[0] came 2 and 4 ps closer
+to the view. The remaining 8 and 12 ps of these delay arcs were not traced,
+and the full3 layout was not run again.
+
+In func mode test_mode is held at 0, so S never switches and afe_clk passes
+the mux through A0 alone. The view's figures are therefore those of the
+circuit, and the 4 ps is pessimism of the flat reference, not an error of
+the view. Against flat timing of the block in OpenROAD, a chip timed with
+the view sees the lanes' hold check at the rising edge and setup check at
+the falling edge 3.7 ps less demanding. Under the hand-off constraints at
+slow, afe_data[0] has 3.12 ns of hold slack at the rising edge and 1.99 ns
+of setup slack at the falling edge. The views need no change, and the check
+itself was not changed.
+
+5. Other Checks
 ===============
 
 ``make sdc_check`` read each hand-off SDC alone, in a fresh session, on the
@@ -247,7 +381,7 @@ restored. Two builds of the views into separate folders, each taking 3.4
 minutes with ``make -j 3 views`` (6 threads), gave identical LEF, netlist,
 SDC and Liberty files, and SPEF files that differ only in their date line.
 
-5. Not Checked
+6. Not Checked
 ==============
 
 The typical views, the hold arcs of dec_ready and hwdata, and ports other
