@@ -510,8 +510,12 @@ proc tie_leaves {net parity} {
 
 set tie_count 0
 set tie_removed 0
+
+# The spare cells' ties are dont_touch and stay, since their buffers and
+# inverters would read as such a tree.
 set ties {}
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
   if {[[$inst getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
     lappend ties $inst
   }

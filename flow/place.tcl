@@ -83,6 +83,13 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 buffer_ports
 
 #==============================================================================
+# Spare cells
+#==============================================================================
+# Added once the chains are stitched, so that no spare flop joins one.
+# Legalization follows the repair below.
+source flow/spares.tcl
+
+#==============================================================================
 # Repair
 #==============================================================================
 estimate_parasitics -placement
@@ -129,6 +136,35 @@ puts $summary [format "wns %.3f tns %.3f hold %.3f" [sta::worst_slack -max] [sta
 puts $summary [format "utilization %.3f" [rsz::utilization]]
 close $summary
 puts [exec cat $report_dir/${stage_name}_summary.txt]
+
+# Memory test collars against their memories. Only a collar's flops keep
+# its name, so they stand for the whole collar.
+set collars [open $report_dir/${stage_name}_collars.txt w]
+set dbu [$block getDefUnits]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  regsub {\.[^.]*$} [$macro getName] {} wrapper
+  set box [$macro getBBox]
+  set distances {}
+  foreach inst [$block getInsts] {
+    if {![string match $wrapper.collar.* [$inst getName]]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    lappend distances [expr {($dx + $dy) / double($dbu)}]
+  }
+  set distances [lsort -real $distances]
+  if {[llength $distances]} {
+    puts $collars [format "%-36s %3d collar flops, median %6.0f um and farthest %6.0f um from the memory" $wrapper \
+      [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+  } else {
+    puts $collars [format "%-36s no collar flops" $wrapper]
+  }
+}
+close $collars
+puts [exec cat $report_dir/${stage_name}_collars.txt]
 
 run_hook place_reports
 

@@ -78,8 +78,27 @@ set back_gap        20.0
 # Units of each band
 set band_units {
   B1 {u_afe_capture u_sample_fifo0 u_sample_fifo1 u_sample_fifo2 u_decimator u_fft u_equalizer
-      u_demapper u_ahb_slave u_ahb_bridge u_registers}
+      u_demapper u_ahb_slave u_ahb_bridge u_registers u_mbist}
   B2 {u_deinterleaver u_viterbi u_rs_decoder u_stream_out}
+}
+
+#==============================================================================
+# Spare cells
+#==============================================================================
+# Every spare cell is named spare_<cluster>_<kind>_<index>, and later scripts
+# find the spares by that prefix alone.
+set spare_prefix  spare
+set spare_pitch   200.0
+set spare_cluster {
+  nand2 sg13g2_nand2_1   4
+  nor2  sg13g2_nor2_1    3
+  inv   sg13g2_inv_2     2
+  buf   sg13g2_buf_2     2
+  a21o  sg13g2_a21o_1    2
+  o21ai sg13g2_o21ai_1   2
+  mux2  sg13g2_mux2_1    2
+  xor2  sg13g2_xor2_1    1
+  flop  sg13g2_sdfrbpq_1 1
 }
 
 #==============================================================================

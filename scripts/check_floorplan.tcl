@@ -467,18 +467,24 @@ if {$stage eq "floorplan"} {
 #==============================================================================
 # Scan
 #==============================================================================
+# Spare flops are known by name alone, and are counted apart
 set scan_flops 0
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master_name]} {
-    incr scan_flops
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      lappend spare_flops [$inst getName]
+    } else {
+      incr scan_flops
+    }
   } elseif {[string match sg13g2_df* $master_name]} {
     lappend plain_flops [$inst getName]
   }
 }
 judge [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] scan:flops \
-  "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 3]"
+  "$scan_flops scan flops and [llength $spare_flops] spare scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 3]"
 
 # Next chain element behind a net, through buffers and inverters
 proc chain_loads {net} {
@@ -543,8 +549,12 @@ if {$stage eq "floorplan"} {
   }
   set lengths {}
   set chained 0
+  set on_chain [dict create]
   for {set index 0} {$index < 8} {incr index} {
     lassign [trace_chain $index] chain latches fault
+    foreach inst $chain {
+      dict set on_chain [$inst getName] $index
+    }
     set crossings 0
     set previous ""
     foreach inst $chain {
@@ -556,9 +566,33 @@ if {$stage eq "floorplan"} {
     if {$fault ne ""} { append text ", $fault" }
     judge [expr {$fault eq "" && $crossings <= $latches}] scan:chain$index $text
     lappend lengths [llength $chain]
-    incr chained [llength $chain]
   }
-  judge [expr {$chained == $scan_flops}] scan:coverage "$chained of $scan_flops scan flops on a chain"
+
+  set chained_spares {}
+  foreach name $spare_flops {
+    if {[dict exists $on_chain $name]} {
+      lappend chained_spares "$name (chain [dict get $on_chain $name])"
+    }
+  }
+  if {[llength $chained_spares]} {
+    judge 0 scan:spares "[llength $chained_spares] spare flops on a chain: [join [lrange $chained_spares 0 3] {, }]"
+  } else {
+    judge 1 scan:spares "[llength $spare_flops] spare flops off the chains: spare flop, kept off the chains for a later metal-only change"
+  }
+
+  set unchained {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match ${spare_prefix}_* $name]} {
+      if {[dict exists $on_chain $name]} {
+        incr chained
+      } else {
+        lappend unchained $name
+      }
+    }
+  }
+  judge [expr {[llength $unchained] == 0}] scan:coverage \
+    "$chained of $scan_flops scan flops on a chain, [llength $unchained] off every chain [join [lrange $unchained 0 3] {, }]"
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   judge [expr {$spread <= 1}] scan:balance "chain lengths $lengths"
 }

@@ -15,10 +15,10 @@ if {![file readable $layout]} {
   error "cannot read $layout"
 }
 
+source flow/setup.tcl
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
 } else {
-  source flow/setup.tcl
   foreach lef $lef_files {
     read_lef $lef
   }
@@ -34,6 +34,10 @@ set chain_count 8
 # pin of a scan flop, the D pin of a lockup latch or the chain's scan_out.
 proc is_scan_flop {master} {
   return [string match sg13g2_sdf* $master]
+}
+
+proc is_spare {name} {
+  return [string match ${::spare_prefix}_* $name]
 }
 
 proc is_lockup_latch {master} {
@@ -146,6 +150,7 @@ proc shift_latency {elements} {
 # Chains
 #==============================================================================
 set total 0
+set chained [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -175,10 +180,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {[dict exists $seen $name]} {
       error "chain $index passes $name twice"
     }
+    if {$kind eq "flop" && [is_spare $name]} {
+      error "chain $index passes the spare flop $name, which must stay off the chains"
+    }
     dict set seen $name 1
     if {$kind eq "flop"} {
       set phase [clock_phase [pin_net $object CLK]]
       lappend flops "$name [expr {$phase ? "fall" : "rise"}]"
+      dict set chained $name $index
       incr falling $phase
     } else {
       set phase [clock_phase [pin_net $object GATE_N]]
@@ -199,14 +208,25 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $index $length($index) $falling $latches $latency($index) [expr {$inverted ? "inverting" : "not inverting"}]]
 }
 
+# Every scan flop but the spares is on a chain
 set flop_count 0
+set spares     {}
+set unchained  {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  if {![is_scan_flop [[$inst getMaster] getName]]} continue
+  if {[is_spare $name]} {
+    lappend spares $name
+  } else {
     incr flop_count
+    if {![dict exists $chained $name]} {
+      lappend unchained $name
+    }
   }
 }
-if {$total != $flop_count} {
-  error "the chains hold $total of $flop_count scan flops"
+puts "scan: [llength $spares] spare flops off the chains (${spare_prefix}_*): spare flop, kept off the chains for a later metal-only change"
+if {[llength $unchained]} {
+  error "the chains hold $total of $flop_count scan flops, and [llength $unchained] are on none: [join [lrange $unchained 0 3] {, }]"
 }
 puts "scan: $total flops in $chain_count chains"
 
