@@ -20,7 +20,7 @@ LAYOUT_HOOKS := tools/hooks
 #==============================================================================
 # Pictures and checks
 #==============================================================================
-VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui
 CHECK_RUN     = openroad -no_init -exit
 STREAM_RUN    = $(PYTHON_EXE)
 SIGNOFF_RUN   = signoff run
