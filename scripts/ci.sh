@@ -33,6 +33,7 @@ run_step() {
 
 # A sign-off run exits 0 for PASS, OPEN and PARTIAL, and fails on FAIL or ERROR
 run_step model python3 model/selftest.py
+run_step mbist_unit make mbist_unit
 run_step function signoff run signoff/plrx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
 run_step place make place THREADS="$threads"
 run_step equivalence make equivalence THREADS="$threads"
