@@ -86,9 +86,9 @@
       "+test=offset_phases",
       "+test=mixed_maps",
       "+test=drift",
-      "+test=reset_core",
+      "+test=resets",
       "+test=lms_update",
-      "+test=reset_afe",
+      "+test=mbist",
       "+test=reset_ahb",
       "+test=stream_stall",
       "+test=ahb_access",

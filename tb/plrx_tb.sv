@@ -34,6 +34,10 @@ module plrx_tb;
   localparam logic [15:0] UNCORRECTABLE_COUNT_ADDR = 16'h0038;
   localparam logic [15:0] SWEEP_TONES_ADDR         = 16'h0040;
   localparam logic [15:0] SWEEP_CYCLES_ADDR        = 16'h0044;
+  localparam logic [15:0] MBIST_CTRL_ADDR          = 16'h0060;
+  localparam logic [15:0] MBIST_STATUS_ADDR        = 16'h0064;
+  localparam logic [15:0] MBIST_DIAG_ADDR          = 16'h0068;
+  localparam logic [15:0] MBIST_CYCLES_ADDR        = 16'h006C;
 
   // Phase register offsets
   localparam int PHASE_CTRL   = 'h00;
@@ -53,7 +57,10 @@ module plrx_tb;
   localparam logic [31:0] LOOP_GAIN_RESET    = 32'h00000602;
   localparam logic [31:0] LMS_STEP_RESET     = 32'h00000603;
   localparam logic [31:0] PHASE_TIMING_RESET = 32'h011E0000;
-  localparam logic [31:0] INT_MASK           = 32'h00017777;
+  localparam logic [31:0] INT_MASK           = 32'h00037777;
+  localparam logic [31:0] MBIST_CTRL_RESET   = 32'h03FF0000;
+  localparam logic [31:0] MBIST_CTRL_FIELDS  = 32'h03FF00F2;
+  localparam logic [31:0] MBIST_DONE         = 32'h00020000;
 
   // AHB codes
   localparam logic [1:0] IDLE   = 2'b00;
@@ -75,7 +82,7 @@ module plrx_tb;
   int phase_total    = 3;
   int tone_total     = 256;
   int sparse_total   = 20;
-  int unmapped_total = 34;
+  int unmapped_total = 39;
   int size_total     = 6;
   int offset_total   = 4;
   int kept_total     = 13;
@@ -1063,7 +1070,10 @@ module plrx_tb;
     map_writer_done = 1'b1;
   endtask
 
-  task automatic run_decoding(input string case_name, input int corrected_expected, input bit figure);
+  // With test_first, a memory test of every memory runs before the maps
+  // are loaded, and a start during the frame must be refused.
+  task automatic run_decoding(input string case_name, input int corrected_expected, input bit figure,
+                              input bit test_first = 1'b0);
     int  count_slot [3];
     int  tones;
     int  cycles;
@@ -1075,8 +1085,11 @@ module plrx_tb;
         case_start_offset[phase] += lag_samples;
       end
     end
-    watchdog_ns = 1.5e6 + 1.3 * (afe_count + 4 * lag_samples) * 10 * AFE_PERIOD_NS;
+    watchdog_ns = 1.5e6 + 1.3 * (afe_count + 4 * lag_samples) * 10 * AFE_PERIOD_NS + (test_first ? 0.3e6 : 0.0);
     bring_up();
+    if (test_first) begin
+      run_test_before_case();
+    end
     configure_case(32'(case_phase_mask()));
     if (lowered_phase >= 0) begin
       add_lowered_setup(lowered_phase);
@@ -1094,6 +1107,9 @@ module plrx_tb;
       fork
         map_writer();
       join_none
+    end
+    if (test_first) begin
+      refuse_running_start();
     end
     wait_stream(2000);
     if (lowered_phase >= 0) begin
@@ -1399,8 +1415,6 @@ module plrx_tb;
     realtime reset_time;
     int      slot;
 
-    watchdog_ns = 1.2e6;
-    bring_up();
     start_traffic();
     host_write(channel_address(0, 5, TONE_MAP), 32'h000000C5);
     add_sample_clear();
@@ -1469,11 +1483,11 @@ module plrx_tb;
     sweep_core_release();
   endtask
 
+  // After run_reset_core the lanes are idle, phase 0 is idle and every
+  // register holds its reset value, as after bring-up
   task automatic run_reset_afe();
     int slot;
 
-    watchdog_ns = 1.2e6;
-    bring_up();
     start_traffic();
     add_sample_clear();
     host_pause(100);
@@ -1775,6 +1789,10 @@ module plrx_tb;
     host_check(UNCORRECTABLE_COUNT_ADDR, 32'h0, "UNCORRECTABLE_COUNT reset value");
     host_check(SWEEP_TONES_ADDR, 32'h0, "SWEEP_TONES reset value");
     host_check(SWEEP_CYCLES_ADDR, 32'h0, "SWEEP_CYCLES reset value");
+    host_check(MBIST_CTRL_ADDR, MBIST_CTRL_RESET, "MBIST_CTRL reset value");
+    host_check(MBIST_STATUS_ADDR, 32'h0, "MBIST_STATUS reset value");
+    host_check(MBIST_DIAG_ADDR, 32'h0, "MBIST_DIAG reset value");
+    host_check(MBIST_CYCLES_ADDR, 32'h0, "MBIST_CYCLES reset value");
     for (int phase = 0; phase < phase_total; phase++) begin
       host_check(phase_address(phase, PHASE_CTRL), 32'h0, "PHASE_CTRL reset value");
       host_check(phase_address(phase, PHASE_TIMING), PHASE_TIMING_RESET, "PHASE_TIMING reset value");
@@ -1801,6 +1819,13 @@ module plrx_tb;
     host_write(INT_ENABLE_ADDR, 32'h00005252);
     host_check(INT_ENABLE_ADDR, 32'h00005252 & INT_MASK, "INT_ENABLE");
 
+    // Memory test fields, written without start
+    host_write(MBIST_CTRL_ADDR, 32'hFFFFFFFE);
+    host_check(MBIST_CTRL_ADDR, MBIST_CTRL_FIELDS, "MBIST_CTRL reserved bits");
+    host_write(MBIST_CTRL_ADDR, 32'h01560090);
+    host_check(MBIST_CTRL_ADDR, 32'h01560090, "MBIST_CTRL");
+    host_check(MBIST_STATUS_ADDR, 32'h0, "MBIST_STATUS after MBIST_CTRL writes without start");
+
     // RO registers ignore writes, W1C and RC registers clear
     host_write(ID_ADDR, 32'h0);
     host_check(ID_ADDR, ID_VALUE, "ID after a write");
@@ -1820,9 +1845,16 @@ module plrx_tb;
     host_check(SWEEP_TONES_ADDR, 32'h0, "SWEEP_TONES after a write");
     host_write(SWEEP_CYCLES_ADDR, 32'hFFFFFFFF);
     host_check(SWEEP_CYCLES_ADDR, 32'h0, "SWEEP_CYCLES after a write");
+    host_write(MBIST_STATUS_ADDR, 32'hFFFFFFFF);
+    host_check(MBIST_STATUS_ADDR, 32'h0, "MBIST_STATUS after a write");
+    host_write(MBIST_DIAG_ADDR, 32'hFFFFFFFF);
+    host_check(MBIST_DIAG_ADDR, 32'h0, "MBIST_DIAG after a write");
+    host_write(MBIST_CYCLES_ADDR, 32'hFFFFFFFF);
+    host_check(MBIST_CYCLES_ADDR, 32'h0, "MBIST_CYCLES after a write");
     host_check(LOOP_GAIN_ADDR, 32'h00000A05, "LOOP_GAIN after writes to other registers");
     host_check(LMS_STEP_ADDR, 32'h00000509, "LMS_STEP after writes to other registers");
     host_check(INT_ENABLE_ADDR, 32'h00005252 & INT_MASK, "INT_ENABLE after writes to other registers");
+    host_check(MBIST_CTRL_ADDR, 32'h01560090, "MBIST_CTRL after writes to other registers");
   endfunction
 
   // No AFE words arrive, so an armed phase stays armed
@@ -1962,13 +1994,14 @@ module plrx_tb;
     end
   endtask
 
-  localparam int UNMAPPED = 34;
+  localparam int UNMAPPED = 39;
   logic [15:0] unmapped_address [UNMAPPED] = '{16'h0008, 16'h000C, 16'h0018, 16'h001C, 16'h002C, 16'h003C,
-                                               16'h0048, 16'h004C, 16'h0080, 16'h00FC, 16'h0114, 16'h0118,
-                                               16'h011C, 16'h0134, 16'h013C, 16'h0154, 16'h0158, 16'h015C,
-                                               16'h0160, 16'h0180, 16'h0200, 16'h1000, 16'h3FFC, 16'h400C,
-                                               16'h4FFC, 16'h500C, 16'h6FFC, 16'h7000, 16'h7010, 16'h7FFC,
-                                               16'h8010, 16'h8100, 16'hC000, 16'hFFFC};
+                                               16'h0048, 16'h004C, 16'h0050, 16'h0054, 16'h0058, 16'h005C,
+                                               16'h0070, 16'h0080, 16'h00FC, 16'h0114, 16'h0118, 16'h011C,
+                                               16'h0134, 16'h013C, 16'h0154, 16'h0158, 16'h015C, 16'h0160,
+                                               16'h0180, 16'h0200, 16'h1000, 16'h3FFC, 16'h400C, 16'h4FFC,
+                                               16'h500C, 16'h6FFC, 16'h7000, 16'h7010, 16'h7FFC, 16'h8010,
+                                               16'h8100, 16'hC000, 16'hFFFC};
   logic [2:0]  bad_size [6] = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b101, 3'b111};
 
   // Refused transfers leave every register and array word as it was
@@ -2014,6 +2047,8 @@ module plrx_tb;
     host_check(phase_address(1, PHASE_TIMING), 32'h0308A5A5, "PHASE_TIMING after refused transfers");
     host_check(phase_address(2, PHASE_TIMING), 32'h80405A5A, "PHASE_TIMING after refused transfers");
     host_check(STATUS_ADDR, 32'h0, "STATUS after refused transfers");
+    host_check(MBIST_CTRL_ADDR, 32'h01560090, "MBIST_CTRL after refused transfers");
+    host_check(MBIST_STATUS_ADDR, 32'h0, "MBIST_STATUS after refused transfers");
     for (int phase = 0; phase < phase_total; phase++) begin
       host_check(phase_address(phase, PHASE_CTRL), 32'h0, "PHASE_CTRL after refused transfers");
     end
@@ -2526,6 +2561,469 @@ module plrx_tb;
   endtask
 
   //============================================================================
+  // Memory test
+  //============================================================================
+  localparam logic [9:0] SELECT_ALL    = 10'h3FF;
+  localparam logic [9:0] SELECT_NO_FFT = 10'h3F8;
+  localparam int         TEST_LONG     = 24580;
+  localparam int         TEST_SHORT    = 12292;
+  localparam int         POLL_CYCLES   = 1000;
+  localparam int         CUT_CYCLES    = 2600;
+  localparam int         IRQ_CYCLES    = 8;
+
+  int memory_total = 10;
+  int cut_total    = 7;
+
+  // clk_core edges since time 0, and their count when irq first rises after
+  // the capture is armed
+  longint core_edges    = 0;
+  longint irq_rise_edge = -1;
+  bit     irq_capture   = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+  end
+
+  always @(posedge irq) begin
+    if (irq_capture && irq_rise_edge < 0) begin
+      irq_rise_edge = core_edges;
+    end
+  end
+
+  function automatic logic [31:0] mbist_control(input logic [9:0] select, input bit check, input int memory,
+                                                input bit start);
+    return {6'h0, select, 8'h0, 4'(memory), 2'b00, check, start};
+  endfunction
+
+  // Busy cycles of a test, L + 4. An fft_ram adds the pass through port B.
+  function automatic int mbist_length(input logic [31:0] control);
+    return (control[18:16] != 3'b000) ? TEST_LONG : TEST_SHORT;
+  endfunction
+
+  function automatic logic [31:0] mbist_status(input bit busy, input bit done, input logic [12:0] fail);
+    return {3'b000, fail, 13'h0, done && fail == 13'h0, done, busy};
+  endfunction
+
+  // Port A of memory m is port m, and port B of fft_ram m is port 10 + m
+  function automatic logic [12:0] memory_ports(input int memory);
+    return 13'(1 << memory) | ((memory < 3) ? 13'(1 << (10 + memory)) : 13'h0);
+  endfunction
+
+  // The first read of a test is element 1 at address 0
+  function automatic logic [31:0] first_read_fail(input int memory);
+    return {1'b1, 3'b000, 4'(memory), 4'h0, 4'd1, 7'h0, 9'd0};
+  endfunction
+
+  function automatic string memory_name(input int memory);
+    string names [10] = '{"fft_ram0", "fft_ram1", "fft_ram2", "channel_ram0", "channel_ram1", "channel_ram2",
+                          "deinterleave_ram0", "deinterleave_ram1", "deinterleave_ram2", "survivor_ram"};
+    return (memory >= 0 && memory < 10) ? names[memory] : $sformatf("memory %0d", memory);
+  endfunction
+
+  function automatic string port_name(input int port);
+    string name;
+    name = memory_name(port % 10);
+    if (port >= 10) begin
+      name = {name, " port B"};
+    end
+    return name;
+  endfunction
+
+  function automatic string fail_names(input logic [12:0] fail);
+    string text;
+    text = "";
+    for (int port = 0; port < 13; port++) begin
+      if (fail[port]) begin
+        if (text != "") begin
+          text = {text, ", "};
+        end
+        text = {text, port_name(port)};
+      end
+    end
+    if (text == "") begin
+      text = "none";
+    end
+    return text;
+  endfunction
+
+  function automatic string diag_text(input logic [31:0] diag);
+    if (!diag[31]) begin
+      return $sformatf("%h (no fail)", diag);
+    end
+    return $sformatf("%h (%s, element %0d, address %0d)", diag, port_name(int'(diag[27:24])), diag[19:16],
+                     diag[8:0]);
+  endfunction
+
+  longint      test_issue_edge;
+  longint      test_start_edge;
+  logic [31:0] test_control;
+
+  // The two edge counts bound cycle 0 of the test, because the start write is
+  // issued before it and answered after it
+  task automatic mbist_start(input logic [31:0] control);
+    test_control    = control;
+    test_issue_edge = core_edges;
+    host_write(MBIST_CTRL_ADDR, control);
+    run_script();
+    test_start_edge = core_edges;
+  endtask
+
+  // While busy, only the expected fail may show, and every phase stays idle
+  task automatic mbist_wait(input string what, input logic [12:0] fail_expected, input logic [31:0] diag_expected);
+    int          status_slot;
+    int          diag_slot;
+    int          phase_slot;
+    int          polls;
+    logic [31:0] status;
+    logic [31:0] diag;
+    bit          reported;
+    polls    = 0;
+    reported = 1'b0;
+    status   = 32'h1;
+    while (status[0] === 1'b1) begin
+      wait_core(POLL_CYCLES);
+      status_slot = host_read(MBIST_STATUS_ADDR);
+      diag_slot   = host_read(MBIST_DIAG_ADDR);
+      phase_slot  = host_read(STATUS_ADDR);
+      run_script();
+      status = operation_result[status_slot];
+      diag   = operation_result[diag_slot];
+      polls++;
+      if (polls == 1 && status[0] !== 1'b1) begin
+        fail($sformatf("memory test, %s: not busy %0d cycles after the start, MBIST_STATUS %h", what,
+                       core_edges - test_start_edge, status));
+      end
+      if (!reported && status[0] === 1'b1 &&
+          ((status & ~{3'b000, fail_expected, 16'h0001}) !== 32'h0 ||
+           (diag !== 32'h0 && diag !== diag_expected) || operation_result[phase_slot][5:0] !== 6'h0)) begin
+        fail($sformatf("memory test, %s: while busy MBIST_STATUS %h (fail %s), MBIST_DIAG %s, STATUS %h, expected fail within %s, MBIST_DIAG 0 or %s, phases idle",
+                       what, status, fail_names(status[28:16]), diag_text(diag), operation_result[phase_slot],
+                       fail_names(fail_expected), diag_text(diag_expected)));
+        reported = 1'b1;
+      end
+      if (core_edges > test_issue_edge + mbist_length(test_control) + 2000) begin
+        fail($sformatf("memory test, %s: still busy %0d cycles after the start, MBIST_STATUS %h", what,
+                       core_edges - test_start_edge, status));
+        return;
+      end
+    end
+    if (core_edges - test_issue_edge < mbist_length(test_control)) begin
+      fail($sformatf("memory test, %s: busy fell within %0d cycles of the start, expected %0d", what,
+                     core_edges - test_issue_edge, mbist_length(test_control)));
+    end
+  endtask
+
+  // The end state, then mbist_done cleared
+  task automatic mbist_result(input string what, input logic [12:0] fail_expected, input logic [31:0] diag_expected);
+    int status_slot;
+    int diag_slot;
+    int cycles_slot;
+    int length;
+    length = mbist_length(test_control);
+    script_chain = 1'b1;
+    status_slot = host_read(MBIST_STATUS_ADDR);
+    diag_slot   = host_read(MBIST_DIAG_ADDR);
+    cycles_slot = host_read(MBIST_CYCLES_ADDR);
+    host_check(MBIST_CTRL_ADDR, test_control & ~32'h1, {"memory test, ", what, ": MBIST_CTRL after the test"});
+    host_check(INT_STATUS_ADDR, MBIST_DONE, {"memory test, ", what, ": INT_STATUS mbist_done at the end"});
+    host_write(INT_STATUS_ADDR, MBIST_DONE);
+    host_check(INT_STATUS_ADDR, 32'h0, {"memory test, ", what, ": INT_STATUS after clearing mbist_done"});
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b0, 1'b1, fail_expected),
+               {"memory test, ", what, ": MBIST_STATUS after clearing mbist_done"});
+    run_script();
+    $display("memory test, %s: MBIST_STATUS %h, MBIST_DIAG %h, MBIST_CYCLES %0d", what,
+             operation_result[status_slot], operation_result[diag_slot], operation_result[cycles_slot]);
+    if (operation_result[status_slot] !== mbist_status(1'b0, 1'b1, fail_expected) ||
+        operation_result[diag_slot] !== diag_expected) begin
+      fail($sformatf("memory test, %s: MBIST_STATUS %h (fail %s), MBIST_DIAG %s, expected %h (fail %s), MBIST_DIAG %s",
+                     what, operation_result[status_slot], fail_names(operation_result[status_slot][28:16]),
+                     diag_text(operation_result[diag_slot]), mbist_status(1'b0, 1'b1, fail_expected),
+                     fail_names(fail_expected), diag_text(diag_expected)));
+    end
+    if (operation_result[cycles_slot] !== 32'(length)) begin
+      fail($sformatf("memory test, %s: MBIST_CYCLES %0d, expected %0d", what, operation_result[cycles_slot], length));
+    end
+  endtask
+
+  task automatic run_test_before_case();
+    mbist_start(mbist_control(SELECT_ALL, 1'b0, 0, 1'b1));
+    mbist_wait("every memory, before the case", 13'h0, 32'h0);
+    mbist_result("every memory, before the case", 13'h0, 32'h0);
+  endtask
+
+  // Every phase of the case is running by then
+  localparam int REFUSED_START_WORD = 3000;
+
+  task automatic refuse_running_start();
+    logic [31:0] running;
+    running = 32'h0;
+    for (int phase = 0; phase < phase_total; phase++) begin
+      if (case_enable[phase]) begin
+        running |= 32'h2 << (2 * phase);
+      end
+    end
+    wait (lane_word >= REFUSED_START_WORD);
+    script_chain = 1'b1;
+    host_check(STATUS_ADDR, running, "phases running before a memory test start", 32'h3F);
+    host_write_refused(MBIST_CTRL_ADDR, mbist_control(SELECT_ALL, 1'b0, 0, 1'b1));
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b0, 1'b1, 13'h0), "MBIST_STATUS after a start refused with phases running");
+    host_check(MBIST_CYCLES_ADDR, 32'(TEST_LONG), "MBIST_CYCLES after a start refused with phases running");
+    run_script();
+  endtask
+
+  // Every memory with mbist_done enabled. The test's length is also taken
+  // from the rise of irq, which follows the end within three hclk cycles.
+  // Requests that meet the test go out while the lanes run, so a phase that
+  // took an arm would start running.
+  task automatic check_full_test();
+    logic [31:0] control;
+    longint      early;
+    longint      late;
+    control = mbist_control(SELECT_ALL, 1'b0, 0, 1'b1);
+    host_write(INT_ENABLE_ADDR, MBIST_DONE);
+    run_script();
+    lanes_start(LANES_NUMBERED);
+    irq_rise_edge = -1;
+    irq_capture   = 1'b1;
+    mbist_start(control);
+
+    script_chain = 1'b1;
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b1, 1'b0, 13'h0), "memory test, every memory: MBIST_STATUS once started");
+    host_check(MBIST_CTRL_ADDR, control & ~32'h1, "memory test, every memory: MBIST_CTRL while busy, start reads 0");
+    host_write_refused(MBIST_CTRL_ADDR, mbist_control(SELECT_NO_FFT, 1'b0, 0, 1'b1));
+    host_write_refused(MBIST_CTRL_ADDR, mbist_control(SELECT_ALL, 1'b1, 3, 1'b0));
+    host_check(MBIST_CTRL_ADDR, control & ~32'h1, "memory test, every memory: MBIST_CTRL after writes refused while busy");
+    host_write(phase_address(0, PHASE_CTRL), 32'h1);
+    host_check(phase_address(0, PHASE_CTRL), 32'h1, "memory test, every memory: PHASE_CTRL enable written while busy");
+    host_write_refused(phase_address(0, PHASE_CTRL), 32'h3);
+    host_write_refused(phase_address(1, PHASE_CTRL), 32'h3);
+    host_write_refused(phase_address(2, PHASE_CTRL), 32'h2);
+    host_check(phase_address(0, PHASE_CTRL), 32'h1, "memory test, every memory: PHASE_CTRL after an arm refused while busy");
+    host_check(phase_address(1, PHASE_CTRL), 32'h0, "memory test, every memory: PHASE_CTRL after an arm refused while busy");
+    host_check(STATUS_ADDR, 32'h0, "memory test, every memory: STATUS after arms refused while busy", 32'h3F);
+    host_read_refused(channel_address(1, 77, W_REAL));
+    host_write_refused(channel_address(2, 10, TONE_MAP), 32'h000000D0);
+    host_check(ID_ADDR, ID_VALUE, "memory test, every memory: ID while busy");
+    host_write(LOOP_GAIN_ADDR, 32'h00000907);
+    host_check(LOOP_GAIN_ADDR, 32'h00000907, "memory test, every memory: LOOP_GAIN written while busy");
+    host_check(INT_ENABLE_ADDR, MBIST_DONE, "memory test, every memory: INT_ENABLE while busy");
+    host_check(INT_STATUS_ADDR, 32'h0, "memory test, every memory: INT_STATUS while busy");
+    host_check(MBIST_DIAG_ADDR, 32'h0, "memory test, every memory: MBIST_DIAG while busy");
+    host_irq(1'b0, "memory test under way with mbist_done enabled");
+    run_script();
+
+    mbist_wait("every memory", 13'h0, 32'h0);
+    host_irq(1'b1, "memory test ended with mbist_done enabled");
+    run_script();
+    irq_capture = 1'b0;
+    if (irq_rise_edge < 0) begin
+      fail("memory test, every memory: irq did not rise at the end");
+    end else begin
+      early = irq_rise_edge - test_issue_edge;
+      late  = irq_rise_edge - test_start_edge;
+      $display("memory test, every memory: irq rose %0d clk_core cycles after the start was issued, %0d after its OKAY",
+               early, late);
+      if (early < TEST_LONG || late > TEST_LONG + IRQ_CYCLES) begin
+        fail($sformatf("memory test, every memory: irq rose %0d cycles after the start was issued and %0d after its OKAY, expected at least %0d and at most %0d",
+                       early, late, TEST_LONG, TEST_LONG + IRQ_CYCLES));
+      end
+    end
+    mbist_result("every memory", 13'h0, 32'h0);
+    lanes_stop();
+    host_irq(1'b0, "after clearing mbist_done");
+    host_write(phase_address(0, PHASE_CTRL), 32'h0);
+    host_check(LOOP_GAIN_ADDR, 32'h00000907, "memory test, every memory: LOOP_GAIN after the test");
+    run_script();
+  endtask
+
+  // A start with a phase armed is refused and stores no field. A write
+  // without start is stored.
+  function automatic void add_armed_start();
+    script_chain = 1'b1;
+    host_write(phase_address(2, PHASE_CTRL), 32'h3);
+    host_check(STATUS_ADDR, 32'h10, "memory test: STATUS with phase 2 armed", 32'h3F);
+    host_write_refused(MBIST_CTRL_ADDR, mbist_control(SELECT_ALL, 1'b1, 4, 1'b1));
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b0, 1'b1, 13'h0), "memory test: MBIST_STATUS after a start refused with a phase armed");
+    host_check(MBIST_CTRL_ADDR, test_control & ~32'h1, "memory test: MBIST_CTRL after a start refused with a phase armed");
+    host_check(MBIST_CYCLES_ADDR, 32'(TEST_LONG), "memory test: MBIST_CYCLES after a start refused with a phase armed");
+    host_pause(100);
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b0, 1'b1, 13'h0), "memory test: MBIST_STATUS 100 cycles after a refused start");
+    host_check(MBIST_DIAG_ADDR, 32'h0, "memory test: MBIST_DIAG after a refused start");
+    host_check(INT_STATUS_ADDR, 32'h0, "memory test: INT_STATUS after a refused start");
+    host_write(MBIST_CTRL_ADDR, mbist_control(10'h155, 1'b1, 4, 1'b0));
+    host_check(MBIST_CTRL_ADDR, mbist_control(10'h155, 1'b1, 4, 1'b0), "memory test: MBIST_CTRL written without start, phase 2 armed");
+    host_check(MBIST_STATUS_ADDR, mbist_status(1'b0, 1'b1, 13'h0), "memory test: MBIST_STATUS after a write without start");
+    host_check(STATUS_ADDR, 32'h10, "memory test: STATUS with phase 2 still armed", 32'h3F);
+    host_write(phase_address(2, PHASE_CTRL), 32'h0);
+    host_check(STATUS_ADDR, 32'h0, "memory test: STATUS after clearing phase_enable", 32'h3F);
+  endfunction
+
+  // A channel word of a memory outside the test, which refused accesses
+  // must leave as it was
+  localparam int          GUARD_PHASE = 1;
+  localparam int          GUARD_TONE  = 77;
+  localparam logic [47:0] GUARD_WORD  = {8'h5A, 20'hFA5A5, 20'h12345};
+
+  function automatic void add_guard_load();
+    host_write(channel_address(GUARD_PHASE, GUARD_TONE, TONE_MAP), {24'h0, GUARD_WORD[47:40]});
+    host_write(channel_address(GUARD_PHASE, GUARD_TONE, W_REAL), sign_extend(GUARD_WORD[19:0]));
+    host_write(channel_address(GUARD_PHASE, GUARD_TONE, W_IMAG), sign_extend(GUARD_WORD[39:20]));
+  endfunction
+
+  function automatic void add_guard_check(input string when);
+    host_check(channel_address(GUARD_PHASE, GUARD_TONE, TONE_MAP), {24'h0, GUARD_WORD[47:40]},
+               {"memory test: TONE_MAP of an untested channel_ram ", when});
+    host_check(channel_address(GUARD_PHASE, GUARD_TONE, W_REAL), sign_extend(GUARD_WORD[19:0]),
+               {"memory test: W_REAL of an untested channel_ram ", when});
+    host_check(channel_address(GUARD_PHASE, GUARD_TONE, W_IMAG), sign_extend(GUARD_WORD[39:20]),
+               {"memory test: W_IMAG of an untested channel_ram ", when});
+  endfunction
+
+  function automatic void add_guard_refused();
+    host_write_refused(channel_address(GUARD_PHASE, GUARD_TONE, TONE_MAP), 32'h000000A5);
+    host_write_refused(channel_address(GUARD_PHASE, GUARD_TONE, W_REAL), 32'h00054321);
+    host_write_refused(channel_address(GUARD_PHASE, GUARD_TONE, W_IMAG), 32'h00005A5A);
+    host_read_refused(channel_address(GUARD_PHASE, GUARD_TONE, TONE_MAP));
+    host_read_refused(channel_address(GUARD_PHASE, GUARD_TONE, W_REAL));
+    host_read_refused(channel_address(GUARD_PHASE, GUARD_TONE, W_IMAG));
+  endfunction
+
+  // Check mode on memory m, with a second memory selected that must not fail
+  task automatic check_memory_mode(input int memory);
+    int          partner;
+    logic [31:0] control;
+    string       what;
+    partner = (memory < 3) ? (memory + 1) % 3 : 3 + (memory - 2) % 7;
+    control = mbist_control(10'(1 << memory) | 10'(1 << partner), 1'b1, memory, 1'b1);
+    what    = $sformatf("check mode on %s, %s selected too", memory_name(memory), memory_name(partner));
+    if (memory == 0) begin
+      script_chain = 1'b1;
+      add_guard_load();
+      add_guard_check("before the test");
+      run_script();
+    end
+    mbist_start(control);
+    if (memory == 0) begin
+      script_chain = 1'b1;
+      add_guard_refused();
+      run_script();
+    end
+    mbist_wait(what, memory_ports(memory), first_read_fail(memory));
+    if (memory == 0) begin
+      host_irq(1'b0, "memory test ended with mbist_done masked");
+      host_write(INT_ENABLE_ADDR, MBIST_DONE);
+      host_irq(1'b1, "mbist_done enabled after the test");
+      run_script();
+    end
+    mbist_result(what, memory_ports(memory), first_read_fail(memory));
+    if (memory == 0) begin
+      host_irq(1'b0, "mbist_done cleared");
+      host_write(INT_ENABLE_ADDR, 32'h0);
+      script_chain = 1'b1;
+      add_guard_check("after accesses refused during a test");
+      run_script();
+    end
+  endtask
+
+  // rst_core_n cuts a test under way after the first read of every memory.
+  // The first cut is a check-mode test that has already failed.
+  task automatic cut_test(input int index);
+    int          memory;
+    logic [31:0] control;
+    logic [12:0] fail_expected;
+    logic [31:0] diag_expected;
+    longint      read_issue;
+    longint      read_end;
+    int          status_slot;
+    int          diag_slot;
+    int          cycles_slot;
+    string       what;
+    logic [15:0] word_address;
+    logic [31:0] word_value;
+
+    memory        = (index == 0) ? 6 : 9 + index;
+    control       = mbist_control(SELECT_ALL, 1'b1, memory, 1'b1);
+    fail_expected = (memory < 10) ? 13'(1 << memory) : 13'h0;
+    diag_expected = (memory < 10) ? first_read_fail(memory) : 32'h0;
+    what          = $sformatf("every memory, check_memory %0d, cut by rst_core_n", memory);
+    mbist_start(control);
+    wait_core(CUT_CYCLES);
+    read_issue  = core_edges;
+    script_chain = 1'b1;
+    status_slot = host_read(MBIST_STATUS_ADDR);
+    diag_slot   = host_read(MBIST_DIAG_ADDR);
+    cycles_slot = host_read(MBIST_CYCLES_ADDR);
+    host_check(MBIST_CTRL_ADDR, control & ~32'h1, {"memory test, ", what, ": MBIST_CTRL while busy"});
+    run_script();
+    read_end = core_edges;
+    if (operation_result[status_slot] !== mbist_status(1'b1, 1'b0, fail_expected) ||
+        operation_result[diag_slot] !== diag_expected) begin
+      fail($sformatf("memory test, %s: after %0d cycles MBIST_STATUS %h (fail %s), MBIST_DIAG %s, expected %h (fail %s), MBIST_DIAG %s",
+                     what, CUT_CYCLES, operation_result[status_slot], fail_names(operation_result[status_slot][28:16]),
+                     diag_text(operation_result[diag_slot]), mbist_status(1'b1, 1'b0, fail_expected),
+                     fail_names(fail_expected), diag_text(diag_expected)));
+    end
+    if (longint'(operation_result[cycles_slot]) < read_issue - test_start_edge - 1 ||
+        longint'(operation_result[cycles_slot]) > read_end - test_issue_edge) begin
+      fail($sformatf("memory test, %s: MBIST_CYCLES %0d while busy, expected %0d to %0d", what,
+                     operation_result[cycles_slot], read_issue - test_start_edge - 1, read_end - test_issue_edge));
+    end
+
+    @(posedge hclk);
+    #(3.7);
+    rst_core_n = 1'b0;
+    #(1000.0);
+    @(posedge clk_core);
+    #(2.9);
+    rst_core_n = 1'b1;
+    wait_core(2);
+    wait_bus(3);
+
+    // Reset values, and a channel word written and read in the first cycles
+    word_address = channel_address(index % 3, 40 + index, W_REAL);
+    word_value   = sign_extend(20'(32'h80A5A + index * 32'h1111));
+    script_chain = 1'b1;
+    host_check(MBIST_CTRL_ADDR, MBIST_CTRL_RESET, {"memory test, ", what, ": MBIST_CTRL after the reset"});
+    host_check(MBIST_STATUS_ADDR, 32'h0, {"memory test, ", what, ": MBIST_STATUS after the reset"});
+    host_check(MBIST_DIAG_ADDR, 32'h0, {"memory test, ", what, ": MBIST_DIAG after the reset"});
+    host_check(MBIST_CYCLES_ADDR, 32'h0, {"memory test, ", what, ": MBIST_CYCLES after the reset"});
+    host_check(INT_STATUS_ADDR, 32'h0, {"memory test, ", what, ": INT_STATUS after the reset"});
+    host_write(word_address, word_value);
+    host_check(word_address, word_value, {"memory test, ", what, ": channel word written after the reset"});
+    run_script(1'b1);
+  endtask
+
+  task automatic run_mbist();
+    watchdog_ns = 3.0e6;
+    bring_up();
+
+    check_full_test();
+    add_armed_start();
+    host_write(INT_ENABLE_ADDR, 32'h0);
+    run_script();
+
+    for (int memory = 0; memory < memory_total; memory++) begin
+      check_memory_mode(memory);
+    end
+
+    // Check mode naming a memory outside the selection
+    mbist_start(mbist_control(SELECT_NO_FFT, 1'b1, 0, 1'b1));
+    mbist_wait("check mode on fft_ram0, not selected", 13'h0, 32'h0);
+    mbist_result("check mode on fft_ram0, not selected", 13'h0, 32'h0);
+
+    for (int index = 0; index < cut_total; index++) begin
+      cut_test(index);
+    end
+
+    // A test without the fft_rams after the cuts
+    mbist_start(mbist_control(SELECT_NO_FFT, 1'b0, 0, 1'b1));
+    mbist_wait("every memory but the fft_rams, after rst_core_n", 13'h0, 32'h0);
+    host_irq(1'b0, "INT_ENABLE cleared by rst_core_n");
+    run_script();
+    mbist_result("every memory but the fft_rams, after rst_core_n", 13'h0, 32'h0);
+  endtask
+
+  //============================================================================
   // Run selection
   //============================================================================
   initial begin
@@ -2543,15 +3041,20 @@ module plrx_tb;
     case (test_name)
       "workload":      run_decoding("workload", -1, 1'b1);
       "lagged_phases": run_decoding("workload", -1, 1'b0);
-      "offset_phases": run_decoding("offset_phases", -1, 1'b0);
+      "offset_phases": run_decoding("offset_phases", -1, 1'b0, 1'b1);
       "mixed_maps":    run_decoding("mixed_maps", 1, 1'b0);
       "drift": begin
         lowered_phase = 1;
         run_decoding("drift", -1, 1'b0);
       end
       "stream_stall":  run_stream_stall();
-      "reset_core":    run_reset_core();
-      "reset_afe":     run_reset_afe();
+      "resets": begin
+        watchdog_ns = 2.2e6;
+        bring_up();
+        run_reset_core();
+        run_reset_afe();
+      end
+      "mbist":         run_mbist();
       "reset_ahb":     run_reset_ahb();
       "ahb_access":    run_ahb_access();
       "lms_update":    run_lms_update();
