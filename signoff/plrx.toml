@@ -127,6 +127,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location, with lockup latches between domains"
 
+# Faults of the memory test
+# Each patch plants one memory fault, and the memory test run of the bench
+# must fail on it. The bench reads the RTL, so no build is needed.
+[[fault]]
+patch = "tests/faults/stuck_cell_channel_ram.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/port_b_fft_ram.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/aliased_addresses_deinterleave_ram.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/open_address_net_fft_ram.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/open_mask_net_survivor_ram.patch"
+fails = "bench:run/test=mbist"
+
 # Design rules
 # The main deck runs in full. The kit's extra rules are left out, as a
 # release of a block over 10,000 cells leaves them out, because they ran
