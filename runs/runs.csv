@@ -21,3 +21,6 @@ signoff_full2,full RTL 68180 cells,signoff,0.653,0.000,0.080,0,0,1460300,signoff
 signoff_full3,full RTL 68323 cells,signoff,0.665,0.000,0.061,0,0,1460862,signoff_third.rst
 signoff_full4,full RTL 68250 cells,signoff,0.657,0.000,0.055,0,0,1458950,closure.rst
 signoff_release1,full RTL 68250 cells,signoff --release,0.657,0.000,0.055,0,0,1458950,release1.rst
+r11_place,full RTL 70081 cells with memory test and spares,place,0.813,0.000,-0.418,0,,1369781,full5.rst
+r11_final,full RTL 70081 cells with memory test and spares,final,0.524,0.000,0.062,0,0,1507567,full5.rst
+signoff_full5,full RTL 70081 cells with memory test and spares,signoff,0.462,0.000,0.038,0,0,1507567,full5.rst

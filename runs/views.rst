@@ -367,7 +367,38 @@ slow, afe_data[0] has 3.12 ns of hold slack at the rising edge and 1.99 ns
 of setup slack at the falling edge. The views need no change, and the check
 itself was not changed.
 
-5. Other Checks
+5. Release 1.1
+==============
+
+The views of release 1.1 were built by ``make -j 3 views`` from the layout
+that run full5 signed off, committed at ff0177a, and checked against run
+full5's export and extraction::
+
+   make view_check LAYOUT_DEF=build/signoff/full5/layout/final.def \
+                   SPEF_DIR=build/signoff/full5/parasitics
+
+It gave 108 arcs compared, 10 over 2% and no failure. Every row over 2% is
+a lane hold check at the rising edge, the kind that section 4 traces to the
+clock mux's select arcs in flat timing. At slow the two rows are 4 ps over
+the view, as in release 1.0. At fast the eight rows differ by 1 ps on hold
+figures of about -0.04 ns, which is 2.0% to 2.7%. The other 98 rows lie
+within 2%, the delay arcs within 0.5% and the checks within 12 ps. ``make sdc_check`` read both
+hand-off SDCs alone with no error. The rows over 2% are these.
+
+.. code-block:: text
+
+   afe_data[0] hold_rising rise_constraint late    slow_1p08V_125C   func    -0.174   -0.170      -0.004     -2.2*   -0.292
+   afe_data[1] hold_rising rise_constraint late    slow_1p08V_125C   func    -0.189   -0.185      -0.004     -2.0*   -0.308
+   afe_data[0] hold_rising rise_constraint late    fast_1p32V_m40C   func    -0.039   -0.038      -0.001     -2.7*   -0.092
+   afe_data[0] hold_rising fall_constraint late    fast_1p32V_m40C   func    -0.042   -0.041      -0.001     -2.4*   -0.096
+   afe_data[1] hold_rising rise_constraint late    fast_1p32V_m40C   func    -0.044   -0.043      -0.001     -2.4*   -0.097
+   afe_data[1] hold_rising fall_constraint late    fast_1p32V_m40C   func    -0.047   -0.046      -0.001     -2.2*   -0.101
+   afe_data[2] hold_rising rise_constraint late    fast_1p32V_m40C   func    -0.044   -0.043      -0.001     -2.4*   -0.097
+   afe_data[2] hold_rising fall_constraint late    fast_1p32V_m40C   func    -0.048   -0.047      -0.001     -2.2*   -0.101
+   afe_frame hold_rising rise_constraint late      fast_1p32V_m40C   func    -0.045   -0.044      -0.001     -2.3*   -0.099
+   afe_frame hold_rising fall_constraint late      fast_1p32V_m40C   func    -0.050   -0.049      -0.001     -2.0*   -0.104
+
+6. Other Checks
 ===============
 
 ``make sdc_check`` read each hand-off SDC alone, in a fresh session, on the
@@ -381,7 +412,7 @@ restored. Two builds of the views into separate folders, each taking 3.4
 minutes with ``make -j 3 views`` (6 threads), gave identical LEF, netlist,
 SDC and Liberty files, and SPEF files that differ only in their date line.
 
-6. Not Checked
+7. Not Checked
 ==============
 
 The typical views, the hold arcs of dec_ready and hwdata, and ports other
