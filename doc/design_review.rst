@@ -20,6 +20,8 @@ Awaji-PLRX Block Specification and the Block Interface.
 
 The findings are listed in this table. Each covering test or run
 named below has been run, with the result given. Bench runs are named by their plusargs.
+Since release 1.1, test=reset_core and test=reset_afe run one after the
+other, with every check they had, as test=resets.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,74 @@ tests found faults of the design, fixed with the test named in the commit
        e4e77af).
      - test=reset_core and test=reset_afe, all ten periods of a word each
        (pass, sign-off run bcm)
+
+3. Review of the Memory Test and Spare Cells
+===========================================
+
+The memory test and spare cells of release 1.1 (specification, sections
+10.2 and 10.3) were read once against the rest of the design, the kit's
+SRAM datasheets, models and Liberty, and the release 1.0 specification,
+before their RTL was written. Four faults were found, and the plan was
+changed as the fix column says. The findings are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - The host arms a phase while the test runs. The decimator then
+       writes an fft_ram under test, so a good memory reports a fail, and
+       the frame runs on maps and W that the test overwrote.
+     - A start is refused while any phase is armed or running, and an arm
+       or a host array access is refused with ERROR while the test runs.
+       The input multiplexer holds a memory, both ports included, for the
+       whole test.
+     - test=mbist: an arm, a channel array read and write and an MBIST_CTRL
+       write during a test get ERROR with no effect, and the test passes
+       with its length unchanged; a start with a phase armed gets ERROR.
+       test=offset_phases: a start while all three phases run gets ERROR
+       (pass, sign-off run full5)
+   * - T2
+     - medium
+     - BIST_EN has no timing group in the macros' Liberty and the kit's
+       model applies it with no check, so a sequencer that broke the
+       datasheet's one-cycle rule around a BIST_EN change would pass the
+       bench, gate simulation and timing.
+     - The test uses the functional pins. The BIST ports stay tied off as
+       in release 1.0, so BIST_EN never switches.
+     - test=mbist through the functional pins, and the five planted faults
+       of sign-off's faults check (pass, run full5). Sign-off's structure
+       and slack checks on the layout with the BIST ports tied as in
+       release 1.0 (pass, run full5)
+   * - T3
+     - medium
+     - Tied spare flops fail the project's scan check, which allows no
+       flop off a chain, and tied spare gates drive constant outputs.
+     - Spare flops are scan flops kept off the chains and counted apart by
+       name in the scan check, with that reason. Sign-off's structure
+       check decides on the gates, and any entry it needs carries a reason.
+     - The floorplan check and the scan shift simulation count the 48
+       spare flops apart (pass, run full5), and reject a spare on a chain
+       and a functional flop off the chains (scan_spare_chained_bad,
+       scan_flop_unchained_bad). Sign-off's structure check passed with no
+       entry for the spares (run full5)
+   * - T4
+     - medium
+     - A test through the BIST ports leaves about 1,144 functional input
+       pins, and the macro's input multiplexer, tested by neither scan nor
+       the memory test: an open on an fft_ram address net passes both and
+       misreads every word with that bit set.
+     - The test drives each memory through a multiplexer on the wrapper's
+       input side into the functional pins.
+     - test=mbist, which sign-off's faults check holds to fail on an open
+       address net of fft_ram0, an open write-mask net of survivor_ram, a
+       stuck cell, a port B fault and aliased addresses (pass, run full5).
+       The unit bench (make mbist_unit) plants stuck MEN, WEN, ADDR, DIN,
+       BM and read-data nets; a MEN stuck at 1 on a deinterleave_ram is not
+       detected and is listed

@@ -16,7 +16,7 @@ all of them into ``build/handoff/`` from the final database, and
 ``make handoff`` copies those that the chip reads as text into
 ``handoff/``, where they are committed. Each committed view opens with a
 line that names the make target and the run whose layout it was made from
-(``HANDOFF_RUN``, for example ``make views handoff HANDOFF_RUN=full4``).
+(``HANDOFF_RUN``, for example ``make views handoff HANDOFF_RUN=full5``).
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,11 @@ line that names the make target and the run whose layout it was made from
      - yes
      - Arrivals and slack of the AFE lanes at the slow and fast corners,
        from sign-off's export and extraction (``make handoff_lanes``)
+   * - Spare cells
+     - spare_cells.csv
+     - yes
+     - Name, cell, place and cluster of every spare cell and its tie cell
+       (``make spare_list``)
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 memories' fast views are characterized at -55 C and stand in for -40 C.
@@ -165,8 +170,8 @@ functional clocks are asynchronous to one another, and every crossing is
 built as an asynchronous converter, so no clock tree of the chip needs to
 be balanced against the block's. The chip times its own stream, bus and
 lane paths with the timing views, which include the insertion delays. The
-insertion delays measured by the project's clock report on the release
-layout (run full4) are given in this table, from the clock pin to every
+insertion delays measured by the project's clock report on the release 1.1
+layout (run full5) are given in this table, from the clock pin to every
 register and memory clock pin.
 
 .. list-table::
@@ -177,17 +182,17 @@ register and memory clock pin.
      - slow_1p08V_125C (ns)
      - fast_1p32V_m40C (ns)
    * - clk_core
-     - 10,669 registers, 13 memory pins
-     - 2.284 to 2.756 (skew 0.472)
-     - 0.991 to 1.210 (skew 0.219)
+     - 10,954 registers, 13 memory pins
+     - 2.230 to 2.796 (skew 0.566)
+     - 0.979 to 1.205 (skew 0.226)
    * - afe_clk
      - 686 registers
-     - 1.243 to 1.327 (skew 0.084)
-     - 0.551 to 0.605 (skew 0.055)
+     - 1.266 to 1.317 (skew 0.051)
+     - 0.556 to 0.604 (skew 0.048)
    * - hclk
      - 113 registers
-     - 2.349 to 2.366 (skew 0.017)
-     - 1.000 to 1.005 (skew 0.005)
+     - 2.305 to 2.323 (skew 0.018)
+     - 0.977 to 0.987 (skew 0.010)
 
 scan_clk reaches every register through the clock multiplexers, with the
 latencies of the shift views. The clock report does not measure it
@@ -207,13 +212,81 @@ specification's section 2 gives what a reset of one domain alone does.
 4. Test
 =======
 
-All registers are in 8 scan chains on scan_in[7:0] and scan_out[7:0],
-shifted by scan_clk with test_mode and scan_en at 1. Chain 0 opens with the
-afe_clk registers and chain 1 with the hclk registers, each followed by
-clk_core registers behind a lockup latch. The memories are held idle while
-scan_en is 1 and have no BIST connection; their BIST inputs are tied off.
-The chain order and each chain's shift count come from the layout flow
-(``make scan_shift``).
+4.1 Scan
+--------
+
+All functional registers are in 8 scan chains on scan_in[7:0] and
+scan_out[7:0], shifted by scan_clk with test_mode and scan_en at 1. Chain 0
+opens with the afe_clk registers and chain 1 with the hclk registers, each
+followed by clk_core registers behind a lockup latch. The memories are held
+idle while scan_en is 1. The chain order and each chain's shift count come
+from the layout flow (``make scan_shift``). The spare flops of section 4.3
+are not on the chains.
+
+4.2 Production memory test
+--------------------------
+
+The ten memories are tested by the block's own memory test (specification,
+section 10.2), which a tester runs through the AHB-Lite registers of the
+Block Interface, section 6.5. It needs only hclk, clk_core at 120 MHz and
+the core out of reset. No scan or test-mode pin is used, and test_mode and
+scan_en stay 0. The sequence is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Action
+     - Expected
+   * - 1
+     - Release rst_core_n and hresetn, with no phase armed (every phase is
+       idle after rst_core_n)
+     - STATUS[5:0] reads 0
+   * - 2
+     - Write INT_ENABLE bit 17 if irq is to mark the end, then write
+       MBIST_CTRL = 0x03FF0001 (every memory, start)
+     - OKAY response
+   * - 3
+     - Wait for irq, or poll MBIST_STATUS until bit 1 (done) is 1
+     - The test takes 24,580 clk_core cycles, 204.8 us at 120 MHz
+   * - 4
+     - Read MBIST_STATUS, MBIST_DIAG and MBIST_CYCLES
+     - Pass: MBIST_STATUS = 0x00000006, MBIST_DIAG = 0, MBIST_CYCLES =
+       24,580 (0x6004)
+   * - 5
+     - On a fail, log MBIST_STATUS[28:16] (one bit per memory port) and
+       MBIST_DIAG (first failing port, element and address)
+     - The part is rejected. The macros have no redundancy.
+
+A tester that wants to see each memory's compare and fail path work can
+add check mode: for m = 0 to 9, write MBIST_CTRL with memory_select = 1 << m,
+check_enable 1, check_memory m and start 1. Each such test must fail memory
+m alone (fail bit m, and 10 + m for an fft_ram), with MBIST_DIAG =
+0x80010000 + m x 0x01000000 (valid, port m, element 1, address 0). The ten tests take 3 x
+204.8 + 7 x 102.4 = 1,331 us. The whole memory test, with the AHB accesses
+around it at 64 MHz, takes well under 2 ms.
+
+The test covers stuck-at, transition, address decoder and coupling faults
+of every cell through port A of every memory and port B of each fft_ram,
+the write-mask pins, and every functional input net from the wrapper to the
+macro pins and every read-data net up to the read register, at the
+functional clock rate. It leaves out data retention (no pause is built in,
+so a tester that needs it writes, waits and reads through the channel array
+window for the channel RAMs only), faults that need both ports of an
+fft_ram at once, the macros' own BIST ports, which stay tied off, and
+repair. The memories hold undefined data after the test, so software
+writes the tone maps and W of every tone before it arms a phase.
+
+4.3 Spare cells
+---------------
+
+About one percent of the placed cells are spare gates and flops for a later
+metal-only change, in clusters about 200 um apart over both logic bands.
+Their inputs are tied and the gates are dont_touch. The spare flops are
+clocked by clk_core like other registers and are off the scan chains.
+``handoff/spare_cells.rst`` lists the name, cell and place of each, as
+``make spare_list`` writes it from the final layout.
 
 5. Limits that the Chip Must Keep
 =================================
@@ -238,11 +311,14 @@ neither contains them nor was signed off for them.
    * - Scan capture timing
      - Not a timed mode. The specification's modes are functional and scan
        shift, and sign-off timed only those (section 1.1).
-   * - Memory test
-     - The ten memories have no BIST connection and no scan bypass. Their
-       BIST inputs are tied off, and they are held idle while scan_en is 1,
-       so the logic around their pins is not observed through them in
+   * - Memory test through the BIST ports, memory bypass
+     - The macros' BIST ports stay tied off, and there is no scan bypass of
+       the memories. The memories are tested through their functional pins
+       by the block's own memory test (section 4.2), and the logic that
+       their read data feeds is observed through the read registers in
        scan.
+   * - Memory retention test and repair
+     - Not built in (section 4.2).
    * - Metal fill
      - Not drawn. The block holds filler cells only, and the kit's density
        rules were not run on it. The chip fills the block's area with its

@@ -691,8 +691,8 @@ shows from north to south. R0 faces a macro's pins south and MX north.
    * - Band B1
      - about 428
      - AFE capture and decimator at the west end, FFT and equalizer in the
-       middle, demapper, AHB slave, bridge, register file and memory test
-       sequencer at the east end
+       middle, demapper, AHB slave, bridge and register file at the east
+       end, with the memory test sequencer beside the register file
    * - Row C1
      - 219.77
      - channel_ram1, channel_ram2, fft_ram0 from the west core edge, MX
@@ -883,8 +883,8 @@ covers the nets from the wrapper to every functional input pin, the
 macro's input multiplexer and the read data up to the read register, which
 neither scan nor a test through the BIST ports observes.
 
-The sequencer ``plrx_mbist`` (instance ``u_mbist``) sits on clk_core beside
-the register file at the east end of band B1. Each memory wrapper holds a
+The sequencer ``plrx_mbist`` (instance ``u_mbist``) sits on clk_core in
+band B1 beside the register file. Each memory wrapper holds a
 collar, ``plrx_mbist_collar`` (instance ``collar``). The sequencer sends
 every collar the same operation on 17 wires, from flops with no logic
 behind them, and one select and one invert level per memory. Each collar
@@ -1129,7 +1129,8 @@ it again.
 About one percent of the placed cells are spare cells for a later
 metal-only change. They stand in clusters about 200 um apart over both
 logic bands, each holding two-input NAND and NOR gates, inverters, buffers,
-AND-OR and OR-AND gates, two-input multiplexers, XOR gates and scan flops.
+AND-OR (a21o) and OR-AND-invert (o21ai) gates, two-input multiplexers, an
+XOR gate and a scan flop.
 They are placed after global placement, after the scan chains are
 stitched, with their inputs tied. The gates are dont_touch. The flops stay
 off the scan chains and are left to the clock tree builder like any other
@@ -1211,3 +1212,18 @@ The changes made since freeze are listed in this table.
        test=reset_core, with rst_core_n released in period 9 of a word,
        received the word framed 18 ns after the release, before the
        synchronized copy of the core reset had released the write side.
+   * - b12fb8f
+     - Release 1.1 adds the memory test of section 10.2: the sequencer
+       plrx_mbist, a collar with an input multiplexer in every memory
+       wrapper, the registers MBIST_CTRL, MBIST_STATUS, MBIST_DIAG and
+       MBIST_CYCLES, and the refusals of a start, an arm and a channel
+       array access that could meet a test. The reason is the hand-off of
+       release 1.0: the memories could not be tested on a tester, since
+       their BIST ports were tied off and scan reached neither the arrays
+       nor the macros' functional input pins.
+   * - ce0fa90
+     - The collar drives the complement of the expected word on DIN during
+       a read, and the idle port of a two-port memory gets WEN 1. The unit
+       bench cases of a WEN stuck at 1 on every kind of memory and of a MEN
+       stuck at 1 on either port of an fft_ram failed, because those
+       faults left every compared read correct.
