@@ -24,3 +24,4 @@ signoff_release1,full RTL 68250 cells,signoff --release,0.657,0.000,0.055,0,0,14
 r11_place,full RTL 70081 cells with memory test and spares,place,0.813,0.000,-0.418,0,,1369781,full5.rst
 r11_final,full RTL 70081 cells with memory test and spares,final,0.524,0.000,0.062,0,0,1507567,full5.rst
 signoff_full5,full RTL 70081 cells with memory test and spares,signoff,0.462,0.000,0.038,0,0,1507567,full5.rst
+signoff_release1.1,full RTL 70081 cells with memory test and spares,signoff --release,0.462,0.000,0.038,0,0,1507567,release1_1.rst
