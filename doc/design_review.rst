@@ -265,7 +265,7 @@ tests found faults of the design, fixed with the test named in the commit
        (pass, sign-off run bcm)
 
 3. Review of the Memory Test and Spare Cells
-===========================================
+============================================
 
 The memory test and spare cells of release 1.1 (specification, sections
 10.2 and 10.3) were read once against the rest of the design, the kit's

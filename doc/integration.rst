@@ -350,3 +350,7 @@ in the run records (``runs/drc_extra.rst``).
      - Release layout (runs full4 and release1)
      - Clean: the main deck and all six parts of the extra rules with no
        marker, in 113 minutes
+   * - drc_extra11
+     - Release 1.1 layout (runs full5 and release1.1)
+     - Clean: the main deck and all six parts of the extra rules with no
+       marker, in 120 minutes

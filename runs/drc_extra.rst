@@ -114,9 +114,28 @@ An earlier start of this run with two cores ran the extra rules as one
 deck. It was stopped after about twelve minutes and started again with four, which
 splits them into the six parts above.
 
-3. Not Checked
+3. Run drc_extra11, release 1.1 layout
+======================================
+
+The run read a copy of the GDS and DEF of the release 1.1 layout, the one
+that runs full5 and release1.1 signed off (commit 40bfc8e), from a copy of
+the configuration with the same two changes::
+
+   signoff run build/plrx_extra11.toml --only drc --out build/signoff/drc_extra11 -j 4
+
+It ended after 120 minutes, beside both whole runs of release 1.1, with no
+marker in any of the six parts or in the main deck. Part extra0 again took
+longest, 105 minutes. Its lines are these.
+
+::
+
+   PASS  drc          3 of 3 items passed, 7213 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+4. Not Checked
 ==============
 
-The memories are the kit's black boxes in both runs, and density was not
+The memories are the kit's black boxes in every run, and density was not
 checked, since the block draws no metal fill. The extra rules are not part
 of the sign-off verdict of any whole run.
