@@ -20,6 +20,10 @@ sdc  = ["constraints/plrx_func.sdc"]
 name = "shift"
 sdc  = ["constraints/plrx_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/plrx_capture.sdc"]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -32,6 +36,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Clock of the capture mode, which the locked limits leave out
+# The tester's clock of the shift mode, with the same period and uncertainty.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
 
 # Port budgets that the locked limits leave out
 # The plan gives the scan ports 10.0 ns, on scan_clk in shift mode and on
@@ -46,6 +58,14 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# In capture mode the tester applies every input and strobes every output on
+# scan_clk, the scan enable included, with the budget of the shift mode.
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
