@@ -117,7 +117,8 @@ $(FLOW_DIR)/6_extract.spef: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow
 
 # The ECO stage repairs on the extracted parasitics and writes the final
 # database, DEF and netlist, with or without edits.
-$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(FLOW_DIR)/6_extract.spef $(SETUP) flow/eco.tcl $(SDC_FUNC) constraints/plrx_shift.sdc)
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(FLOW_DIR)/6_extract.spef $(SETUP) flow/eco.tcl $(SDC_FUNC) \
+                       constraints/plrx_shift.sdc constraints/plrx_capture.sdc)
 	$(call run_stage,eco,final,$(FLOW_DIR)/6_finish.odb)
 	@cat $(FLOW_DIR)/reports/final_summary.txt
 

@@ -603,13 +603,14 @@ repair_timing -hold -hold_margin $hold_margin
 # Port buffers
 #==============================================================================
 # Repair can fold a port's buffer into the logic behind it. Every switching
-# port gets one back, since sign-off wants a buffer at each.
+# port gets one back, since sign-off wants a buffer at each. scan_en is one
+# of them, as it falls and rises around each capture pulse.
 proc restore_port_buffers {} {
   set count 0
   foreach term [$::block getBTerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
-    if {[$term getName] in {clk_core afe_clk hclk scan_clk scan_en test_mode}} continue
+    if {[$term getName] in {clk_core afe_clk hclk scan_clk test_mode}} continue
     set cells {}
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]

@@ -33,6 +33,23 @@ if {![file readable $spef_file]} {
   error "eco: cannot read the extracted parasitics $spef_file"
 }
 load_modes
+
+# Capture mode
+# Timed here alone, on the routed design, so that hold repair in capture
+# sees the extracted wires and no earlier stage repairs for it.
+set_mode capture
+foreach corner {slow fast} {
+  set libraries {}
+  foreach library [get_libs *] {
+    if {[string match "*_${corner}_*" [get_name $library]]} {
+      lappend libraries [get_name $library]
+    }
+  }
+  define_scene capture_$corner -mode capture -liberty $libraries
+}
+read_sdc -mode capture constraints/plrx_capture.sdc
+set_mode func
+
 read_spef $spef_file
 set slew_margin 25
 set cap_margin  15
@@ -67,6 +84,69 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "eco: $near_limit input pins slower than $slew_limit ns"
 
 #==============================================================================
+# Nets that repair leaves alone
+#==============================================================================
+# The AFE lanes are matched to their clock, the resets are held in capture
+# and scan connections are timed in shift. Hold repair in capture must not
+# buffer any of them, so they are marked dont_touch from the port or the
+# driving flop to the first cell that is not a buffer or delay cell.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc hold_net_and_buffers {net} {
+  if {[$net isDoNotTouch]} return
+  $net setDoNotTouch 1
+  incr ::held_nets
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          hold_net_and_buffers [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+set held_nets 0
+foreach port {afe_data[0] afe_data[1] afe_data[2] afe_frame rst_core_n afe_rst_n hresetn} {
+  set term [$block findBTerm $port]
+  if {$term eq "NULL"} {
+    error "eco: no port $port"
+  }
+  hold_net_and_buffers [$term getNet]
+}
+
+# A net whose every load is a scan input or a lockup latch is a pure scan
+# connection
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads [net_loads $net]
+  if {![llength $loads]} continue
+  set scan_only 1
+  foreach iterm $loads {
+    set pin    [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin ne "SCD" && ![string match sg13g2_dllrq* $master]} {
+      set scan_only 0
+      break
+    }
+  }
+  if {$scan_only} {
+    hold_net_and_buffers $net
+  }
+}
+puts "eco: $held_nets lane, reset and scan nets held from repair"
+
+#==============================================================================
 # Incremental repair and routing
 #==============================================================================
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -77,6 +157,7 @@ run_hook repair_options
 
 if {[llength $edits] || $setup_slack < 0.0 || $hold_slack < $hold_margin || $limit_faults || $near_limit} {
   remove_fillers
+  set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   foreach edit $edits {
     puts "eco: $edit"
@@ -93,6 +174,7 @@ if {[llength $edits] || $setup_slack < 0.0 || $hold_slack < $hold_margin || $lim
   if {$hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/${stage_name}_drc.rpt
