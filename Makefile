@@ -226,7 +226,7 @@ doc/figures/layout.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 # its first line.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
 HANDOFF_RUN     ?= release1.1
 HANDOFF_LIBS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner)_$(mode).lib))
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
@@ -250,6 +250,11 @@ endef
 
 VIEWS_INPUTS := $(call stamps,$(FLOW_DIR)/final.odb flow/views_setup.tcl tools/views.mk) $(MEMORY_VIEWS)
 
+# A mode's constraints that no layout stage reads are reached only through
+# the pattern rule below, so their stamps are kept, to avoid a rebuild of
+# its views at every run
+.SECONDARY: $(call stamps,$(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc))
+
 # The ECO stage writes the DEF beside the final database
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
@@ -272,6 +277,10 @@ $(HANDOFF_DIR)/$(TOP)_%_func.lib: $(VIEWS_INPUTS) $(call stamps,flow/views_timin
 $(HANDOFF_DIR)/$(TOP)_%_shift.lib: $(VIEWS_INPUTS) $(call stamps,flow/views_timing.tcl) \
                                    $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	$(call views_session,views_timing,timing_$*_shift,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
+
+$(HANDOFF_DIR)/$(TOP)_%_capture.lib: $(VIEWS_INPUTS) $(call stamps,flow/views_timing.tcl) \
+                                     $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_capture.sdc
+	$(call views_session,views_timing,timing_$*_capture,HANDOFF_CORNER=$* HANDOFF_MODE=capture)
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(VIEWS_INPUTS) $(call stamps,flow/views_abstract.tcl)
 	$(call views_session,views_abstract,abstract,)
@@ -323,11 +332,11 @@ SPEF_DIR       ?=
 LAYOUT_ENV      = REPORT_LAYOUT=$(LAYOUT_DEF) REPORT_SPEF_DIR=$(SPEF_DIR)
 SKEWED_ENV     := REPORT_LAYOUT=tests/cases/bad/reports_skewed.def REPORT_SDC=tests/cases/bad/reports_skewed.sdc
 
-.PHONY: checks lane_report clock_report utilization xcheck scan_shift \
-        checks_bad lane_report_bad clock_report_bad utilization_bad xcheck_bad scan_shift_bad
+.PHONY: checks lane_report clock_report capture_report utilization xcheck scan_shift \
+        checks_bad lane_report_bad clock_report_bad capture_report_bad utilization_bad xcheck_bad scan_shift_bad
 
-checks:     lane_report clock_report utilization xcheck scan_shift
-checks_bad: lane_report_bad clock_report_bad utilization_bad xcheck_bad scan_shift_bad
+checks:     lane_report clock_report capture_report utilization xcheck scan_shift
+checks_bad: lane_report_bad clock_report_bad capture_report_bad utilization_bad xcheck_bad scan_shift_bad
 
 # corner_checks SCRIPT, FOLDER, ENVIRONMENT runs one session a corner and
 # every corner, and fails if any did
@@ -348,6 +357,14 @@ lane_report: $(MEMORY_VIEWS)
 
 clock_report: $(MEMORY_VIEWS)
 	$(call corner_checks,clock_report,$(REPORT_DIR),$(LAYOUT_ENV))
+
+# Test-mode arrivals judged and capture slack by class, then the trees'
+# functional arrivals beside them
+CAPTURE_ENV = REPORT_SDC=constraints/plrx_capture.sdc REPORT_THREADS=$(CHECK_THREADS)
+
+capture_report: $(MEMORY_VIEWS)
+	$(call corner_checks,capture_report,$(REPORT_DIR),$(LAYOUT_ENV) $(CAPTURE_ENV))
+	$(call corner_checks,capture_report,$(REPORT_DIR)/func,$(LAYOUT_ENV) REPORT_THREADS=$(CHECK_THREADS))
 
 utilization: $(MEMORY_VIEWS)
 	@mkdir -p $(REPORT_DIR)
@@ -373,6 +390,19 @@ lane_report_bad: $(MEMORY_VIEWS)
 	  && grep -q "^FAIL spread:rise:late .* to afe_data\[1\]" $(CASE_DIR)/lane_report.log \
 	  && ! grep -qE "^FAIL [a-z]+:afe_(data\[[02]\]|frame)" $(CASE_DIR)/lane_report.log \
 	  && echo "lane_report_bad: the slow lane was rejected"
+
+# The capture constraints with the scan clock feed to the afe_clk
+# multiplexer slowed threefold, on the layout under test at the slow corner
+capture_report_bad: $(MEMORY_VIEWS)
+	@mkdir -p $(CHECK_DIR)/capture_bad
+	sed -f tests/cases/bad/capture_afe_late.sed constraints/plrx_capture.sdc > $(CHECK_DIR)/capture_bad/capture_late.sdc
+	@REPORT_CORNER=slow_1p08V_125C REPORT_DIR=$(CHECK_DIR)/capture_bad FLOW_VIEWS=$(VIEW_DIR) $(LAYOUT_ENV) \
+	  REPORT_SDC=$(CHECK_DIR)/capture_bad/capture_late.sdc REPORT_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_RUN) scripts/capture_report.tcl > $(CHECK_DIR)/capture_bad/capture_report.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|Error)" $(CHECK_DIR)/capture_bad/capture_report.log; \
+	  test $$status -ne 0 && grep -q "^FAIL arrival:afe_clk" $(CHECK_DIR)/capture_bad/capture_report.log \
+	  && grep -q "^PASS arrival:hclk" $(CHECK_DIR)/capture_bad/capture_report.log \
+	  && echo "capture_report_bad: the late afe_clk tree was rejected"
 
 clock_report_bad: $(MEMORY_VIEWS)
 	@mkdir -p $(CASE_DIR)
@@ -452,19 +482,32 @@ sdc_check: $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(HANDOFF_SDCS)) $(MEMORY_VIEWS)
 	  grep -hE "^(PASS|FAIL|  )|^sdc_check:|^Error" $(SDC_CHECK_DIR)/$$sdc.log; \
 	done; test $$status -eq 0
 
-# A copy of the func SDC that loses one reference pin and sources the SDC
-# procedures of the sign-off installation. The check must reject it for both.
-sdc_check_bad: $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(TOP)_func.sdc) $(MEMORY_VIEWS)
-	@mkdir -p $(SDC_CHECK_DIR)/bad
-	sed -f tests/cases/bad/sdc_standalone.sed $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_CHECK_DIR)/bad/$(TOP)_func.sdc
-	@! cmp -s $(HANDOFF_DIR)/$(TOP)_func.sdc $(SDC_CHECK_DIR)/bad/$(TOP)_func.sdc || (echo "sdc_check_bad: the case changed nothing"; false)
-	@CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SDC=$(SDC_CHECK_DIR)/bad/$(TOP)_func.sdc FLOW_VIEWS=$(VIEW_DIR) \
-	  $(CHECK_RUN) scripts/sdc_check.tcl > $(SDC_CHECK_DIR)/bad/check.log 2>&1; status=$$?; \
-	  grep -hE "^(PASS|FAIL|  )|^sdc_check:|^Error" $(SDC_CHECK_DIR)/bad/check.log; \
-	  test $$status -ne 0 \
-	  && grep -q "^FAIL standalone:.*source /opt/signoff" $(SDC_CHECK_DIR)/bad/check.log \
-	  && grep -q "_gone.*not found" $(SDC_CHECK_DIR)/bad/check.log \
-	  && echo "sdc_check_bad: the copy that reaches outside was rejected"
+# Two damaged copies. The func copy loses one reference pin and sources the
+# SDC procedures of the sign-off installation, and the capture copy holds
+# scan_en. The check must reject the first for both and the second for the
+# held port alone.
+SDC_BAD_DIR := $(SDC_CHECK_DIR)/bad
+
+sdc_check_bad: $(addprefix $(HANDOFF_DIR)/,$(TOP).v $(TOP)_func.sdc $(TOP)_capture.sdc) $(MEMORY_VIEWS)
+	@mkdir -p $(SDC_BAD_DIR)
+	sed -f tests/cases/bad/sdc_standalone.sed $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_BAD_DIR)/$(TOP)_func.sdc
+	sed -f tests/cases/bad/sdc_scan_en_held.sed $(HANDOFF_DIR)/$(TOP)_capture.sdc > $(SDC_BAD_DIR)/$(TOP)_capture.sdc
+	@for mode in func capture; do \
+	  ! cmp -s $(HANDOFF_DIR)/$(TOP)_$$mode.sdc $(SDC_BAD_DIR)/$(TOP)_$$mode.sdc \
+	    || { echo "sdc_check_bad: the $$mode case changed nothing"; exit 1; }; \
+	done
+	@rejected=0; for mode in func capture; do \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SDC=$(SDC_BAD_DIR)/$(TOP)_$$mode.sdc FLOW_VIEWS=$(VIEW_DIR) \
+	    $(CHECK_RUN) scripts/sdc_check.tcl > $(SDC_BAD_DIR)/$$mode.log 2>&1 && continue; \
+	  rejected=$$((rejected + 1)); \
+	  grep -hE "^(PASS|FAIL|  )|^sdc_check:|^Error" $(SDC_BAD_DIR)/$$mode.log; \
+	done; \
+	test $$rejected -eq 2 \
+	  && grep -q "^FAIL standalone:.*source /opt/signoff" $(SDC_BAD_DIR)/func.log \
+	  && grep -q "_gone.*not found" $(SDC_BAD_DIR)/func.log \
+	  && grep -q "^FAIL held:$(TOP)_capture.sdc .*scan_en=0" $(SDC_BAD_DIR)/capture.log \
+	  && grep -q "^sdc_check: 1 failures" $(SDC_BAD_DIR)/capture.log \
+	  && echo "sdc_check_bad: the copy that reaches outside and the copy that holds scan_en were rejected"
 
 # Arcs of the timing views against flat timing of a layout, at each corner
 # of the lane report and in each mode, from sign-off's export and extraction:
@@ -486,20 +529,31 @@ $(VIEW_CHECK_DIR)/%.figures: $(HANDOFF_DIR)/$(TOP)_%.lib $(MEMORY_VIEWS) FORCE
 view_check: $(VIEW_FIGURES)
 	python3 scripts/view_check.py --views $(HANDOFF_DIR) --table $(VIEW_CHECK_DIR)/view_check.rst $^
 
-# A copy of the slow func view with the setup arc of dec_ready renamed and a
-# line cut short, checked against the figures of the last view_check. The
-# check must reject it for both.
+# Two damaged views, checked against the figures of the last view_check.
+# The slow func view has the setup arc of dec_ready renamed and a line cut
+# short, and the slow capture view has scan_en and test_mode swapped. The
+# check must reject the func view for both faults, and the capture view for
+# a missing scan_en arc and an arc on the held test_mode.
+VIEW_BAD_DIR := $(VIEW_CHECK_DIR)/bad
+
 view_check_bad:
-	@test -f $(VIEW_CHECK_DIR)/slow_1p08V_125C_func.figures || (echo "view_check_bad: run make view_check first"; false)
-	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	@for view in slow_1p08V_125C_func slow_1p08V_125C_capture; do \
+	  test -f $(VIEW_CHECK_DIR)/$$view.figures || { echo "view_check_bad: run make view_check first"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_BAD_DIR)
 	sed -f tests/cases/bad/view_arc_dropped.sed $(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C_func.lib \
-	  > $(VIEW_CHECK_DIR)/bad/$(TOP)_slow_1p08V_125C_func.lib
-	@python3 scripts/view_check.py --views $(VIEW_CHECK_DIR)/bad --table $(VIEW_CHECK_DIR)/bad/view_check.rst \
-	  $(VIEW_CHECK_DIR)/slow_1p08V_125C_func.figures > $(VIEW_CHECK_DIR)/bad/check.log 2>&1; status=$$?; \
-	  grep -hE "^(FAIL|view_check:)" $(VIEW_CHECK_DIR)/bad/check.log; \
-	  test $$status -ne 0 && grep -q "^FAIL .*unparsed line: direction : output$$" $(VIEW_CHECK_DIR)/bad/check.log \
-	  && grep -q "^FAIL .*arc missing: dec_ready setup_rising" $(VIEW_CHECK_DIR)/bad/check.log \
-	  && echo "view_check_bad: the damaged view was rejected"
+	  > $(VIEW_BAD_DIR)/$(TOP)_slow_1p08V_125C_func.lib
+	sed -f tests/cases/bad/view_pins_swapped.sed $(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C_capture.lib \
+	  > $(VIEW_BAD_DIR)/$(TOP)_slow_1p08V_125C_capture.lib
+	@python3 scripts/view_check.py --views $(VIEW_BAD_DIR) --table $(VIEW_BAD_DIR)/view_check.rst \
+	  $(VIEW_CHECK_DIR)/slow_1p08V_125C_func.figures $(VIEW_CHECK_DIR)/slow_1p08V_125C_capture.figures \
+	  > $(VIEW_BAD_DIR)/check.log 2>&1; status=$$?; \
+	  grep -hE "^(FAIL|view_check:)" $(VIEW_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q "^FAIL .*unparsed line: direction : output$$" $(VIEW_BAD_DIR)/check.log \
+	  && grep -q "^FAIL .*_func.lib: arc missing: dec_ready setup_rising" $(VIEW_BAD_DIR)/check.log \
+	  && grep -q "^FAIL .*_capture.lib: arc missing: scan_en hold_rising" $(VIEW_BAD_DIR)/check.log \
+	  && grep -q "^FAIL .*_capture.lib: arc on held port: test_mode .*held at 1$$" $(VIEW_BAD_DIR)/check.log \
+	  && echo "view_check_bad: the damaged views were rejected"
 
 #==============================================================================
 # Four-state check of the RTL

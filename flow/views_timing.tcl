@@ -31,7 +31,9 @@ read_sdc $out_dir/${top}_${corner}_${mode}_views.sdc
 
 # The chip switches scan_en between shift and capture and holds test_mode
 # in every test. The shift view leaves both free, so that it carries their
-# arcs to scan_clk as well as those of the scan ports.
+# arcs to scan_clk as well as those of the scan ports. The capture view is
+# written as its constraints stand, with test_mode and the three resets held
+# at 1 and scan_en already an input on scan_clk.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }

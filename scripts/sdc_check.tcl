@@ -88,10 +88,40 @@ foreach complaint $complaints {
 judge [expr {[llength $complaints] == 0}] read:[file tail $sdc] \
   "[llength $complaints] errors and warnings on the hand-off netlist"
 
+#==============================================================================
+# Mode
+#==============================================================================
+# Clocks and held ports of each sign-off mode, the mode named by the file.
+# scan_en must stay free in capture, where its paths are timed.
+set modes {
+  func    {clocks {afe_clk clk_core hclk} held {scan_en=0 test_mode=0}}
+  shift   {clocks {scan_clk}              held {scan_en=1 test_mode=1}}
+  capture {clocks {scan_clk}              held {afe_rst_n=1 hresetn=1 rst_core_n=1 test_mode=1}}
+}
+set mode ""
+regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
+if {![dict exists $modes $mode]} {
+  judge 0 mode:[file tail $sdc] "names none of the modes [join [dict keys $modes] {, }]"
+  set modes [dict create $mode {clocks {} held {}}]
+}
+set expected [dict get $modes $mode]
+
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set referenced [regexp -all -- {-reference_pin} $text]
-judge [expr {[llength $clocks] > 0}] clocks:[file tail $sdc] \
-  "clocks [join $clocks {, }], $referenced port delays with a reference pin"
+judge [expr {[llength $clocks] > 0 && $clocks eq [dict get $expected clocks]}] clocks:[file tail $sdc] \
+  "clocks [join $clocks {, }] (expected [join [dict get $expected clocks] {, }]),\
+   $referenced port delays with a reference pin"
+
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held [get_name $port]=$value
+  }
+}
+set held [lsort $held]
+judge [expr {$held eq [dict get $expected held]}] held:[file tail $sdc] \
+  "held [join $held {, }] (expected [join [dict get $expected held] {, }])"
 
 puts "sdc_check: $failures failures in [file tail $sdc]"
 if {$failures} {

@@ -144,12 +144,26 @@ def view_figure(library, port, clock, timing_type, table_name, side):
     return None
 
 
+def load_view(arguments, corner, mode, libraries, failures):
+    view = Path(arguments.views) / f"{arguments.top}_{corner}_{mode}.lib"
+    if view not in libraries:
+        try:
+            libraries[view] = parse_liberty(view, failures)
+        except OSError as error:
+            failures.append(str(error))
+            libraries[view] = None
+    return view, libraries[view]
+
+
 #==============================================================================
 # Flat figures
 #==============================================================================
-FIGURE = re.compile(r'^figure (\S+) (func|shift) (\S+) (\S+) (\w+) (\w+) (late|early) (derated|nominal) '
+MODES = r'(func|shift|capture)'
+FIGURE = re.compile(rf'^figure (\S+) {MODES} (\S+) (\S+) (\w+) (\w+) (late|early) (derated|nominal) '
                     r'(-?\d+\.\d+)$')
-MISSING = re.compile(r'^missing (\S+) (func|shift) (\S+) (\S+) (\w+) (\w+) (late|early) (derated|nominal)$')
+MISSING = re.compile(rf'^missing (\S+) {MODES} (\S+) (\S+) (\w+) (\w+) (late|early) (derated|nominal)$')
+CLOCKS = re.compile(rf'^clocks (\S+) {MODES} (\S+(?: \S+)*)$')
+HELD = re.compile(rf'^held (\S+) {MODES}((?: \S+=[01])*)$')
 
 
 def main():
@@ -162,8 +176,18 @@ def main():
 
     failures = []
     flat = {}
+    sessions = {}
     for figures in arguments.figures:
+        session = {}
         for number, line in enumerate(Path(figures).read_text().splitlines(), 1):
+            match = CLOCKS.match(line) or HELD.match(line)
+            if match:
+                corner, mode, names = match.groups()
+                kind = line.split()[0]
+                if kind in session:
+                    failures.append(f"{figures}:{number}: second {kind} line")
+                session[kind] = (corner, mode, names.split())
+                continue
             match = FIGURE.match(line)
             if not match:
                 failures.append(f"{figures}:{number}: " +
@@ -171,6 +195,12 @@ def main():
                 continue
             *key, derates, value = match.groups()
             flat.setdefault(tuple(key), {})[derates] = float(value)
+        if set(session) != {"clocks", "held"} or session["clocks"][:2] != session["held"][:2]:
+            failures.append(f"{figures}: lacks the clocks and held ports of its session")
+            continue
+        corner, mode, clocks = session["clocks"]
+        held = dict(name.split("=") for name in session["held"][2])
+        sessions[(corner, mode)] = (set(clocks), held)
 
     # A view's delay arcs carry no derates, which the chip applies as to any
     # cell, while its setup and hold figures carry the block's own. Each is
@@ -184,16 +214,10 @@ def main():
         if set(figures) != {"derated", "nominal"}:
             failures.append(f"{corner} {mode}: {arc} lacks a flat figure with or without derates")
             continue
-        view = Path(arguments.views) / f"{arguments.top}_{corner}_{mode}.lib"
-        if view not in libraries:
-            try:
-                libraries[view] = parse_liberty(view, failures)
-            except OSError as error:
-                failures.append(str(error))
-                libraries[view] = None
-        if libraries[view] is None:
+        view, library = load_view(arguments, corner, mode, libraries, failures)
+        if library is None:
             continue
-        figure = view_figure(libraries[view], port, clock, timing_type, table, side)
+        figure = view_figure(library, port, clock, timing_type, table, side)
         if figure is None:
             failures.append(f"{view.name}: arc missing: {arc} to {clock}")
             continue
@@ -202,14 +226,31 @@ def main():
         share = 100.0 * difference / abs(figures[like]) if figures[like] else float("inf")
         rows.append((arc, corner, mode, figure, figures[like], difference, share, figures[other]))
 
+    # A port that the constraints hold carries no arc in the view, and every
+    # arc is related to a clock that the constraints define
+    for (corner, mode), (clocks, held) in sessions.items():
+        view, library = load_view(arguments, corner, mode, libraries, failures)
+        if library is None:
+            continue
+        for pin in walk(library, "pin"):
+            timings = [group["attributes"] for group in pin["groups"] if group["kind"] == "timing"]
+            related = sorted({timing["related_pin"] for timing in timings if "related_pin" in timing})
+            if timings and pin["name"] in held:
+                failures.append(f"{view.name}: arc on held port: {pin['name']} "
+                                f"({', '.join(sorted({timing.get('timing_type', '') for timing in timings}))}), "
+                                f"held at {held[pin['name']]}")
+            for name in related:
+                if name not in clocks:
+                    failures.append(f"{view.name}: arc to a clock the constraints lack: {pin['name']} to {name}")
+
     width = max([len(row[0]) for row in rows] + [3])
-    rule = f"{'=' * width}  ================  =====  =======  =======  ==========  ========  ======="
+    rule = f"{'=' * width}  ================  =======  =======  =======  ==========  ========  ======="
     text = [rule,
-            f"{'Arc':<{width}}  Corner            Mode   Liberty  Flat     Difference  Percent   Other",
+            f"{'Arc':<{width}}  Corner            Mode     Liberty  Flat     Difference  Percent   Other",
             rule]
     for arc, corner, mode, figure, like, difference, share, other in rows:
         mark = "*" if abs(share) > LIMIT_PCT else " "
-        text.append(f"{arc:<{width}}  {corner:<16}  {mode:<5}  {figure:7.3f}  {like:7.3f}  "
+        text.append(f"{arc:<{width}}  {corner:<16}  {mode:<7}  {figure:7.3f}  {like:7.3f}  "
                     f"{difference:+10.3f}  {share:+7.1f}{mark}  {other:7.3f}")
     text.append(rule)
     Path(arguments.table).write_text("\n".join(text) + "\n")

@@ -41,6 +41,25 @@ set arcs [dict get {
     {scan_in[0]   scan_clk hold_rising}
     {scan_en      scan_clk setup_rising}
   }
+  capture {
+    {scan_out[0]  scan_clk rising_edge}
+    {dec_data[0]  scan_clk rising_edge}
+    {hrdata[0]    scan_clk rising_edge}
+    {scan_in[0]   scan_clk setup_rising}
+    {scan_in[0]   scan_clk hold_rising}
+    {scan_en      scan_clk setup_rising}  {scan_en      scan_clk setup_falling}
+    {scan_en      scan_clk hold_rising}   {scan_en      scan_clk hold_falling}
+    {dec_ready    scan_clk setup_rising}
+    {hwdata[0]    scan_clk setup_rising}
+    {afe_data[0]  scan_clk setup_rising}  {afe_data[0]  scan_clk setup_falling}
+    {afe_data[0]  scan_clk hold_rising}   {afe_data[0]  scan_clk hold_falling}
+    {afe_data[1]  scan_clk setup_rising}  {afe_data[1]  scan_clk setup_falling}
+    {afe_data[1]  scan_clk hold_rising}   {afe_data[1]  scan_clk hold_falling}
+    {afe_data[2]  scan_clk setup_rising}  {afe_data[2]  scan_clk setup_falling}
+    {afe_data[2]  scan_clk hold_rising}   {afe_data[2]  scan_clk hold_falling}
+    {afe_frame    scan_clk setup_rising}  {afe_frame    scan_clk setup_falling}
+    {afe_frame    scan_clk hold_rising}   {afe_frame    scan_clk hold_falling}
+  }
 } $mode]
 
 proc ns {seconds} {
@@ -67,18 +86,24 @@ proc output_figures {port clock} {
 # Setup or hold against one capture edge, the worst over the port's flops,
 # for each transition at the port. A figure is the library check with the
 # data delay from the port and the capture clock's latency, as in a timing
-# view: uncertainty and the reference pin's common path are left out.
+# view: uncertainty and the reference pin's common path are left out. The
+# search is held to the capture edge, because the few falling-edge flops
+# behind scan_en fall outside its worst 256 paths.
 proc input_figures {port clock type} {
   lassign [split $type _] check edge
   set want [expr {$edge eq "rising" ? "^" : "v"}]
+  set edge_to [expr {$edge eq "rising" ? "-rise_to" : "-fall_to"}]
   set found {}
   foreach transition {rise fall} {
-    set paths [find_timing_paths -${transition}_from [get_ports $port] \
+    set paths [find_timing_paths -${transition}_from [get_ports $port] $edge_to [get_clocks $clock] \
       -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 256 -endpoint_path_count 8]
     foreach path $paths {
       if {![$path is_check] || [[$path target_clk_edge] transition] ne $want} continue
       if {[get_name [$path target_clk]] ne $clock} continue
-      set data  [expr {[$path data_arrival_time] - [[[$path path] start_path] arrival]}]
+      # The path's own arrival is taken, since the end's arrival carries a
+      # period's offset where a hold check pairs a rising launch with the
+      # falling edge before it (the scan_clk inputs of the lane flops)
+      set data  [expr {[[$path path] arrival] - [[[$path path] start_path] arrival]}]
       set clock_delay [$path target_clk_delay]
       set figure [ns [expr {$check eq "setup" ? $data - $clock_delay + [$path margin]
                                               : $clock_delay + [$path margin] - $data}]]
@@ -117,8 +142,24 @@ proc write_figures {sink derates} {
   return $missing
 }
 
+# Clocks and held ports of the session, against which every arc of the
+# view is checked
+proc write_mode {sink} {
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [get_name $port]=$value
+    }
+  }
+  puts $sink "clocks $::corner $::mode [join $clocks]"
+  puts $sink [string trimright "held $::corner $::mode [join [lsort $held]]"]
+}
+
 # Once under the constraints as they stand, once without their derates
 set sink [open $out w]
+write_mode $sink
 set missing [write_figures $sink derated]
 unset_timing_derate
 incr missing [write_figures $sink nominal]

@@ -193,9 +193,17 @@ committed = "handoff/plrx_*_shift.lib"
 built = "build/handoff/plrx_*_shift.lib"
 
 [[rebuilt]]
+committed = "handoff/plrx_*_capture.lib"
+built = "build/handoff/plrx_*_capture.lib"
+
+[[rebuilt]]
 committed = "handoff/plrx_func.sdc"
 built = "build/handoff/plrx_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/plrx_shift.sdc"
 built = "build/handoff/plrx_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/plrx_capture.sdc"
+built = "build/handoff/plrx_capture.sdc"
