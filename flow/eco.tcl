@@ -18,8 +18,23 @@ file mkdir $report_dir
 #==============================================================================
 # Edits
 #==============================================================================
-# One OpenROAD command a line, applied in order on the placed cells
+# One OpenROAD command a line, applied in order on the placed cells.
+#
+# In test mode the afe_clk tree led the clk_core registers' mean by 0.254 ns
+# at the slow corner, past the 0.25 ns that the lane hold in capture allows.
+# A trim buffer at the multiplexer's scan_clk input delays that tree in test
+# mode alone, by about 0.09 ns at slow and 0.04 ns at fast, and leaves func
+# untouched. The feed and the multiplexer are held dont_touch since the
+# clock stage.
+set afe_mux [$block findInst u_afe_clock_mux.mux]
+set afe_mux_at [lmap value [$afe_mux getLocation] {expr {$value / double([$block getDefUnits])}}]
 set eco_edits {
+unset_dont_touch [get_nets cscan_afe__8_clock]
+unset_dont_touch [get_cells u_afe_clock_mux.mux]
+insert_buffer -load_pins [get_pins u_afe_clock_mux.mux/A1] -buffer_cell sg13g2_buf_1 -buffer_name scan_afe_trim -net_name scan_afe_trim -location $afe_mux_at
+set_dont_touch [get_cells scan_afe_trim*]
+set_dont_touch [get_nets cscan_afe__8_clock]
+set_dont_touch [get_cells u_afe_clock_mux.mux]
 }
 
 #==============================================================================
