@@ -1,6 +1,6 @@
 name,figure,value
 plrx,bench_eq_tones_per_cycle,1
-plrx,cell_area_um2,1.50856e+06
+plrx,cell_area_um2,1.50857e+06
 plrx,core_area_um2,4.39943e+06
 plrx,die_area_um2,4.49191e+06
 plrx,excepted_endpoints,532
