@@ -334,3 +334,107 @@ changed as the fix column says. The findings are listed in this table.
        The unit bench (make mbist_unit) plants stuck MEN, WEN, ADDR, DIN,
        BM and read-data nets; a MEN stuck at 1 on a deinterleave_ram is not
        detected and is listed
+
+4. Review of Scan Capture
+=========================
+
+The capture mode of release 1.2 (specification, sections 2.3 and 10.4) was
+read once against the rest of the design and the figures of release 1.1.
+Four faults were found, two of them high or medium to high and two medium
+or lower, and the plan was changed as the fix column says. The review did
+not rank each one, so the severity column gives this project's reading.
+Three runs cover them: run capture1.1 timed the release 1.1 layout as built
+under the capture constraints at both corners (``runs/capture1_1.rst``),
+and runs full7 and release1.2 are the recording and release runs of the
+release 1.2 layout (``runs/release1_2.rst``), with the capture report of
+``make checks`` on each. The figures of the capture report named below are
+its tree arrivals and its slack by class of path. The findings are
+listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - In capture a lane input changes at the mean register arrival with a
+       minimum delay of 0. At the fast corner a lane flop clocked 0.25 ns
+       after the mean, on a lane that is fast against its clock, has about
+       -0.2 ns of hold. A fix that could only delay the afe_clk tree makes
+       this worse, and lane nets may not be buffered.
+     - The afe_clk tree's test-mode arrival is brought to the clk_core
+       mean or up to 0.25 ns before it, not after. Lane nets stay
+       unbuffered.
+     - Capture report, hold of the lane classes at the rising-edge and the
+       falling-edge flops: run capture1.1 +0.520 ns (rising, fast), above
+       1.0 ns at slow and on the falling edge; run full7 +0.462 ns
+       (rising, fast), above 1.0 ns at slow and on the falling edge, with
+       the afe_clk tree leading by 0.140 ns (slow) and 0.038 ns (fast).
+       Sign-off's hold in capture mode at all corners passes in runs full7
+       and release1.2
+   * - U2
+     - high
+     - scan_en is held by case analysis in every mode, so no path from it
+       is timed. A gated branch whose latch closes before scan_en has
+       fallen at its test input takes the capture pulse, and a late enable
+       pin loads the scan input instead of the response.
+     - scan_en is not held in capture. It is an input on scan_clk, so its
+       paths to every scan enable, every clock gate's test input and the
+       memory-enable forcing are timed, and the capture procedure gives its
+       timing.
+     - Sign-off's setup and hold in capture mode at all corners with
+       scan_en free: run capture1.1 failed hold at fast by 9 ps on two scan
+       enables of the Reed-Solomon decoder, and scan_en had no port buffer;
+       both pass in runs full7 and release1.2 after the port buffer. The
+       capture report's scan_en classes: into registers, setup +2.060 ns
+       (slow, the falling-edge lane flops at half a period) and hold
+       +0.078 ns (fast) in run full7, against +2.076 and +0.011 ns in run
+       capture1.1; into the clock gates' test inputs, setup above 24 ns
+       and hold above 1.0 ns in both. Timing of scan_en in the integration
+       notes, section 4.2, and the Block Interface, section 12
+   * - U3
+     - medium
+     - The scan_clk feed to the afe_clk multiplexer crosses the whole core,
+       and with the afe_clk tree it may arrive after the clk_core mean. A
+       fix that can only add delay then cannot bring the tree back.
+     - A feed can be made faster, with stronger repeaters, or slower, with
+       a trim delay at the multiplexer's scan_clk input.
+     - Test-mode arrival of the afe_clk and hclk trees against the
+       clk_core mean at both corners, judged by the capture report. Run
+       capture1.1: afe_clk -0.238 ns (slow) and -0.077 ns (fast), hclk
+       +0.089 and +0.045 ns. Run full6, after the release 1.2 rebuild:
+       afe_clk -0.254 ns at slow, which failed the report. Run full7, with
+       a trim buffer at the afe_clk multiplexer's scan_clk input: afe_clk
+       -0.140 and -0.038 ns, hclk +0.074 and +0.035 ns
+   * - U4
+     - medium
+     - The reset inputs act in test mode on the reset synchronizers and the
+       hclk logic. A reset held low in shift stops those flops shifting,
+       and in capture hold repair would buffer reset nets for checks that
+       no pattern uses.
+     - The capture procedure holds every reset inactive, and the capture
+       constraints set rst_core_n, afe_rst_n and hresetn to 1 by case
+       analysis with that reason. No buffer goes on a reset net.
+     - The case analysis in ``constraints/plrx_capture.sdc`` and the
+       capture procedure of the integration notes, section 4.2. The scan
+       shift simulation (``make scan_shift``) holds rst_core_n, afe_rst_n
+       and hresetn at 1 from start to end, with test_mode and scan_en at 1
+       and the functional clocks at 0, and shifts a pattern through all
+       eight chains (pass in run release1.1 on the release 1.1 layout,
+       1,526 bits a chain, none wrong, and again after run full7 on the
+       release 1.2 layout). The ECO stage marks the reset nets dont_touch
+       before any repair, with the lane and scan connection nets (98 nets
+       in the release 1.2 build).
+       It shifts only and simulates no capture cycle
+
+The review found no fault in the lockup latches in shift after a change of
+tree arrival, since each holds its bit for half of the 40 ns period, or in
+the falling-edge lane flops, which have about 7.7 ns of setup at half a
+period. Paths inside one former domain keep the tree that they have in
+func, and hold repair in capture leaves the crossing bounds of func as they
+are, because those are 8.333 ns with hold excluded in func.

@@ -35,12 +35,12 @@ line that names the make target and the run whose layout it was made from
      - Pins on their edges, supply pins on TopMetal1, Metal1 to Metal5
        obstructed over the whole block
    * - Timing
-     - plrx_CORNER_func.lib, plrx_CORNER_shift.lib
+     - plrx_CORNER_func.lib, plrx_CORNER_shift.lib, plrx_CORNER_capture.lib
      - yes
-     - Six views, one for each corner and mode, each written in a session
+     - Nine views, one for each corner and mode, each written in a session
        of its own
    * - Constraints
-     - plrx_func.sdc, plrx_shift.sdc
+     - plrx_func.sdc, plrx_shift.sdc, plrx_capture.sdc
      - yes
      - The block's constraints of each mode as read on the final layout,
        with no file sourced
@@ -91,21 +91,26 @@ table gives.
      - 1
      - plrx_CORNER_shift.lib
      - plrx_shift.sdc
+   * - Scan capture
+     - 1
+     - 0 at the capture edge
+     - plrx_CORNER_capture.lib
+     - plrx_capture.sdc
 
 A func view times clk_core, afe_clk and hclk. It has no arcs on scan_in,
 test_mode and scan_en, which the functional constraints hold or exclude.
 Its clock-to-output arcs on scan_out are false paths in plrx_func.sdc and
 are not used. A shift view times every port against scan_clk. It is
 written with scan_en and test_mode free, so that it carries their setup and
-hold arcs, and those of the scan ports, for both shift and capture cycles.
-plrx_shift.sdc gives scan_en and test_mode no input delay, because sign-off
-holds both at 1, so a chip that times its capture cycles flat must set
-them.
+hold arcs as well as those of the scan ports. plrx_shift.sdc gives scan_en
+and test_mode no input delay, because sign-off holds both at 1.
 
-Scan capture is not a timed mode of the block. The specification's modes
-are functional and scan shift, and sign-off timed only those. The shift
-views carry capture arcs because scan_en is free in them, but no run has
-checked the block's capture cycles against a tester's clock.
+A capture view times every port against scan_clk. It is written as
+plrx_capture.sdc stands, with test_mode, rst_core_n, afe_rst_n and hresetn
+held at 1 and scan_en an input on scan_clk, so it carries the setup and
+hold arcs of scan_en. The block's capture cycles are signed off in this
+mode (specification, section 10.4), and a chip that times its capture
+cycles flat reads plrx_capture.sdc.
 
 1.2 How the Views Are Made
 --------------------------
@@ -194,9 +199,31 @@ register and memory clock pin.
      - 2.305 to 2.323 (skew 0.018)
      - 0.977 to 0.987 (skew 0.010)
 
-scan_clk reaches every register through the clock multiplexers, with the
-latencies of the shift views. The clock report does not measure it
-separately.
+In test mode scan_clk reaches every register through the clock
+multiplexers. The mean late arrival of scan_clk at each tree's registers on
+the release 1.2 layout, from the capture report of run full7, is given in
+this table with each tree's offset from the clk_core mean. The port budgets
+of capture mode count from a register clock pin near the mean of all
+registers taken midway between early and late arrival, the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m40C (ns)
+   * - clk_core, 10,941
+     - 3.046 (2.858 to 3.242)
+     - 1.302 (1.226 to 1.378)
+   * - afe_clk, 686
+     - 2.906, offset -0.140
+     - 1.264, offset -0.038
+   * - hclk, 113
+     - 3.120, offset +0.074
+     - 1.338, offset +0.035
+   * - Every register, reference of the port budgets
+     - 2.893
+     - 1.238
 
 afe_clk and the four AFE lanes must reach the block's pins with the
 relation that the specification gives: data valid from 3.0 ns before to
@@ -212,18 +239,135 @@ specification's section 2 gives what a reset of one domain alone does.
 4. Test
 =======
 
-4.1 Scan
---------
+4.1 Scan chains
+---------------
 
 All functional registers are in 8 scan chains on scan_in[7:0] and
 scan_out[7:0], shifted by scan_clk with test_mode and scan_en at 1. Chain 0
 opens with the afe_clk registers and chain 1 with the hclk registers, each
 followed by clk_core registers behind a lockup latch. The memories are held
-idle while scan_en is 1. The chain order and each chain's shift count come
-from the layout flow (``make scan_shift``). The spare flops of section 4.3
-are not on the chains.
+idle while scan_en is 1. The chain order comes from the layout flow, and
+``make scan_shift`` traces it on the final layout, writes each chain's
+order and shift count, and shifts a pattern through every chain of the
+netlist. The spare flops of section 4.5 are not on the chains.
 
-4.2 Production memory test
+The chains are listed in this table, as the tracing of the release 1.2
+layout gave them after run full7, the same as on the release 1.1 layout. A shift count is the number of
+scan_clk pulses that carry a bit from scan_in to scan_out. Chain 0 shifts in
+two pulses fewer than its length, because its four falling-edge lane
+capture flops stand in two pairs and a bit crosses each pair in one period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Falling-edge flops
+     - Lockup latches
+     - Shift count
+   * - 0
+     - 1,462
+     - 4
+     - 1
+     - 1,460
+   * - 1
+     - 1,462
+     - 0
+     - 1
+     - 1,462
+   * - 2 to 7
+     - 1,461 each
+     - 0
+     - 0
+     - 1,461 each
+
+The 11,690 chained flops are loaded and unloaded in 1,462 pulses, the count
+of chain 1, with the shorter chains padded at the start of their data.
+
+4.2 Capture procedure
+---------------------
+
+A stuck-at pattern is applied in the steps of this table. Times are counted
+from the rising edge of scan_clk at the mean register arrival (section 3).
+The Block Interface, section 12, gives the same windows at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Set test_mode to 1, and hold rst_core_n, afe_rst_n and hresetn at 1
+       and clk_core, afe_clk and hclk at 0. They stay so through every
+       shift and capture of the test.
+   * - 2
+     - With scan_en at 1, apply 1,462 shift pulses at 40 ns, changing
+       scan_in 0 to 10 ns after each rising edge. The response of the
+       previous pattern is shifted out at the same time.
+   * - 3
+     - Drive scan_en to 0 between 0 and 10 ns after the rising edge of the
+       last shift pulse, and apply the pattern's other inputs in the same
+       window.
+   * - 4
+     - Strobe the outputs from 30 ns after the last shift edge until the
+       capture edge, the next rising edge of scan_clk, 40 ns after the last
+       shift edge. That edge is the only capture pulse.
+   * - 5
+     - Drive scan_en to 1 between 0 and 10 ns after the capture edge, and
+       strobe scan_out from 30 ns after it for the response of the last
+       flop of each chain. The next rising edge is the first shift of step
+       2 for the next pattern.
+
+The reset inputs clear the reset synchronizers and the hclk logic directly,
+and those flops are on the chains, so a reset at 0 would stop them shifting
+and would change the capture. No pattern may pulse a reset, and the capture
+constraints hold all three at 1.
+
+4.3 Pattern generation
+----------------------
+
+The pattern generator reads the netlist of the final layout (plrx.v) and the
+chain order. Its clock waveform must place the change of scan_en and of the
+inputs, 0 to 10 ns after a rising edge of scan_clk, before the falling edge
+of that pulse. In the capture cycle the four falling-edge lane capture flops
+then take their response at the falling edge of the last shift pulse, from
+the lane values of the capture cycle, half a period before every other flop
+takes its response at the capture edge.
+
+The sources of values that the pattern generator cannot predict are listed
+in this table. Each must be declared to it, so that no pattern relies on
+them and the bits that they reach are masked at scan_out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Source
+     - Cause
+   * - Memory read registers
+     - The ten memories are not scanned. Each port's read data goes into a
+       read register in its wrapper with no logic between (``read_data``,
+       and ``a_read_data`` and ``b_read_data`` in an fft_ram), 592 flops in
+       all. While scan_en is 0 the wrappers no longer hold the memories
+       idle, so the capture edge can read or write a memory from the loaded
+       state, and the read data that the register takes at that edge is the
+       result of an earlier access. Every read register therefore holds an
+       unknown value after the capture edge. Its paths are timed in capture
+       mode like the others.
+   * - Spare flops
+     - The 48 spare flops (``spare_*_flop_*``) are scan flops off the
+       chains, clocked by the clk_core tree. D, SCD and SCE are tied low,
+       RESET_B is tied high and Q is not connected. They hold an unknown
+       value until the first scan_clk pulse and 0 after it, and no chained
+       flop or output sees them. They are declared as non-scan cells.
+
+Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
+transition test at speed needs two capture pulses at the functional period,
+which only on-chip clock control could give, and the block has none.
+Capture mode is timed at the 40 ns of scan_clk alone.
+
+4.4 Production memory test
 --------------------------
 
 The ten memories are tested by the block's own memory test (specification,
@@ -278,7 +422,7 @@ fft_ram at once, the macros' own BIST ports, which stay tied off, and
 repair. The memories hold undefined data after the test, so software
 writes the tone maps and W of every tone before it arms a phase.
 
-4.3 Spare cells
+4.5 Spare cells
 ---------------
 
 About one percent of the placed cells are spare gates and flops for a later
@@ -293,8 +437,9 @@ clocked by clk_core like other registers and are off the scan chains.
 
 The port timing of the block assumes sg13g2_buf_4 drivers and 10 fF loads
 at every port. The AHB-Lite inputs and outputs have 7.0 ns of the hclk
-period outside the block, the stream 3.3 ns of the clk_core period, and the
-scan ports 10.0 ns of the scan_clk period.
+period outside the block and the stream 3.3 ns of the clk_core period. In
+shift and capture every input and output that is not held has 10.0 ns of
+the scan_clk period, and scan_en keeps the windows of section 4.2.
 
 6. What the Block Does Not Provide
 ==================================
@@ -308,17 +453,17 @@ neither contains them nor was signed off for them.
 
    * - Item
      - Status
-   * - Scan capture timing
-     - Not a timed mode. The specification's modes are functional and scan
-       shift, and sign-off timed only those (section 1.1).
+   * - At-speed transition test
+     - Not supported. The block has no on-chip clock control, and capture
+       is timed at 40 ns only (section 4.3).
    * - Memory test through the BIST ports, memory bypass
      - The macros' BIST ports stay tied off, and there is no scan bypass of
        the memories. The memories are tested through their functional pins
-       by the block's own memory test (section 4.2), and the logic that
+       by the block's own memory test (section 4.4), and the logic that
        their read data feeds is observed through the read registers in
        scan.
    * - Memory retention test and repair
-     - Not built in (section 4.2).
+     - Not built in (section 4.4).
    * - Metal fill
      - Not drawn. The block holds filler cells only, and the kit's density
        rules were not run on it. The chip fills the block's area with its

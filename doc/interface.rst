@@ -222,21 +222,23 @@ its release. The edge is the side of the die on which the pin is placed.
      - (clock)
      - n/a
      - east
-     - Scan shift clock, 25 MHz
+     - Scan clock, 25 MHz, for shift and capture
    * - test_mode
      - in
      - 1
      - static
      - n/a
      - south
-     - Selects scan_clk for every domain, 0 in functional use
+     - Selects scan_clk for every domain. 1 through a scan test, 0 in
+       functional use
    * - scan_en
      - in
      - 1
      - scan_clk
      - n/a
      - south
-     - Scan shift enable, 0 in functional use
+     - Scan enable. 1 to shift, 0 at the capture edge and in functional
+       use
    * - scan_in
      - in
      - 8
@@ -254,7 +256,7 @@ its release. The edge is the side of the die on which the pin is placed.
 
 test_mode and scan_en must be 0 in functional operation. scan_out is tied
 low in the RTL, and the scan ports are connected to the chains in the
-layout flow.
+layout flow. Their use in a scan test is given in section 12.
 
 
 2. Clocks and Resets at the Ports
@@ -300,7 +302,8 @@ that the core is out of reset through a two-stage synchronizer in hclk, so
 AHB transfers get ERROR until at most two clk_core and three hclk cycles
 after rst_core_n rises, and are served from then on. An AHB transfer in the
 first hclk cycle after hresetn rises is served. While test_mode is 1 the
-synchronized resets are held inactive.
+synchronized resets are held inactive. In a scan test the reset inputs are
+held at 1 as well (section 12).
 
 
 3. AFE Link
@@ -1140,3 +1143,93 @@ visible in the data.
    * - A phase armed after a memory test
      - The tone maps and W hold undefined values after the test, so the
        host writes the map and W of every tone of the phase first.
+
+
+12. Scan Test
+=============
+
+12.1 Port levels
+----------------
+
+While test_mode is 1 the root multiplexers pass scan_clk to every register
+of the three domains, and the block is tested with stuck-at scan patterns.
+A pattern is shifted in with scan_en at 1, captured by one scan_clk pulse
+with scan_en at 0, and shifted out while the next pattern is shifted in.
+The levels that the tester applies are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Port
+     - Shift
+     - Capture cycle
+   * - test_mode
+     - 1
+     - 1
+   * - scan_en
+     - 1
+     - 0
+   * - rst_core_n, afe_rst_n, hresetn
+     - 1
+     - 1
+   * - clk_core, afe_clk, hclk
+     - 0
+     - 0
+   * - scan_clk
+     - One pulse per shift, 40 ns period
+     - One pulse, 40 ns after the last shift edge
+   * - scan_in
+     - Chain data
+     - Held
+   * - Other inputs
+     - Held
+     - The pattern's values
+   * - scan_out
+     - Chain data
+     - The last flop of each chain
+
+The reset inputs clear the reset synchronizers and the hclk logic directly,
+and those flops are on the chains, so a reset at 0 would stop them
+shifting. Every reset input is therefore held at 1 for the whole test. The
+number of shift pulses of each chain is given in the Awaji-PLRX Integration
+Notes, section 4.1.
+
+12.2 Timing at the pins
+-----------------------
+
+The timing of a scan test is counted from each rising edge of scan_clk as
+it reaches the registers, at the mean delay from the scan_clk pin to the
+register clock pins in test mode. The Integration Notes, section 3, give
+that mean for each corner. The capture edge is the rising edge one period
+after the last shift edge. The windows that the tester must keep are given
+in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Timing
+   * - scan_en falling
+     - 0 to 10.0 ns after the last shift edge, one period ahead of the
+       capture edge, so scan_en is 0 from at least 30.0 ns before it
+   * - scan_en rising
+     - 0 to 10.0 ns after the capture edge, one period ahead of the next
+       shift edge, so scan_en is 1 from at least 30.0 ns before it
+   * - scan_in and the other inputs
+     - Change 0 to 10.0 ns after a rising edge and hold until the next one
+   * - scan_out and the other outputs
+     - Valid from 30.0 ns after a rising edge until the next rising edge
+
+At the pins every window is moved by the mean arrival, which differs
+between the corners. A tester that serves both corners changes an input no
+earlier than the slow corner's mean arrival and no later than 10.0 ns after
+the fast corner's, and strobes an output no earlier than 30.0 ns after the
+slow corner's mean arrival and no later than 40.0 ns after the fast
+corner's.
+
+scan_en falls in the high phase of the last shift pulse, so the four
+falling-edge lane capture flops take the lane values at the falling edge of
+that pulse, half a period before the capture edge, and shift again from the
+falling edge of the capture pulse (Awaji-PLRX Specification, section 10.4).

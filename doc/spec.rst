@@ -95,7 +95,7 @@ tree is balanced against another. The domains are listed in this table.
      - AHB-Lite slave, hclk side of the bridge, irq synchronizer
    * - scan_clk
      - 40.0 ns
-     - Every register in shift mode
+     - Every register in shift and capture
 
 2.2 Resets
 ----------
@@ -106,7 +106,8 @@ synchronizer (``plrx_reset_sync``) in their own domain. hresetn is released
 synchronously to hclk by the system, as AHB-Lite requires, so it resets the
 hclk logic directly and is timed as an hclk input. The slave can therefore
 accept a transfer in the first cycle after hresetn rises. While test_mode is
-1 the synchronized resets are held inactive.
+1 the synchronized resets are held inactive. In a scan test the reset inputs
+themselves are also held at 1 (section 10.4).
 
 A reset of one domain never clears flops of another running domain
 asynchronously. Where a reset must act in another domain, a copy of it is
@@ -158,12 +159,13 @@ reset that meets a transfer is given in the Block Interface, section 11.
 2.3 Modes
 ---------
 
-Two sign-off modes are defined in the table below. Their constraints are
-``constraints/plrx_func.sdc`` and ``constraints/plrx_shift.sdc``.
+Three sign-off modes are defined in the table below. Their constraints are
+``constraints/plrx_func.sdc``, ``constraints/plrx_shift.sdc`` and
+``constraints/plrx_capture.sdc``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 66
+   :widths: 12 34 54
 
    * - Mode
      - Case analysis
@@ -175,6 +177,49 @@ Two sign-off modes are defined in the table below. Their constraints are
      - test_mode 1, scan_en 1
      - scan_clk only, reaching every register through the root
        multiplexers
+   * - capture
+     - test_mode 1, rst_core_n 1, afe_rst_n 1, hresetn 1, scan_en not
+       held
+     - scan_clk only, as in shift
+
+The capture mode times the capture cycle of a stuck-at pattern, in which
+one scan_clk pulse clocks every register through the three root
+multiplexers (section 10.4). Its clock, paths and ports are given in this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Capture mode
+   * - Clock
+     - scan_clk at 40.0 ns, the tester's clock as in shift. Setup
+       uncertainty 0.5 ns, hold uncertainty 0.05 ns, 5% OCV early and late,
+       slow and fast corners.
+   * - Resets
+     - rst_core_n, afe_rst_n and hresetn are held at 1, because the capture
+       procedure holds every reset inactive in shift and capture. The reset
+       synchronizers and the hclk logic, which the reset inputs clear
+       directly, then shift and capture like the other flops, and no
+       pattern exercises a check on a reset net.
+   * - scan_en
+     - Not held. It is an input on scan_clk, so its paths to the scan
+       enable of each flop, to the test input of each clock gate and to the
+       memory-enable forcing in the wrappers are timed, and both the
+       functional and the scan input of each flop are timed.
+   * - Paths
+     - Every register-to-register path, the paths between the former
+       functional domains included, every memory path, and the paths of
+       the falling-edge lane flops at half a period. The mode has no false
+       path, multicycle path or clock group, because in capture each path
+       lies inside one clock and a pattern can exercise any of them.
+   * - Ports
+     - Every other input and output on scan_clk, with input and output
+       delay from 0 to 10.0 ns at the mean register arrival, the budget
+       that shift mode gives. The AFE lanes keep their minimum of 0, so
+       their hold in capture rests on the afe_clk tree's test-mode arrival
+       (section 10.4) and not on a lane buffer.
 
 
 3. Ports
@@ -630,8 +675,9 @@ leaves 15.625 - 7.0 - 0.5 = 8.1 ns for the path inside the block. The
 stream has 3.3 ns on clk_core, leaving 8.333 - 3.3 - 0.25 = 4.78 ns, so
 the stream outputs come straight from flops and dec_ready reaches its flops
 through shallow logic. The scan ports have 10.0 ns on scan_clk in
-shift mode. Every input is driven by sg13g2_buf_4 and every output loads
-10 fF. The maximum fanout is 8.
+shift mode, and the port budgets of capture mode are given in section 2.3.
+Every input is driven by sg13g2_buf_4 and every output loads 10 fF. The
+maximum fanout is 8.
 
 
 7. Floorplan
@@ -856,12 +902,13 @@ clk_core flops behind a lockup latch. Chains 2 to 7 hold clk_core flops
 only, and all 8 chains are within one flop of the same length. No chain
 crosses a domain except through a lockup latch, which is transparent while
 scan_clk is low and so holds the last bit of the earlier segment for half a
-period. Chain 0 also holds the four falling-edge lane capture flops, and
-each rising-to-falling link passes its bit in half a period, so chain 0
-shifts in four cycles fewer than its length. The tester takes each chain's
-shift count from the chain order that the layout flow writes. The flops of
-the memory test are on the chains like every other functional flop. The
-spare flops of section 10.3 are the only flops off the chains.
+period. Chain 0 also holds the four falling-edge lane capture flops, which
+stand in two pairs between rising-edge flops. A bit crosses each pair in
+one period instead of two, so chain 0 shifts in two cycles fewer than its
+length. The tester takes each chain's shift count from the chain order that
+the layout flow writes, and the Integration Notes list the counts. The
+flops of the memory test are on the chains like every other functional
+flop. The spare flops of section 10.3 are the only flops off the chains.
 
 Clock gates are sg13g2_slgcp_1 behind ``plrx_clock_gate``, with scan_en on
 their test input, so that every gated register shifts. While scan_en is 1
@@ -1138,15 +1185,89 @@ register. Their names start with ``spare_``, and ``scripts/spare_cells.tcl``
 lists the name, cell and place of each from the final layout. The spare
 cells are placed after the starting utilization is taken.
 
+10.4 Scan capture
+-----------------
+
+A stuck-at pattern is shifted in with scan_en at 1, captured by one
+scan_clk pulse with scan_en at 0, and shifted out while the next pattern is
+shifted in. test_mode stays at 1, and rst_core_n, afe_rst_n and hresetn are
+held at 1 from the first shift pulse to the last. In the capture cycle the
+three trees act as one, and every path between the functional domains, an
+asynchronous crossing in func, is a synchronous path on scan_clk. A flop
+that misses setup or hold there loads a value that the pattern generator
+did not predict, and a good part fails on the tester. The capture cycle is
+therefore signed off as the mode capture of section 2.3.
+
+scan_en falls 0 to 10.0 ns after the rising edge of the last shift pulse
+and rises 0 to 10.0 ns after the capture edge, both counted from the mean
+register arrival of scan_clk. The capture edge is the rising edge one
+period after the last shift edge, and the Block Interface, section 12,
+gives this timing at the pins. scan_en has therefore fallen by the falling
+edge of the last shift pulse, 20 ns after its rising edge, so the four
+falling-edge lane capture flops take their response at that edge, half a
+period before the capture edge. They shift again from the falling edge of
+the capture pulse.
+
+In test mode scan_clk enters beside clk_core on the east edge and reaches
+the afe_clk and hclk multiplexers over feeds of its own, so the test-mode
+arrival of each tree differs from its functional insertion delay. The
+targets of the capture mode are given in this table. A tree's arrival is
+the mean over its registers, and both arrival targets apply at the slow and
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Target
+   * - hclk tree
+     - Mean test-mode arrival within about 0.25 ns of the mean of the
+       clk_core registers
+   * - afe_clk tree
+     - Mean test-mode arrival at the mean of the clk_core registers or up to
+       about 0.25 ns before it, not after it. A lane flop clocked later than
+       that mean loses hold against a lane input that changes at the mean
+       with a minimum delay of 0, and no lane net may be buffered.
+   * - Setup and hold
+     - Met in capture mode at the slow and fast corners
+
+The feeds from the scan_clk port to the afe_clk and hclk multiplexers carry
+only the test clock, so a change there moves the test-mode arrival of a
+whole tree and leaves func insertion, lane matching and func slack as they
+are. A feed is made faster with stronger repeaters, or slower with a trim
+delay at the multiplexer's scan_clk input. Hold failures left after that
+are repaired in capture mode by the router on the routed design, as a
+scripted stage, with no buffer on a lane net, a clock net, a reset net or a
+scan path. Func timing, the crossing bounds and the lane report are timed
+again after such a repair. Setup has the whole 40 ns period, so a setup
+failure in capture is taken as a fault in the constraints, not in the
+layout. Timed as built, the release 1.1 layout met both arrival targets at both
+corners, so the feeds and trees of release 1.2 are those of release 1.1.
+scan_en, which release 1.1 held in every mode, now has a port buffer like
+every other switching port, and the ECO stage times capture beside func and
+shift on the extracted parasitics.
+
+Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
+transition test at speed needs on-chip clock control, which the block does
+not have. The memories are not scanned, so the read registers at their
+outputs capture values that the pattern generator cannot predict, and the
+48 spare flops are off the chains. The Integration Notes list both for the
+pattern generator, with the capture procedure and the shift counts.
+
 
 11. Sign-off
 ============
 
 The sign-off configuration ``signoff/plrx.toml`` includes the locked limits
-``signoff/plrx.limits.toml`` and defines the modes func and shift with
-their constraint files. The sign-off command checks the testbench, coverage
-and mutants, equivalence, crossings, timing in both modes at both corners,
-electrical rules, the layout, the power grid and IR drop, DRC and LVS.
+``signoff/plrx.limits.toml`` and defines the modes func, shift and capture
+with their constraint files. The limits give scan_clk in shift mode only,
+so the configuration adds its clock entry and the port budgets of capture
+mode. These add checks and relax none. The sign-off command checks the
+testbench, coverage and mutants, equivalence, crossings, timing in the
+three modes at both corners, electrical rules, the layout, the power grid
+and IR drop, DRC and LVS. The setup and hold target of capture mode is held
+by this check.
 
 The project's own scripts cover what the command does not measure. They are
 listed in this table.
@@ -1158,8 +1279,9 @@ listed in this table.
    * - Script
      - Checks
    * - Scan shift simulation
-     - A pattern shifted through every chain of the netlist arrives intact
-       at its scan_out
+     - A pattern shifted through every chain of the netlist, with test_mode
+       and scan_en at 1 and rst_core_n, afe_rst_n and hresetn held at 1,
+       arrives intact at its scan_out. No capture cycle is simulated.
    * - Four-state check
      - A short four-state simulation of the netlist in which no control
        output is unknown after reset
@@ -1170,6 +1292,10 @@ listed in this table.
      - Starting utilization of the placed design is 56%
    * - Skew and insertion
      - Skew and insertion delay per clock, macro clock pins included
+   * - Capture report
+     - The test-mode arrival targets of section 10.4 for the hclk and
+       afe_clk trees at both corners. It also records capture setup and
+       hold slack by class of path, which sign-off judges.
    * - Floorplan and scan targets
      - The fixed outline, utilization, halos and keep-outs, pin sides, macro
        orientation and pin facing, routing layers Metal1 to Metal5, and the
@@ -1227,3 +1353,9 @@ The changes made since freeze are listed in this table.
        bench cases of a WEN stuck at 1 on every kind of memory and of a MEN
        stuck at 1 on either port of an fft_ram failed, because those
        faults left every compared read correct.
+   * - None (release 1.2)
+     - Release 1.2 makes scan capture the third sign-off mode (sections
+       2.3 and 10.4) with no change to rtl/. The reason is the hand-off of
+       release 1.1: it was signed off in func and shift only, so no run had
+       timed the capture cycles of a stuck-at test, and the hand-off left
+       them to the chip, which sees only the block's boundary.

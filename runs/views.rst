@@ -398,7 +398,43 @@ hand-off SDCs alone with no error. The rows over 2% are these.
    afe_frame hold_rising rise_constraint late      fast_1p32V_m40C   func    -0.045   -0.044      -0.001     -2.3*   -0.099
    afe_frame hold_rising fall_constraint late      fast_1p32V_m40C   func    -0.050   -0.049      -0.001     -2.0*   -0.104
 
-6. Other Checks
+6. Release 1.2
+==============
+
+Release 1.2 adds a capture view at each corner and the stand-alone
+``plrx_capture.sdc``. The capture view has scan_clk as its only clock,
+setup and hold arcs from every input that is not held, scan_en and the
+lanes at both edges, and clock-to-output arcs to every output. test_mode,
+the three resets and the functional clock ports have no arcs. The views of
+release 1.2 were built by ``make -j 3 views`` from the release 1.2 layout
+(commit 1b1b218 holds them) and checked against run full6's export and
+extraction::
+
+   make sdc_check view_check LAYOUT_DEF=build/signoff/full6/layout/final.def \
+                             SPEF_DIR=build/signoff/full6/parasitics
+
+It gave 228 arcs compared (108 of func and shift as before, 120 of
+capture), 3 over 2% and no failure. The capture rows of the falling-edge
+checks are compared at their own edge, as the flat search would otherwise
+report them one period off. The rows over 2% differ by 1 to 2 ps on figures
+near zero.
+
+.. code-block:: text
+
+   afe_data[0] hold_rising rise_constraint late    fast_1p32V_m40C   func      -0.037   -0.037      -0.001     -2.0*   -0.091
+   dec_ready setup_rising rise_constraint late     fast_1p32V_m40C   capture   -0.056   -0.055      -0.002     -2.9*   -0.162
+   dec_ready setup_rising fall_constraint late     fast_1p32V_m40C   capture    0.017    0.019      -0.002     -8.9*   -0.092
+
+The lane hold rows of func, which section 4 traces to the flat reference,
+are now within 2% but one. ``make sdc_check`` read the three hand-off SDCs
+alone with no error (capture: scan_clk, 308 port delays with a reference
+pin, test_mode and the three resets held at 1, scan_en free).
+``make view_check_bad`` rejected the damaged func view for both of its
+faults and the capture view with scan_en and test_mode swapped for eight
+missing scan_en arcs and the arcs on the held test_mode, and
+``make sdc_check_bad`` rejected the capture SDC that holds scan_en.
+
+7. Other Checks
 ===============
 
 ``make sdc_check`` read each hand-off SDC alone, in a fresh session, on the
@@ -412,7 +448,7 @@ restored. Two builds of the views into separate folders, each taking 3.4
 minutes with ``make -j 3 views`` (6 threads), gave identical LEF, netlist,
 SDC and Liberty files, and SPEF files that differ only in their date line.
 
-7. Not Checked
+8. Not Checked
 ==============
 
 The typical views, the hold arcs of dec_ready and hwdata, and ports other
