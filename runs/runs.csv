@@ -25,3 +25,7 @@ r11_place,full RTL 70081 cells with memory test and spares,place,0.813,0.000,-0.
 r11_final,full RTL 70081 cells with memory test and spares,final,0.524,0.000,0.062,0,0,1507567,full5.rst
 signoff_full5,full RTL 70081 cells with memory test and spares,signoff,0.462,0.000,0.038,0,0,1507567,full5.rst
 signoff_release1.1,full RTL 70081 cells with memory test and spares,signoff --release,0.462,0.000,0.038,0,0,1507567,release1_1.rst
+capture1.1,release 1.1 layout under the capture constraints,signoff --only (capture),2.092,0.000,-0.009,0,,1507567,capture1_1.rst
+r12_final,full RTL 70081 cells with memory test and spares,final,0.540,0.000,0.042,0,0,1508570,release1_2.rst
+signoff_full6,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,,release1_2.rst
+signoff_full7,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,1508570,release1_2.rst

@@ -407,11 +407,11 @@ setup and hold arcs from every input that is not held, scan_en and the
 lanes at both edges, and clock-to-output arcs to every output. test_mode,
 the three resets and the functional clock ports have no arcs. The views of
 release 1.2 were built by ``make -j 3 views`` from the release 1.2 layout
-(commit 1b1b218 holds them) and checked against run full6's export and
+(commit 40c086e holds them) and checked against run full7's export and
 extraction::
 
-   make sdc_check view_check LAYOUT_DEF=build/signoff/full6/layout/final.def \
-                             SPEF_DIR=build/signoff/full6/parasitics
+   make sdc_check view_check LAYOUT_DEF=build/signoff/full7/layout/final.def \
+                             SPEF_DIR=build/signoff/full7/parasitics
 
 It gave 228 arcs compared (108 of func and shift as before, 120 of
 capture), 3 over 2% and no failure. The capture rows of the falling-edge
