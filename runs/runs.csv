@@ -29,3 +29,4 @@ capture1.1,release 1.1 layout under the capture constraints,signoff --only (capt
 r12_final,full RTL 70081 cells with memory test and spares,final,0.540,0.000,0.042,0,0,1508570,release1_2.rst
 signoff_full6,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,,release1_2.rst
 signoff_full7,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,1508570,release1_2.rst
+signoff_release1.2,full RTL 70081 cells with memory test and spares,signoff --release,0.514,0.000,0.024,0,0,1508570,release1_2.rst
