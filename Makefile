@@ -16,7 +16,7 @@ SDC_FUNC  := constraints/plrx_func.sdc
 NETLIST   := $(SYNTH_DIR)/$(TOP)_synth.v
 VIEW_DIR  := $(BUILD)/views
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds signoff views \
+.PHONY: all synth floorplan pdn place cts route finish trim eco gds signoff views \
         check_floorplan check_floorplan_bad picture clean_flow FORCE
 
 all: gds
@@ -100,7 +100,7 @@ route:  $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_finish.odb
 eco:    $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/4_cts.odb: $(call stamps,$(FLOW_DIR)/3_place.odb $(SETUP) flow/clock.tcl $(SDC_FUNC))
+$(FLOW_DIR)/4_cts.odb: $(call stamps,$(FLOW_DIR)/3_place.odb $(SETUP) flow/clock.tcl flow/clock_trim.tcl $(SDC_FUNC))
 	$(call run_stage,clock,4_cts,$(FLOW_DIR)/3_place.odb)
 	@cat $(FLOW_DIR)/reports/4_cts_summary.txt
 
@@ -112,17 +112,45 @@ $(FLOW_DIR)/6_finish.odb: $(call stamps,$(FLOW_DIR)/5_route.odb $(SETUP) flow/fi
 	$(call run_stage,finish,6_finish,$(FLOW_DIR)/5_route.odb)
 	@cat $(FLOW_DIR)/reports/6_finish_summary.txt
 
-$(FLOW_DIR)/6_extract.spef: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow/extract.tcl)
-	$(call run_stage,extract,6_extract,$(FLOW_DIR)/6_finish.odb)
+# Parasitics at both corners, extracted as sign-off extracts them:
+# extract_stage NAME, DEF
+include tools/extract.mk
+define extract_stage
+	FLOW_VIEWS=$(VIEW_DIR) FLOW_IN=$(2) FLOW_OUT=$(FLOW_DIR)/$(1) \
+	$(FLOW_EXTRACT_RUN) flow/extract.tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/$(1).log; false)
+endef
 
-# The ECO stage repairs on the extracted parasitics and writes the final
-# database, DEF and netlist, with or without edits.
-$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(FLOW_DIR)/6_extract.spef $(SETUP) flow/eco.tcl $(SDC_FUNC) \
+EXTRACT_SPEFS := $(FLOW_DIR)/6_extract_slow.spef $(FLOW_DIR)/6_extract_fast.spef
+TRIM_SPEFS    := $(FLOW_DIR)/6_trim_extract_slow.spef $(FLOW_DIR)/6_trim_extract_fast.spef
+
+$(EXTRACT_SPEFS) &: $(call stamps,$(FLOW_DIR)/6_finish.odb $(SETUP) flow/extract.tcl)
+	$(call extract_stage,6_extract,$(FLOW_DIR)/6_finish.def)
+
+# The trim stage makes the late side of the routed clk_core tree earlier on
+# the extracted parasitics, ahead of the ECO stage's hold repair.
+trim: $(FLOW_DIR)/6_trim.odb
+
+$(FLOW_DIR)/6_trim.odb: $(call stamps,$(FLOW_DIR)/6_finish.odb $(EXTRACT_SPEFS) $(SETUP) flow/trim.tcl \
+                        flow/clock_trim.tcl $(SDC_FUNC) constraints/plrx_shift.sdc)
+	$(call run_stage,trim,6_trim,$(FLOW_DIR)/6_finish.odb)
+	@cat $(FLOW_DIR)/reports/6_trim_summary.txt
+
+$(FLOW_DIR)/6_trim.odb: export TRIM_SPEF_SLOW = $(FLOW_DIR)/6_extract_slow.spef
+$(FLOW_DIR)/6_trim.odb: export TRIM_SPEF_FAST = $(FLOW_DIR)/6_extract_fast.spef
+
+$(TRIM_SPEFS) &: $(call stamps,$(FLOW_DIR)/6_trim.odb $(SETUP) flow/extract.tcl)
+	$(call extract_stage,6_trim_extract,$(FLOW_DIR)/6_trim.def)
+
+# The ECO stage repairs on the extracted parasitics of the trimmed layout
+# and writes the final database, DEF and netlist, with or without edits.
+$(FLOW_DIR)/final.odb: $(call stamps,$(FLOW_DIR)/6_trim.odb $(TRIM_SPEFS) $(SETUP) flow/eco.tcl $(SDC_FUNC) \
                        constraints/plrx_shift.sdc constraints/plrx_capture.sdc)
-	$(call run_stage,eco,final,$(FLOW_DIR)/6_finish.odb)
+	$(call run_stage,eco,final,$(FLOW_DIR)/6_trim.odb)
 	@cat $(FLOW_DIR)/reports/final_summary.txt
 
-$(FLOW_DIR)/final.odb: export ECO_SPEF = $(FLOW_DIR)/6_extract.spef
+$(FLOW_DIR)/final.odb: export ECO_SPEF_SLOW = $(FLOW_DIR)/6_trim_extract_slow.spef
+$(FLOW_DIR)/final.odb: export ECO_SPEF_FAST = $(FLOW_DIR)/6_trim_extract_fast.spef
 
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)/$(FLOW_DIR)

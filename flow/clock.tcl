@@ -295,31 +295,116 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 
 #==============================================================================
-# Tap balance
+# Late-side trims and tap balance
 #==============================================================================
-# The taps see the trunk at the same time, but their local trees differ in
-# depth with the number and spread of their sinks. Taps whose registers are
-# clocked early get strong buffers between their trunk buffer and their
-# tree, one a round, until each is within 0.06 ns of the latest tap at the
-# slow corner.
-set balance_cell sg13g2_buf_16
-set balance_window 0.06
+# On the release 1.2 layout the latest registers sat behind small buffers
+# that drive long wires (0.25 to 0.34 ns a stage at the slow corner), and
+# behind tap balance buffers that were added by the taps' mean arrivals,
+# which the routed trunk then moved. The tree is now judged by its latest
+# and earliest sinks, on the trunk's own wire model:
+# - the late side first: tree cells above sinks later than the aim grow a
+#   size, the cell over the most late sinks first (flow/clock_trim.tcl);
+# - then each tap whose latest sink lies more than a balance buffer before
+#   the latest of the clock gets one, as long as its latest sink stays
+#   before that of the clock, and its memories keep 0.45 ns of read slack
+#   at the slow corner.
+# The aims allow for the routed wires: on the release 1.2 layout the
+# extracted sinks came up to 0.045 ns later than these estimates below the
+# taps, against sign-off's 2.70 ns of insertion and 0.45 ns of skew from the
+# earliest memory clock pin.
+source flow/clock_trim.tcl
+set clock_insertion_aim 2.62
+set clock_skew_aim      0.38
+set balance_cell        sg13g2_buf_16
+set balance_step        0.10
+set trunk_spef          [file dirname [stage_out]]/clock_trunk.spef
 
-proc clock_leaves {net} {
-  set leaves {}
+proc estimate_clock {} {
+  estimate_parasitics -placement
+  trim::trunk_model $::trunk_spef
+}
+puts "clock: [estimate_clock] trunk and tap nets on the trunk wire model"
+
+set clock_sinks [trim::sinks]
+set memory_clock_pins_core [trim::memory_pins $clock_sinks]
+puts [format "clock: after the tree, sinks %.3f to %.3f ns, memory pins from %.3f ns" \
+  [trim::earliest $clock_sinks] [trim::latest $clock_sinks] [trim::earliest $memory_clock_pins_core]]
+
+# The taps are not balanced yet, so the first trims aim at insertion alone
+set trims [trim::late_side $clock_insertion_aim 10.0 12 120]
+puts [format "clock: %d late-side trims for insertion, sinks %.3f to %.3f ns" $trims \
+  [trim::earliest $clock_sinks] [trim::latest $clock_sinks]]
+
+proc tap_sinks {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[regexp {^sg13g2_(buf|inv|slgcp)} [$master getName]]} {
-      lappend leaves {*}[clock_leaves [output_net $inst]]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [trim::is_tree_cell $inst]} {
+      lappend pins {*}[trim::below $inst]
     } else {
-      lappend leaves [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]
+      lappend pins [sta::db_to_sta_pin $iterm]
     }
   }
-  return $leaves
+  return $pins
 }
+
+proc memory_read_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+set added 0
+set balance_buffers {}
+set clock_latest [trim::latest $clock_sinks]
+foreach net $tap_nets {
+  set name [$net getName]
+  set pins [tap_sinks $net]
+  set tap_late($name) [trim::latest $pins]
+  set tap_early($name) [trim::earliest $pins]
+  for {set round 0} {$round < 8} {incr round} {
+    if {$clock_latest - $tap_late($name) < $balance_step} break
+    # The trunk buffer is kept as placed, so the new buffer takes its loads
+    set driver [driver_of $net]
+    lassign [$driver getLocation] x y
+    set loads [lmap iterm [sink_terms $net] {sta::db_to_sta_pin $iterm}]
+    set buffer [insert_buffer -load_pins $loads -buffer_cell $balance_cell \
+      -location [list [to_um $x] [to_um $y]] -buffer_name ${name}_balance -net_name ${name}_balance]
+    estimate_clock
+    set late [trim::latest $pins]
+    if {$late > $clock_latest || [memory_read_slack $pins] < 0.45} {
+      remove_buffers [list $buffer]
+      estimate_clock
+      break
+    }
+    lappend balance_buffers [get_full_name $buffer]
+    set tap_late($name) $late
+    set tap_early($name) [trim::earliest $pins]
+    incr added
+  }
+}
+foreach net $tap_nets {
+  set name [$net getName]
+  puts [format "clock: tap %-24s %5d sinks, %.3f to %.3f ns" $name [llength [tap_sinks $net]] \
+    $tap_early($name) $tap_late($name)]
+}
+foreach buffer $balance_buffers {
+  set_dont_touch $buffer
+}
+puts [format "clock: %d balance buffers, sinks %.3f to %.3f ns" $added \
+  [trim::earliest $clock_sinks] [trim::latest $clock_sinks]]
+
+# Then skew from the earliest memory clock pin
+set trims [trim::late_side $clock_insertion_aim $clock_skew_aim 12 120]
+puts [format "clock: %d late-side trims for skew, sinks %.3f to %.3f ns, memory pins from %.3f ns" $trims \
+  [trim::earliest $clock_sinks] [trim::latest $clock_sinks] [trim::earliest $memory_clock_pins_core]]
 
 proc mean_arrival {pins} {
   set sum   0.0
@@ -332,43 +417,6 @@ proc mean_arrival {pins} {
   }
   return [expr {$count ? $sum / $count : 0.0}]
 }
-
-set added 0
-set balance_buffers {}
-set latest 0.0
-foreach net $tap_nets {
-  set tap_pins([$net getName]) [clock_leaves $net]
-  set latest [expr {max($latest, [mean_arrival $tap_pins([$net getName])])}]
-}
-for {set round 0} {$round < 8} {incr round} {
-  foreach net $tap_nets {
-    set tap_mean([$net getName]) [mean_arrival $tap_pins([$net getName])]
-  }
-  set changed 0
-  foreach net $tap_nets {
-    set name [$net getName]
-    if {$latest - $tap_mean($name) <= $balance_window} continue
-    # The trunk buffer is kept as placed, so the new buffer takes its loads
-    set driver [driver_of $net]
-    lassign [$driver getLocation] x y
-    set loads [lmap iterm [sink_terms $net] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $balance_cell \
-      -location [list [to_um $x] [to_um $y]] -buffer_name ${name}_balance -net_name ${name}_balance]
-    lappend balance_buffers [get_full_name $buffer]
-    incr added
-    incr changed
-  }
-  if {!$changed} break
-  estimate_parasitics -placement
-}
-foreach net $tap_nets {
-  puts [format "clock: tap %-24s %5d registers, mean arrival %.3f ns" [$net getName] \
-    [llength $tap_pins([$net getName])] $tap_mean([$net getName])]
-}
-foreach buffer $balance_buffers {
-  set_dont_touch $buffer
-}
-puts "clock: $added balance buffers"
 
 #==============================================================================
 # Bus tree delay
@@ -396,7 +444,7 @@ for {set step 0} {$step < 12} {incr step} {
   lassign [$bus_mux getLocation] x y
   lappend bus_delay_cells [get_full_name [insert_buffer -load_pins $loads -buffer_cell $cell \
     -location [list [to_um $x] [to_um $y]] -buffer_name hclk_delay -net_name hclk_delay]]
-  estimate_parasitics -placement
+  estimate_clock
 }
 foreach cell $bus_delay_cells {
   set_dont_touch $cell

@@ -18,35 +18,18 @@ file mkdir $report_dir
 #==============================================================================
 # Edits
 #==============================================================================
-# One OpenROAD command a line, applied in order on the placed cells.
-#
-# In test mode the afe_clk tree led the clk_core registers' mean by 0.254 ns
-# at the slow corner, past the 0.25 ns that the lane hold in capture allows.
-# A trim buffer at the multiplexer's scan_clk input delays that tree in test
-# mode alone, by about 0.09 ns at slow and 0.04 ns at fast, and leaves func
-# untouched. The feed and the multiplexer are held dont_touch since the
-# clock stage.
-set afe_mux [$block findInst u_afe_clock_mux.mux]
-set afe_mux_at [lmap value [$afe_mux getLocation] {expr {$value / double([$block getDefUnits])}}]
+# One OpenROAD command a line, applied in order on the placed cells. The
+# stage holds repairs only: the clock structure, the test-mode feed trims
+# among it, is set by the clock and trim stages.
 set eco_edits {
-unset_dont_touch [get_nets cscan_afe__8_clock]
-unset_dont_touch [get_cells u_afe_clock_mux.mux]
-insert_buffer -load_pins [get_pins u_afe_clock_mux.mux/A1] -buffer_cell sg13g2_buf_1 -buffer_name scan_afe_trim -net_name scan_afe_trim -location $afe_mux_at
-set_dont_touch [get_cells scan_afe_trim*]
-set_dont_touch [get_nets cscan_afe__8_clock]
-set_dont_touch [get_cells u_afe_clock_mux.mux]
 }
 
 #==============================================================================
 # Parasitics
 #==============================================================================
-# The extraction stage gives the nominal parasitics of the finished layout.
-# Sign-off reads them about 11% higher at the slow corner and lower at the
-# fast one, which the repair margins below allow for.
-set spef_file $::env(ECO_SPEF)
-if {![file readable $spef_file]} {
-  error "eco: cannot read the extracted parasitics $spef_file"
-}
+# The extraction stage gives each corner's parasitics as sign-off extracts
+# them, maximum RC at the slow corner and minimum RC at the fast one, for
+# every mode's scenes.
 load_modes
 
 # Capture mode
@@ -65,10 +48,29 @@ foreach corner {slow fast} {
 read_sdc -mode capture constraints/plrx_capture.sdc
 set_mode func
 
-read_spef $spef_file
+foreach corner {slow fast} {
+  set spef_file $::env(ECO_SPEF_[string toupper $corner])
+  if {![file readable $spef_file]} {
+    error "eco: cannot read the extracted parasitics $spef_file"
+  }
+  foreach scene [list $corner shift_$corner capture_$corner] {
+    read_spef -corner $scene $spef_file
+  }
+}
 set slew_margin 25
 set cap_margin  15
-set hold_margin 0.03
+
+# Sign-off's hold target is +0.030 ns and the flow may read up to 10 ps
+# more than sign-off, so the repair aims at 0.040 ns. Memory inputs keep
+# 0.1 ns, as in the earlier stages: their clock pins carry 0.06 ns more hold
+# uncertainty in every mode while the repair runs.
+set hold_margin 0.04
+set memory_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock == 1"]
+foreach mode {func shift capture} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {0.05 + 0.1 - $hold_margin}] $memory_clock_pins
+}
+set_mode func
 
 # Faults are counted against the margins that the repair uses
 proc count_faults {} {
@@ -203,13 +205,34 @@ if {[llength $edits] || $setup_slack < 0.0 || $hold_slack < $hold_margin || $lim
 }
 
 #==============================================================================
+# Hold as the flow reads it
+#==============================================================================
+# The worst hold endpoints at the fast corner, without the memories'
+# repair uncertainty, for the comparison with sign-off.
+foreach mode {func shift capture} {
+  set_mode $mode
+  set_clock_uncertainty -hold 0.05 $memory_clock_pins
+}
+set_mode func
+# With several modes loaded the timer gives each endpoint's worst path over
+# all of them.
+set file [open $report_dir/${stage_name}_hold_fast.tsv w]
+puts $file "endpoint\tstartpoint\tslack"
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
+  puts $file [format "%s\t%s\t%.4f" [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+}
+close $file
+set final_hold [sta::worst_slack -min]
+
+#==============================================================================
 # Final database, DEF and netlist
 #==============================================================================
 write_stage
 write_verilog -remove_cells $fill_cells [stage_out].v
 
 set summary [open $report_dir/${stage_name}_summary.txt w]
-puts $summary [format "eco: %d edits, changed %d, setup %.3f hold %.3f, limit faults %d, slow pins %d" \
-  [llength $edits] $changed $setup_slack $hold_slack $limit_faults $near_limit]
+puts $summary [format "eco: %d edits, changed %d, setup %.3f hold %.3f, limit faults %d, slow pins %d; hold after repair %.3f" \
+  [llength $edits] $changed $setup_slack $hold_slack $limit_faults $near_limit $final_hold]
 close $summary
 puts [exec cat $report_dir/${stage_name}_summary.txt]

@@ -116,14 +116,17 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The hand-placed trunk runs up to 400 um between buffers, so it gets twice
-# the width and spacing of a plain wire.
+# The hand-placed trunk and the scan clock feeds run up to 400 um between
+# buffers, so they get twice the width and spacing of a plain wire.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [$block getNets] {
-  if {[string match ctrunk_* [$net getName]]} {
+  if {[regexp {^(ctrunk|cscan)_} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
+
+# The trunk, tap, afe_clk tree and lane nets are routed ahead of the signals
+run_hook route_options
 
 #==============================================================================
 # Global routing
