@@ -223,8 +223,11 @@ proc trim::memory_pins {sinks} {
 # the cell comes earlier by 2 ps or more, the other sinks below its parent,
 # which the larger input load delays, come no more than 5 ps later or stay
 # before the target, and no sink becomes the earliest of the clock. The target is the lower of the
-# insertion aim and the earliest memory clock pin plus the skew aim.
-# Returns the number of trims made.
+# insertion aim and the earliest memory clock pin plus the skew aim. The
+# trims that the result does not need are then taken back (trim::recover),
+# since each larger clock buffer costs power: on the first release 1.3
+# layout the clock network drew 1.1 mW more than release 1.2's.
+# Returns the number of trims kept.
 proc trim::late_side {insertion_aim skew_aim rounds tries_per_round} {
   variable sizes
   variable made
@@ -303,7 +306,46 @@ proc trim::late_side {insertion_aim skew_aim rounds tries_per_round} {
     }
     if {!$changed} break
   }
-  return $trims
+  set target [expr {min($insertion_aim, [trim::earliest $memories] + $skew_aim)}]
+  set ceiling [expr {max($target, [trim::latest $sinks])}]
+  set undone [trim::recover $ceiling]
+  puts [format "trim: %d of %d trims taken back under a ceiling of %.3f ns, sinks %.3f to %.3f ns" \
+    $undone $trims $ceiling [trim::earliest $sinks] [trim::latest $sinks]]
+  return [expr {$trims - $undone}]
+}
+
+# Power recovery: each trim, the last first, is taken back where every sink
+# below its cell and the cell's parent stays at or before the ceiling. A
+# cell whose later step stays keeps its earlier ones. Returns the number of
+# trims taken back.
+proc trim::recover {ceiling} {
+  variable made
+  set kept {}
+  set held [dict create]
+  set undone 0
+  foreach entry [lreverse $made] {
+    lassign $entry name old new
+    if {[dict exists $held $name]} {
+      lappend kept $entry
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set scope [trim::below $inst]
+    set parent [trim::driver [[trim::clock_input $inst] getNet]]
+    if {$parent ne "NULL" && [trim::is_tree_cell $parent]} {
+      set scope [trim::below $parent]
+    }
+    replace_cell [get_cells $name] $old
+    if {[trim::latest $scope] <= $ceiling + 1e-4} {
+      incr undone
+    } else {
+      replace_cell [get_cells $name] $new
+      dict set held $name 1
+      lappend kept $entry
+    }
+  }
+  set made [lreverse $kept]
+  return $undone
 }
 
 # Takes back the trims on the clock path of the given sink pins

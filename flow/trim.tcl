@@ -170,6 +170,7 @@ proc feed_offset {clock} {
 
 set feed_windows {afe_clk {-0.25 0.0} hclk {-0.25 0.25}}
 set feed_trims {}
+set hclk_removed {}
 foreach clock {afe_clk hclk} trim_name {scan_afe_trim scan_bus_trim} {
   lassign [dict get $feed_windows $clock] low high
   set mux [$block findInst [dict get $muxes $clock]]
@@ -184,6 +185,27 @@ foreach clock {afe_clk hclk} trim_name {scan_afe_trim scan_bus_trim} {
       -buffer_cell sg13g2_buf_1 -location $at -buffer_name $trim_name -net_name $trim_name]]
     $mux setDoNotTouch 1
     $feed_net setDoNotTouch 1
+  }
+  # The hclk tree's delay cells at its root, which the clock stage adds for
+  # shift mode on functional arrivals, can take the test-mode offset near
+  # the window's late end; the one beside the multiplexer then goes. hclk
+  # is a bounded crossing in func, and its port budgets follow the tree.
+  for {set step 0} {$step < 2 && $clock eq "hclk"} {incr step} {
+    if {[feed_offset $clock] <= $high - 0.05} break
+    set head ""
+    foreach iterm [[trim::output_net $mux] getITerms] {
+      if {[$iterm isInputSignal] && [string match hclk_delay* [[$iterm getInst] getName]]} {
+        set head [$iterm getInst]
+      }
+    }
+    if {$head eq ""} break
+    set name [$head getName]
+    $head setDoNotTouch 0
+    foreach net [list [trim::output_net $mux] [trim::output_net $head]] {
+      $net setDoNotTouch 0
+    }
+    remove_buffers [get_cells $name]
+    lappend hclk_removed $name
   }
   set last [feed_offset $clock]
   puts [format "trim: test-mode offset of %s from the clk_core mean %.3f ns, %.3f ns after its trims (window %.2f to %.2f)" \
@@ -200,7 +222,7 @@ foreach cell $feed_trims {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_placement
 global_route -end_incremental
-if {$kept || [llength $feed_trims]} {
+if {$kept || [llength $feed_trims] || [llength $hclk_removed]} {
   detailed_route -output_drc $report_dir/${stage_name}_drc.rpt
 }
 filler_placement $fill_cells
@@ -218,6 +240,9 @@ foreach entry $trim::made {
 foreach cell $feed_trims {
   puts $file "$cell\t-\tsg13g2_buf_1"
 }
+foreach cell $hclk_removed {
+  puts $file "$cell\tremoved\t-"
+}
 close $file
 
 write_stage
@@ -229,6 +254,6 @@ puts $summary [format "trim: %d trims kept, %d taken back for scan hold; extract
 foreach entry $feed_record {
   puts $summary [format "trim: %s test-mode offset %.3f ns before, %.3f ns after its feed trims" {*}$entry]
 }
-puts $summary "trim: [llength $feed_trims] test-mode feed trims"
+puts $summary "trim: [llength $feed_trims] test-mode feed trims; hclk root delay cells removed: [expr {[llength $hclk_removed] ? $hclk_removed : {none}}]"
 close $summary
 puts [exec cat $report_dir/${stage_name}_summary.txt]
