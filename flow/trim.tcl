@@ -199,12 +199,25 @@ foreach clock {afe_clk hclk} trim_name {scan_afe_trim scan_bus_trim} {
       }
     }
     if {$head eq ""} break
+    # The repair's buffer removal refuses a cell on the constrained root,
+    # so its loads move to its input net by hand, and that net is routed
+    # again.
     set name [$head getName]
-    $head setDoNotTouch 0
-    foreach net [list [trim::output_net $mux] [trim::output_net $head]] {
-      $net setDoNotTouch 0
+    set input_net [trim::output_net $mux]
+    set output_net [trim::output_net $head]
+    $input_net setDoNotTouch 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
     }
-    remove_buffers [get_cells $name]
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $output_net
+    if {[$input_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input_net getWire]
+    }
+    $input_net setDoNotTouch 1
     lappend hclk_removed $name
   }
   set last [feed_offset $clock]
