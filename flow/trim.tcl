@@ -205,11 +205,19 @@ foreach clock {afe_clk hclk} trim_name {scan_afe_trim scan_bus_trim} {
     set name [$head getName]
     set input_net [trim::output_net $mux]
     set output_net [trim::output_net $head]
+    # The feed cells are kept from the repair; the hold on the cell, its
+    # nets and its loads is lifted only for the move and then set again.
     $input_net setDoNotTouch 0
+    $output_net setDoNotTouch 0
+    $head setDoNotTouch 0
     foreach iterm [$output_net getITerms] {
       if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set kept_load [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $input_net
+        $load setDoNotTouch $kept_load
       }
     }
     odb::dbInst_destroy $head
