@@ -255,7 +255,7 @@ doc/figures/layout.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift capture
-HANDOFF_RUN     ?= release1.2
+HANDOFF_RUN     ?= release1.3
 HANDOFF_LIBS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner)_$(mode).lib))
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 HANDOFF_TEXT    := $(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
