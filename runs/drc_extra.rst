@@ -133,7 +133,61 @@ longest, 105 minutes. Its lines are these.
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
-4. Not Checked
+4. Run drc_extra13, release 1.3 layout
+======================================
+
+The run read a copy of the GDS and DEF of the release 1.3 layout, the one
+that runs full8 and release1.3 signed off (GDS md5
+7e197552afd8592d5e31a84e9a58d9a4, DEF md5
+5daa695e11edb21ab1d2c31affc152bf, copied aside when ``make gds`` had
+written them at commit 004e513), from a copy of the configuration with the
+same two changes::
+
+   signoff run build/plrx_extra13.toml --only drc --out build/signoff/drc_extra13 -j 4
+
+It ended after 70 minutes, beside run full8 and the measurement sessions
+of this release, with no marker in any of the six parts or in the main
+deck. Its lines are these.
+
+::
+
+   PASS  drc          3 of 3 items passed, 4172 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck's logs of this run give no run time, so the end of each part is
+given in this table from the time of its marker database; the parts
+started at 15:31, four at a time, and each started when another ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Markers
+   * - extra1
+     - 15:41
+     - 0
+   * - extra2
+     - 15:52
+     - 0
+   * - extra3
+     - 16:02
+     - 0
+   * - extra4
+     - 16:05
+     - 0
+   * - extra5
+     - 16:05
+     - 0
+   * - extra0
+     - 16:33
+     - 0
+   * - Main deck (wells, front end, back end)
+     - 16:10, 16:14, 16:19
+     - 0
+
+5. Not Checked
 ==============
 
 The memories are the kit's black boxes in every run, and density was not

@@ -30,3 +30,7 @@ r12_final,full RTL 70081 cells with memory test and spares,final,0.540,0.000,0.0
 signoff_full6,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,,release1_2.rst
 signoff_full7,full RTL 70081 cells with memory test and spares,signoff,0.514,0.000,0.024,0,0,1508570,release1_2.rst
 signoff_release1.2,full RTL 70081 cells with memory test and spares,signoff --release,0.514,0.000,0.024,0,0,1508570,release1_2.rst
+t1,full RTL 70081 cells with memory test and spares,signoff --only (slack electrical clocks),0.535,0.000,0.093,0,,,release1_3.rst
+s13,full RTL 70081 cells with memory test and spares,signoff --only (slack electrical clocks),0.448,0.000,0.093,0,,1513126,release1_3.rst
+signoff_full8,full RTL 70081 cells with memory test and spares,signoff,0.448,0.000,0.093,0,0,1513126,release1_3.rst
+signoff_release1.3,full RTL 70081 cells with memory test and spares,signoff --release,0.448,0.000,0.093,0,0,1513126,release1_3.rst
