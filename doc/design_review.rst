@@ -438,3 +438,112 @@ the falling-edge lane flops, which have about 7.7 ns of setup at half a
 period. Paths inside one former domain keep the tree that they have in
 func, and hold repair in capture leaves the crossing bounds of func as they
 are, because those are 8.333 ns with hold excluded in func.
+
+5. Review of the Release 1.3 Change
+===================================
+
+The plan of release 1.3 (specification, section 9.3: clock and hold margin)
+was read once against the rest of the design and the figures of release
+1.2. Five faults were found, one high, three medium and one low, and the
+plan was changed as the fix column says. The review did not rank each one,
+so the severity column gives this project's reading. The runs that cover
+them are the measurement of the release 1.2 layout
+(``runs/clock_measure12.rst``) and the recording and release runs full8
+and release1.3 of the release 1.3 layout, with the project's own checks on
+the export and extraction of each and the tables of
+``runs/release1_3.rst``. The findings are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - Leaf trims on the routed tree, made after the last hold repair,
+       move the latest registers about 0.05 ns earlier at fast and take
+       that hold from every path that they launch, scan connections
+       included, which no repair may buffer. A delay at a memory clock pin
+       takes hold from every input of that memory one for one.
+     - The trims on the extracted tree are made by a trim stage between
+       the routed layout and the ECO stage, so hold in func, shift and
+       capture is repaired and timed on the final arrivals. A trim that
+       would take a scan connection below +0.030 ns of hold at fast is
+       taken back. The test-mode feed trims are set in the same stage,
+       ahead of hold repair, and the ECO stage makes repairs only.
+     - The trim stage's report on the release build: 3 trims kept, no
+       scan connection under +0.030 ns with them, none taken back.
+       Sign-off hold at fast in run full8, every mode: +0.093 ns, at a
+       scan connection (``u_fft.multiplicand_cos[14]`` scan input), and
+       the 20 worst hold endpoints are all scan connections between
+       +0.093 and +0.108 ns. Every memory input holds +0.140 ns or more
+       at fast (release 1.2: +0.024 ns)
+   * - V2
+     - medium
+     - The flow repairs hold to +0.030 ns and sign-off may read up to 10
+       ps lower, so a path left at the margin ends at +0.020 ns, below
+       the target of +0.030 ns.
+     - The ECO stage times hold on parasitics extracted per corner as
+       sign-off extracts them (capacitance scaled by 0.88 at fast and
+       1.12 at slow), with a hold margin of 0.040 ns and 0.1 ns at memory
+       inputs.
+     - Correlation table of the 20 worst hold endpoints at fast in
+       ``runs/release1_3.rst``: the flow and sign-off lie within 0.5 ps
+       of each other (release 1.2: 5 to 29 ps). Sign-off hold in func,
+       shift and capture at every corner passes in runs full8 and
+       release1.3
+   * - V3
+     - medium
+     - The earliest sinks are memory clock pins, so balancing a memory
+       pin to its tap's depth makes it later. One fanout-8 level costs
+       about 0.22 ns at slow, which would take the fft_ram1 read from
+       +0.514 to about +0.30 ns.
+     - The tap balance judges each tap by its latest and earliest sink,
+       adds a balance buffer only while the tap's memories keep 0.45 ns
+       of read slack, and the skew is taken from the late side by trims.
+     - Read and input paths of every memory before and after in
+       ``runs/release1_3.rst``: the worst memory read at slow is the
+       fft_ram1 read at +0.700 ns (release 1.2: +0.514 ns); the earliest
+       memory clock pin arrives at 2.229 ns (release 1.2: 2.252 ns).
+       Setup in func at slow +0.448 ns in run full8
+   * - V4
+     - medium
+     - Building the layout again from the clock stage rebuilds the
+       afe_clk tree. A change of 1% in that tree moves every lane's
+       offset, and a clk_core trunk routed first could take tracks that
+       the lane nets need at the west end of band B1.
+     - The afe_clk and hclk trees are built as before with the standard
+       wire model, the lane delay cells are set by the same step, and the
+       lane and afe_clk nets are routed with the clock nets ahead of the
+       signal nets.
+     - Lane report at both corners beside release 1.2's, lane by lane, in
+       ``runs/release1_3.rst``: every lane inside its budget, offsets
+       moved by 4 to 14 ps (+0.069 to +0.120 ns at slow, -0.028 to
+       +0.007 ns at fast). afe_clk skew 0.068 ns (slow) and 0.042 ns
+       (fast), insertion 1.262 to 1.329 ns at slow, from the clock report
+       on run full8
+   * - V5
+     - low
+     - Double spacing lowers a wire's coupling capacitance, so a wire
+       model from the layers' standard RC overstates the trunk's load and
+       the tap balance is done on heavier wires than the routed ones.
+     - The trunk, tap and scan feed nets are estimated in the clock stage
+       with the R and C per um extracted from the routed trunk of release
+       1.2 under its rule (1.263 ohm and 0.1185 fF per um against the
+       standard 2.486 ohm and 0.1448 fF). Leaf nets keep the standard
+       model.
+     - Clock stage estimate against the extracted layout in
+       ``runs/release1_3.rst``: the stage read 2.214 to 2.628 ns for the
+       clk_core sinks at slow, sign-off's extraction 2.229 to 2.654 ns;
+       in release 1.2 the stage's standard-model estimate read 2.498 to
+       2.996 ns against 2.252 to 2.827 ns. The tap-by-tap comparison of
+       the measurement record (``runs/clock_measure12.rst``) and its
+       repeat on the release 1.3 layout
+
+The figures of this section are those of the release 1.3 layout (release
+commit 2e79978) as run full8 and the project's own checks on its export
+gave them; run release1.3 gave the same.

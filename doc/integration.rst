@@ -175,8 +175,8 @@ functional clocks are asynchronous to one another, and every crossing is
 built as an asynchronous converter, so no clock tree of the chip needs to
 be balanced against the block's. The chip times its own stream, bus and
 lane paths with the timing views, which include the insertion delays. The
-insertion delays measured by the project's clock report on the release 1.1
-layout (run full5) are given in this table, from the clock pin to every
+insertion delays measured by the project's clock report on the release 1.3
+layout (run full8) are given in this table, from the clock pin to every
 register and memory clock pin.
 
 .. list-table::
@@ -188,20 +188,20 @@ register and memory clock pin.
      - fast_1p32V_m40C (ns)
    * - clk_core
      - 10,954 registers, 13 memory pins
-     - 2.230 to 2.796 (skew 0.566)
-     - 0.979 to 1.205 (skew 0.226)
+     - 2.229 to 2.654 (skew 0.425)
+     - 0.962 to 1.162 (skew 0.200)
    * - afe_clk
      - 686 registers
-     - 1.266 to 1.317 (skew 0.051)
-     - 0.556 to 0.604 (skew 0.048)
+     - 1.262 to 1.329 (skew 0.068)
+     - 0.558 to 0.600 (skew 0.042)
    * - hclk
      - 113 registers
-     - 2.305 to 2.323 (skew 0.018)
-     - 0.977 to 0.987 (skew 0.010)
+     - 2.302 to 2.321 (skew 0.019)
+     - 0.977 to 0.986 (skew 0.010)
 
 In test mode scan_clk reaches every register through the clock
 multiplexers. The mean late arrival of scan_clk at each tree's registers on
-the release 1.2 layout, from the capture report of run full7, is given in
+the release 1.3 layout, from the capture report of run full8, is given in
 this table with each tree's offset from the clk_core mean. The port budgets
 of capture mode count from a register clock pin near the mean of all
 registers taken midway between early and late arrival, the last row.
@@ -213,17 +213,17 @@ registers taken midway between early and late arrival, the last row.
      - slow_1p08V_125C (ns)
      - fast_1p32V_m40C (ns)
    * - clk_core, 10,941
-     - 3.046 (2.858 to 3.242)
-     - 1.302 (1.226 to 1.378)
+     - 2.978 (2.740 to 3.077)
+     - 1.271 (1.172 to 1.320)
    * - afe_clk, 686
-     - 2.906, offset -0.140
-     - 1.264, offset -0.038
+     - 2.797, offset -0.181
+     - 1.222, offset -0.050
    * - hclk, 113
-     - 3.120, offset +0.074
-     - 1.338, offset +0.035
+     - 3.126, offset +0.148
+     - 1.338, offset +0.067
    * - Every register, reference of the port budgets
-     - 2.893
-     - 1.238
+     - 2.826
+     - 1.208
 
 afe_clk and the four AFE lanes must reach the block's pins with the
 relation that the specification gives: data valid from 3.0 ns before to
@@ -251,8 +251,9 @@ idle while scan_en is 1. The chain order comes from the layout flow, and
 order and shift count, and shifts a pattern through every chain of the
 netlist. The spare flops of section 4.5 are not on the chains.
 
-The chains are listed in this table, as the tracing of the release 1.2
-layout gave them after run full7, the same as on the release 1.1 layout. A shift count is the number of
+The chains are listed in this table, as the tracing of the release 1.3
+layout gave them after run full8, the same as on the release 1.1 and 1.2
+layouts. A shift count is the number of
 scan_clk pulses that carry a bit from scan_in to scan_out. Chain 0 shifts in
 two pulses fewer than its length, because its four falling-edge lane
 capture flops stand in two pairs and a bit crosses each pair in one period.
@@ -429,7 +430,7 @@ About one percent of the placed cells are spare gates and flops for a later
 metal-only change, in clusters about 200 um apart over both logic bands.
 Their inputs are tied and the gates are dont_touch. The spare flops are
 clocked by clk_core like other registers and are off the scan chains.
-``handoff/spare_cells.rst`` lists the name, cell and place of each, as
+``handoff/spare_cells.csv`` lists the name, cell and place of each, as
 ``make spare_list`` writes it from the final layout.
 
 5. Limits that the Chip Must Keep
@@ -499,3 +500,7 @@ in the run records (``runs/drc_extra.rst``).
      - Release 1.1 layout (runs full5 and release1.1)
      - Clean: the main deck and all six parts of the extra rules with no
        marker, in 120 minutes
+   * - drc_extra13
+     - Release 1.3 layout (runs full8 and release1.3)
+     - Clean: the main deck and all six parts of the extra rules with no
+       marker, in 70 minutes

@@ -888,6 +888,75 @@ of section 6.2 is measured against this tree's insertion delay. hclk drives
 the AHB slave, the hclk side of the bridge and the irq synchronizer at the
 east end of B1.
 
+9.3 Clock and hold margin (release 1.3)
+---------------------------------------
+
+Release 1.2 met every target, but its clk_core skew at the slow corner was
+0.575 ns against 0.6 ns, its latest register arrived at 2.827 ns against
+3.0 ns, and its worst hold at sign-off, +0.024 ns at the fast corner, lay
+18 ps below the flow's own reading of the same path. Release 1.3 recovers
+margin on both, with the RTL, the constraints, the ports, the pin places,
+the outline, the macro places and every other target unchanged. Its
+targets are given in this table. Skew and insertion are those of the
+project's clock report on the routed and extracted layout (late arrivals
+at every register and memory clock pin of clk_core, with the 5% derate);
+the limits of 0.6 and 3.0 ns stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - clk_core skew, slow
+     - 0.575 ns
+     - at most 0.45 ns
+   * - clk_core skew, fast
+     - 0.236 ns
+     - at most 0.25 ns
+   * - clk_core insertion, slow
+     - 2.252 to 2.827 ns
+     - latest at most 2.70 ns
+   * - Hold slack at sign-off, every mode, fast
+     - +0.024 ns
+     - at least +0.030 ns
+   * - Flow against sign-off, worst hold endpoints at fast
+     - 18 ps apart
+     - within 10 ps
+   * - Setup slack, func, slow
+     - +0.514 ns
+     - at least +0.40 ns
+   * - afe_clk and hclk test-mode arrivals against the clk_core mean
+     - met
+     - met at both corners, the feed trims set again
+   * - AFE lanes against afe_clk
+     - inside budget
+     - inside budget at both corners, each lane beside release 1.2
+   * - Power, workload, typical
+     - 81.8 mW
+     - at most 82.6 mW
+
+The layout reaches them as follows.
+
+- The trunk, tap and scan feed nets are routed ahead of the signal nets
+  under their rule of double width and spacing, and the clock stage
+  estimates them with the R and C per unit length of a routed, extracted
+  trunk segment under that rule. Leaf nets keep the standard wire model.
+- Each tap is balanced by its latest and earliest sink, from the late
+  side. No memory clock pin is made later than in release 1.2 by more than
+  its read slack above +0.40 ns allows.
+- A trim stage on the routed and extracted layout trims the latest leaves
+  by buffer size before the post-route hold repair, and takes back any
+  trim that would take a scan connection below +0.030 ns of hold at fast.
+  The test-mode feed trims are set again ahead of hold repair.
+- Hold is repaired and timed on parasitics extracted for each corner as
+  sign-off extracts them, with a margin of 0.040 ns and 0.1 ns at memory
+  inputs.
+- The afe_clk and hclk trees and the lane delay cells are built as in
+  release 1.2, and the lane and afe_clk nets are routed with the clock
+  nets, ahead of the signal nets.
+
 
 10. Test
 ========
@@ -1359,3 +1428,10 @@ The changes made since freeze are listed in this table.
        release 1.1: it was signed off in func and shift only, so no run had
        timed the capture cycles of a stuck-at test, and the hand-off left
        them to the chip, which sees only the block's boundary.
+
+   * - None (release 1.3)
+     - Release 1.3 recovers clock skew, insertion and hold margin (section
+       9.3) with no change to rtl/. The reason is the figures of release
+       1.2: its skew, insertion and hold met their limits with little
+       room, and a later change that routed the clock trunk again could
+       take the block over one of them.
