@@ -398,6 +398,10 @@ release 1.2: 0.021 ns), and ``make spare_list`` on it rewrote
 release 1.1 list that it replaces, 46 of them moved by legalization by up
 to 6.2 um.
 
+A CI run (``bash .ci/run`` in a fresh clone of commit 2e79978 with an
+empty HOME, started as the release run's own checks ran) passed 7 steps of
+7 in 23 minutes.
+
 6. AFE Lanes beside Release 1.2
 ===============================
 
