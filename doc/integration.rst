@@ -394,11 +394,11 @@ scan_en stay 0. The sequence is given in this table.
      - OKAY response
    * - 3
      - Wait for irq, or poll MBIST_STATUS until bit 1 (done) is 1
-     - The test takes 24,580 clk_core cycles, 204.8 us at 120 MHz
+     - The test takes 24,581 clk_core cycles, 204.8 us at 120 MHz
    * - 4
      - Read MBIST_STATUS, MBIST_DIAG and MBIST_CYCLES
      - Pass: MBIST_STATUS = 0x00000006, MBIST_DIAG = 0, MBIST_CYCLES =
-       24,580 (0x6004)
+       24,581 (0x6005)
    * - 5
      - On a fail, log MBIST_STATUS[28:16] (one bit per memory port) and
        MBIST_DIAG (first failing port, element and address)

@@ -841,8 +841,8 @@ the lowest port index is given.
 A write of MBIST_CTRL with start 1, while no test runs and no phase is
 armed or running, stores the fields and starts a test. The start clears
 done, pass, fail, MBIST_DIAG and MBIST_CYCLES, and busy reads 1 from the
-next cycle. The test takes exactly 24,580 clk_core cycles (204.8 us at
-120 MHz) when memory_select names an fft_ram and 12,292 cycles (102.4 us)
+next cycle. The test takes exactly 24,581 clk_core cycles (204.8 us at
+120 MHz) when memory_select names an fft_ram and 12,293 cycles (102.4 us)
 when it does not, and MBIST_CYCLES then holds that figure. At the end
 busy falls, done rises and INT_STATUS bit 17 (mbist_done) is set. The test
 passes when pass is 1. Every selected memory that was tested holds

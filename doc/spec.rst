@@ -329,7 +329,7 @@ figures, and the testbench measures the ones that the ports show.
    * - Memory test sequencer
      - plrx_mbist
      - One memory operation per cycle to all selected memories
-     - 12,292 or 24,580 cycles per test (section 10.2)
+     - 12,293 or 24,581 cycles per test (section 10.2)
    * - Memory test collar
      - plrx_mbist_collar
      - One per memory wrapper, one compare per port per cycle
@@ -1086,7 +1086,8 @@ A test has a port A pass over every selected memory and then, if any
 fft_ram is selected, a port B pass over the selected fft_rams. The two
 ports of a two-port memory are never used in the same cycle. Each pass runs
 the fourteen elements of the next table over the word addresses 0 to 511,
-with no idle cycle between operations, addresses, elements or passes.
+with no idle cycle between operations, addresses, elements or passes, except
+the one idle operation of the port A pass described below.
 "Up" is address 0 to 511 and "down" 511 to 0. In the checkerboard elements,
 0 is pattern 2 and 1 is pattern 3, with checkerboard set, so neighbouring bits of
 a word and the words of neighbouring addresses hold opposite values. In the solid elements, 0 is
@@ -1143,10 +1144,23 @@ keep their 0 under a write of 1, and in element 13 the even bits must keep
 their 1 under a write of 0, so every write-mask bit is seen both to block a
 write and to pass one.
 
+The port A pass holds one idle operation, in the cycle after the last
+write of element 0 and before the first read of element 1. In it valid is
+0, write is 1, data is pattern 3 with checkerboard set, the mask is every
+bit and the address is 0, which is the word that element 1 writes at
+address 0. Every collar then drives MEN 0, so a sound macro ignores the
+cycle, while a macro whose MEN is stuck at 1 writes that word over the
+background of address 0. Element 1's first read, of address 0, then fails
+on that memory. The port B pass and the solid elements have no idle
+operation. A flop of the sequencer marks the idle cycle, so that it is not
+taken for the start of a test, and the sequencer resumes with element 1.
+The flop is cleared by rst_core_n like the rest of the sequencer.
+
 A pass takes 512 x (1 + 2 + 2 + 2 + 2 + 1) x 2 + 512 x (2 + 2) = 12,288
 operations. The test's operation count L is 12,288 with no fft_ram
-selected and 24,576 with one or more. Counted from the cycle in which the
-sequencer takes the start (cycle 0), the test runs as this table gives.
+selected and 24,576 with one or more, and the idle operation is not
+counted in L. Counted from the cycle in which the sequencer takes the
+start (cycle 0), the test runs as this table gives.
 
 .. list-table::
    :header-rows: 1
@@ -1157,21 +1171,26 @@ sequencer takes the start (cycle 0), the test runs as this table gives.
    * - 1
      - busy rises, and the select and invert levels are loaded
    * - 2 + k
-     - Operation k (0 to L - 1) is on the macro's input pins
-   * - 4 + k
-     - The word read by operation k is in the wrapper's read register and
-       is compared
-   * - 5 + k
+     - Operation k (0 to 511, element 0 of the port A pass) is on the
+       macro's input pins
+   * - 514
+     - The idle operation is on the macro's input pins
+   * - 3 + k
+     - Operation k (512 to L - 1) is on the macro's input pins
+   * - c + 2
+     - The word read by the operation of cycle c is in the wrapper's read
+       register and is compared
+   * - c + 3
      - Its mismatch bit is 1 if the compare failed, and the sequencer takes
        it into the fail bits and MBIST_DIAG
-   * - L + 4
-     - Last cycle with busy 1
    * - L + 5
+     - Last cycle with busy 1
+   * - L + 6
      - busy 0, done 1, pass and the fail bits final, INT_STATUS bit
        mbist_done set, collars back to the datapath one cycle later
 
-A test therefore takes exactly L + 4 cycles: 12,292 cycles (102.4 us at
-120 MHz) without an fft_ram and 24,580 cycles (204.8 us) with one. Each
+A test therefore takes exactly L + 5 cycles: 12,293 cycles (102.4 us at
+120 MHz) without an fft_ram and 24,581 cycles (204.8 us) with one. Each
 fft_ram takes 24,576 operations, 12,288 a port, each deinterleave_ram
 12,288 and each channel_ram and the survivor_ram 6,144. All selected
 memories run together, so the whole test lasts as long as its longest
@@ -1202,10 +1221,11 @@ below and leaves out those in the second.
      - Elements 12 and 13
    * - A stuck or open functional input net (MEN, WEN, ADDR, DIN, BM)
        between the wrapper and the macro, or a read-data net up to the read
-       register, except the one in the next table
-     - As the cell fault that it causes. A MEN stuck at 1 on a two-port
-       memory is seen through the idle port's write, and on a memory of
-       256 words through the addresses 256 to 511, where it should be idle.
+       register
+     - As the cell fault that it causes. A MEN stuck at 1 on either port
+       of any memory takes the idle operation's write, so element 1's first
+       read of address 0 fails on port A of that memory, and MBIST_DIAG
+       gives that port, element 1 and address 0.
    * - Port B path faults of a two-port memory
      - The port B pass
 
@@ -1220,10 +1240,6 @@ below and leaves out those in the second.
    * - Read disturb beyond one read, neighbourhood pattern-sensitive
        faults
      - Outside March C-
-   * - MEN stuck at 1 on a deinterleave_ram
-     - A single-port memory of 512 words is accessed in every cycle of the
-       port A pass, so a MEN that never falls changes nothing the test can
-       see
    * - Faults that need both ports of a two-port memory at once
      - Each port is tested alone
    * - The macros' BIST ports, A_DLY and B_DLY
