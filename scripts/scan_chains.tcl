@@ -36,8 +36,25 @@ proc is_scan_flop {master} {
   return [string match sg13g2_sdf* $master]
 }
 
+# A spare flop that a metal-only change used is a chain flop like any other
+set used_spares {}
+if {[info exists ::env(SCAN_USED_SPARES)] && $::env(SCAN_USED_SPARES) ne ""} {
+  set list_file [open $::env(SCAN_USED_SPARES)]
+  foreach line [split [read $list_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} {
+      error "used spare $name of $::env(SCAN_USED_SPARES) is not in $layout"
+    }
+    lappend used_spares $name
+  }
+  close $list_file
+  puts "scan: [llength $used_spares] used spare cells read from $::env(SCAN_USED_SPARES)"
+}
+
 proc is_spare {name} {
-  return [string match ${::spare_prefix}_* $name]
+  return [expr {[string match ${::spare_prefix}_* $name] && $name ni $::used_spares}]
 }
 
 proc is_lockup_latch {master} {
