@@ -178,32 +178,32 @@ fails = "bench:run/test=mbist"
 extra_rules = false
 
 # Hand-off views
-# The views that the chip reads as text are committed as built by make views
-# and copied by make handoff.
+# The views of the release 1.3 layout that the chip reads as text are kept
+# in handoff/release1.3/, as built by make views.
 [[rebuilt]]
-committed = "handoff/plrx.lef"
+committed = "handoff/release1.3/plrx.lef"
 built = "build/handoff/plrx.lef"
 
 [[rebuilt]]
-committed = "handoff/plrx_*_func.lib"
+committed = "handoff/release1.3/plrx_*_func.lib"
 built = "build/handoff/plrx_*_func.lib"
 
 [[rebuilt]]
-committed = "handoff/plrx_*_shift.lib"
+committed = "handoff/release1.3/plrx_*_shift.lib"
 built = "build/handoff/plrx_*_shift.lib"
 
 [[rebuilt]]
-committed = "handoff/plrx_*_capture.lib"
+committed = "handoff/release1.3/plrx_*_capture.lib"
 built = "build/handoff/plrx_*_capture.lib"
 
 [[rebuilt]]
-committed = "handoff/plrx_func.sdc"
+committed = "handoff/release1.3/plrx_func.sdc"
 built = "build/handoff/plrx_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/plrx_shift.sdc"
+committed = "handoff/release1.3/plrx_shift.sdc"
 built = "build/handoff/plrx_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/plrx_capture.sdc"
+committed = "handoff/release1.3/plrx_capture.sdc"
 built = "build/handoff/plrx_capture.sdc"
