@@ -80,6 +80,9 @@ if {[file exists $eco_dir/route_drc.rpt]} {
   close $report
 }
 puts "eco: [dict size $changed] changed nets routed, $markers routing violations"
+if {$markers} {
+  error "eco: the changed nets end with $markers routing violations, listed in $eco_dir/route_drc.rpt"
+}
 
 # Only the changed nets are taken from this session. The held nets' special
 # copies are dropped before the DEF is written, since some of their patches

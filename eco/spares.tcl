@@ -113,7 +113,35 @@ set drain_nets [lmap bit {0 1} {pin_net [register "u_mbist.drain\[$bit\]"] Q}]
 set no_launch  [output_net [load_gate [lindex $drain_nets 0] sg13g2_or4_* $drain_nets]]
 set launch_net [output_net [load_gate $no_launch sg13g2_inv_* {}]]
 
+# The input of a two-input gate beside launch
+proc launch_input {inst} {
+  set other ""
+  set found 0
+  foreach pin {A B} {
+    set net [pin_net $inst $pin]
+    if {$net eq $::launch_net} {
+      set found 1
+    } else {
+      set other $net
+    }
+  }
+  return [expr {$found ? $other : ""}]
+}
+
 set element0_next [pin_net $element0_flop D]
+
+# next element[0] = ~launch & ~step, from a NOR of launch and the step term
+set element0_gate ""
+foreach iterm [$element0_next getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set element0_gate [$iterm getInst]
+  }
+}
+if {$element0_gate eq "" || ![string match sg13g2_nor2_* [[$element0_gate getMaster] getName]] \
+    || [launch_input $element0_gate] eq ""} {
+  error "eco: element\[0\] is not driven by a NOR with launch"
+}
+set element0_step [launch_input $element0_gate]
 set valid_next    [pin_net $valid_flop D]
 set write_next    [pin_net $write_flop D]
 set data_next     [pin_net $data_flop D]
@@ -121,11 +149,11 @@ set data_next     [pin_net $data_flop D]
 #==============================================================================
 # Spare clusters
 #==============================================================================
-# The change is shared by the clusters nearest to the sequencer's registers:
-# one gives the idle flop and the gates on its output, the next the idle
-# start decode, and the one after the two multiplexers, so that no cluster's
-# pins are crowded. A spare is used only where no held Metal2 wire crosses
-# a pin that it needs, since the router then has no via onto that pin.
+# The gates come from the two clusters nearest to the sequencer's registers,
+# so that the nets from its small drivers stay short enough for the slew
+# limit, and the idle flop from the nearest cluster whose flop pins are
+# clear. A spare is used only where no held Metal2 wire crosses a pin that
+# it needs, since the router then has no via onto that pin.
 set sum_x 0.0
 set sum_y 0.0
 dict for {name inst} $sequencer_flops {
@@ -143,9 +171,9 @@ foreach inst [$block getInsts] {
   lassign [location $inst] x y
   lappend clusters [list $cluster [expr {hypot($x - $centre_x, $y - $centre_y)}]]
 }
-set clusters [lrange [lsort -real -index 1 $clusters] 0 3]
-if {[llength $clusters] < 4} {
-  error "eco: fewer than four spare clusters"
+set clusters [lrange [lsort -real -index 1 $clusters] 0 7]
+if {[llength $clusters] < 8} {
+  error "eco: fewer than eight spare clusters"
 }
 foreach entry $clusters {
   puts [format "eco: sequencer registers centred at (%.1f, %.1f) um, spare cluster %s at %.1f um" \
@@ -168,11 +196,11 @@ proc overlaps {box other} {
   return [expr {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1}]
 }
 
+# A tie net that stays counts too: only the cell's own nets are lifted.
 set metal2_wires {}
 set shape_iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[string match ${spare_prefix}_* [$net getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set wire_box [$wire getBBox]
@@ -188,42 +216,96 @@ foreach net [$block getNets] {
   while {[$shape_iterator next $shape]} {
     if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} continue
     set box [$shape getBox]
-    lappend metal2_wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend metal2_wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
   }
 }
 
+# A pin is covered when the Metal2 wires over it, widened by a via pad and
+# its spacing, leave less than a via's width of it free.
+set pad_spacing [expr {round(0.3 * $dbu)}]
+set via_width   [expr {round(0.2 * $dbu)}]
+
 proc covered_pins {inst pins} {
+  set own {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend own [[$iterm getNet] getName]
+    }
+  }
   set covered 0
   foreach pin $pins {
     set box [[$inst findITerm $pin] getBBox]
     set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set spans {}
     foreach wire $::metal2_wires {
-      if {[overlaps $pin_box $wire]} {
-        incr covered
-        break
+      if {[lindex $wire 4] ni $own && [overlaps $pin_box [lrange $wire 0 3]]} {
+        lappend spans [list [expr {[lindex $wire 0] - $::pad_spacing}] [expr {[lindex $wire 2] + $::pad_spacing}]]
       }
+    }
+    set free 0
+    set position [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      set free [expr {max($free, min($low, [$box xMax]) - $position)}]
+      set position [expr {max($position, $high)}]
+    }
+    set free [expr {max($free, [$box xMax] - $position)}]
+    if {$free < $::via_width} {
+      incr covered
     }
   }
   return $covered
 }
 
-# The first spare of a kind in the cluster, or else in the next ones, with
-# every needed pin clear
+# A spare of a kind with every needed pin clear, from the given cluster or
+# else the other of the two nearest. Within a cluster the spare with the
+# fewest unused spares beside it comes first: the tie net of an unused
+# neighbour is routed again beside the new wires, which left the router
+# with shorts in a row of abutting gates.
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}_(\[0-9\]+)_" [$inst getName] -> cluster] && $cluster in $clusters
+      && ![string match *_tie_* [$inst getName]]} {
+    lappend spare_gates $inst
+  }
+}
+
+proc unused_neighbours {inst} {
+  set box [$inst getBBox]
+  set count 0
+  foreach other $::spare_gates {
+    if {$other eq $inst || $other in $::used_spares} continue
+    set near [$other getBBox]
+    if {[$box xMin] <= [$near xMax] && [$near xMin] <= [$box xMax] \
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc spare {cluster kind pins} {
-  set order [concat [list $cluster] [lsearch -all -inline -not -exact $::clusters $cluster]]
+  set order [concat [list $cluster] [lsearch -all -inline -not -exact [lrange $::clusters 0 1] $cluster]]
   foreach candidate $order {
+    set best ""
+    set best_count 1e9
     for {set index 0} {1} {incr index} {
       set inst [$::block findInst ${::spare_prefix}_${candidate}_${kind}_$index]
       if {$inst eq "NULL"} break
-      if {$inst in $::used_spares} continue
-      if {[covered_pins $inst $pins] == 0} {
-        lappend ::used_spares $inst
-        $inst setDoNotTouch 0
-        return $inst
+      if {$inst in $::used_spares || [covered_pins $inst $pins]} continue
+      set count [unused_neighbours $inst]
+      if {$count < $best_count} {
+        set best $inst
+        set best_count $count
       }
     }
+    if {$best ne ""} {
+      lappend ::used_spares $best
+      $best setDoNotTouch 0
+      return $best
+    }
   }
-  error "eco: no $kind spare with its pins $pins clear"
+  error "eco: no $kind spare in clusters $order with its pins $pins clear"
 }
 
 proc is_chain_flop {inst} {
@@ -274,7 +356,6 @@ foreach cluster $clusters {
 if {$flop_cluster eq ""} {
   error "eco: no spare flop with clear pins and a chain pair on its leaf"
 }
-lassign [lsearch -all -inline -not -exact $clusters $flop_cluster] decode_cluster mux_cluster
 
 set changed_nets [dict create]
 
@@ -314,7 +395,17 @@ proc move_d_pin {flop net} {
 # Idle start decode
 #==============================================================================
 # idle_start = valid & ~port_b & element == 0 & next element[0]. With valid
-# set and element 0, next element[0] is 1 exactly when element 0 ends.
+# set and element 0, next element[0] is 1 exactly when element 0 ends. The
+# decode is built in the nearest cluster, with its own copy of the NOR that
+# gives next element[0], so that the sequencer's net of seven loads gains
+# none far away.
+lassign $clusters decode_cluster change_cluster
+
+set gate [spare $decode_cluster nor2 {A B Y}]
+wire_input $gate A $launch_net
+wire_input $gate B $element0_step
+set element0_copy [wire_output $gate Y eco_element0_next_copy]
+
 set gate [spare $decode_cluster nor2 {A B Y}]
 wire_input $gate A $valid_inverse
 wire_input $gate B $port_net
@@ -327,7 +418,7 @@ set element23_set [wire_output $gate Y eco_element23_set]
 
 set gate [spare $decode_cluster nand2 {A B Y}]
 wire_input $gate A $element01_zero
-wire_input $gate B $element0_next
+wire_input $gate B $element0_copy
 set element_not_ending [wire_output $gate Y eco_element_not_ending]
 
 set gate [spare $decode_cluster nor2 {A B Y}]
@@ -335,9 +426,10 @@ wire_input $gate A $element23_set
 wire_input $gate B $element_not_ending
 set element0_ending [wire_output $gate Y eco_element0_ending]
 
-set gate [spare $decode_cluster nand2 {A B Y}]
-wire_input $gate A $port_a_valid
-wire_input $gate B $element0_ending
+set gate [spare $decode_cluster o21ai {A1 A2 B1 Y}]
+wire_input $gate A1 $port_a_valid
+wire_input $gate A2 $port_a_valid
+wire_input $gate B1 $element0_ending
 set idle_start_n [wire_output $gate Y eco_idle_start_n]
 
 set gate [spare $decode_cluster inv {A Y}]
@@ -349,16 +441,83 @@ set idle_start [wire_output $gate Y eco_idle_start]
 #==============================================================================
 # The spare flop joins a scan chain between two adjacent chain flops X and
 # Y on its own clock leaf, where the adjacent pair adds the least wire. Its
-# reset and scan enable are those of X, a sequencer register or its
-# neighbour on the leaf.
+# reset and scan enable come from the leaf nets of the sequencer's reset
+# tree and of the scan enable tree whose drivers are nearest to it.
+proc tree_root {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [pin_net $driver A]
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set net [pin_net $driver A]
+      incr inversions
+    } else {
+      break
+    }
+  }
+  return [list $net $inversions]
+}
+
+# A leaf that already drives the library's fanout limit of eight is passed
+# over.
+proc nearest_leaf {example pin flop} {
+  lassign [tree_root $example] root parity
+  set wanted [expr {$parity % 2}]
+  set best ""
+  set best_distance 1e9
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    set leaf 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend queue [list [output_net $inst] $inversions]
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        lappend queue [list [output_net $inst] [expr {$inversions + 1}]]
+      } elseif {[[$iterm getMTerm] getName] eq $pin} {
+        set leaf 1
+      }
+    }
+    if {!$leaf || $loads >= 8 || $inversions % 2 != $wanted} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gap [distance [$iterm getInst] $flop]
+        if {$gap < $best_distance} {
+          set best_distance $gap
+          set best $net
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf net of [$root getName] reaches a $pin pin"
+  }
+  puts [format "eco: %s of the idle flop from %s, driver %.1f um away" $pin [$best getName] $best_distance]
+  return $best
+}
+
 set idle_clock [pin_net $idle_flop CLK]
 puts [format "eco: idle flop %s on %s between %s and %s, %.1f um of scan wire added" \
   [$idle_flop getName] [$idle_clock getName] [$x_flop getName] [$y_flop getName] $added_wire]
 
 wire_input $idle_flop D $idle_start
 wire_input $idle_flop SCD [pin_net $x_flop Q]
-wire_input $idle_flop SCE [pin_net $x_flop SCE]
-wire_input $idle_flop RESET_B [pin_net $x_flop RESET_B]
+wire_input $idle_flop SCE [nearest_leaf [pin_net $x_flop SCE] SCE $idle_flop]
+wire_input $idle_flop RESET_B [nearest_leaf [pin_net $valid_flop RESET_B] RESET_B $idle_flop]
 set idle_net [wire_output $idle_flop Q eco_idle]
 wire_input $y_flop SCD $idle_net
 
@@ -367,14 +526,14 @@ wire_input $y_flop SCD $idle_net
 #==============================================================================
 # element[0] = next | launch & idle, since the idle cycle launches and the
 # pass goes on with element 1
-set gate [spare $flop_cluster a21o {A1 A2 B1 X}]
+set gate [spare $decode_cluster a21o {A1 A2 B1 X}]
 wire_input $gate A1 $launch_net
 wire_input $gate A2 $idle_net
-wire_input $gate B1 $element0_next
+wire_input $gate B1 $element0_copy
 move_d_pin $element0_flop [wire_output $gate X eco_element0_next]
 
 # write = idle_start | next & ~(launch & idle): element 1 reads first
-set gate [spare $flop_cluster nand2 {A B Y}]
+set gate [spare $change_cluster nand2 {A B Y}]
 wire_input $gate A $launch_net
 wire_input $gate B $idle_net
 set resume_n [wire_output $gate Y eco_resume_n]
@@ -386,23 +545,17 @@ wire_input $gate B1 $idle_start
 move_d_pin $write_flop [wire_output $gate X eco_write_next]
 
 # valid = idle_start ? 0 : next, from the mux's tied-low input
-set gate [spare $mux_cluster mux2 {A0 S X}]
+set gate [spare $decode_cluster mux2 {A0 S X}]
 wire_input $gate A0 $valid_next
 wire_input $gate S $idle_start
 touch [pin_net $gate A1]
 move_d_pin $valid_flop [wire_output $gate X eco_valid_next]
 
-# data[0] = idle_start ? 1 : next, from its cluster's tie-high cell, which
-# holds that cluster's spare flop reset
-set gate [spare $mux_cluster mux2 {A0 A1 S X}]
-regexp "^${spare_prefix}_(\[0-9\]+)_" [$gate getName] -> gate_cluster
-set tie_high [$block findNet ${spare_prefix}_${gate_cluster}_tie_high_0_net]
-if {$tie_high eq "NULL"} {
-  error "eco: no tie-high net in cluster $gate_cluster"
-}
-wire_input $gate A0 $data_next
-wire_input $gate A1 $tie_high
-wire_input $gate S $idle_start
+# data[0] = idle_start | next
+set gate [spare $change_cluster a21o {A1 A2 B1 X}]
+wire_input $gate A1 $idle_start
+wire_input $gate A2 $idle_start
+wire_input $gate B1 $data_next
 move_d_pin $data_flop [wire_output $gate X eco_data0_next]
 
 #==============================================================================
