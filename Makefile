@@ -811,6 +811,10 @@ eco_mbist_unit: $(ECO_DESIGN)
 	$(MAKE) mbist_unit MBIST_DIR=$(CHECK_DIR)/eco_mbist_unit MBIST_MISSES= \
 	  MBIST_FILES="$(addprefix $(ECO_SRC)/,rtl/plrx_pkg.sv rtl/plrx_mbist.sv rtl/plrx_mbist_collar.sv tb/unit/plrx_mbist_memory.sv tb/unit/plrx_mbist_tb.sv)"
 
+# The equivalence checker's list of the registers and outputs whose cones
+# the patch changes (make eco_cones)
+include tools/eco.mk
+
 # The project's checks on an ECO export, with the used spare flop on its chain
 eco_checks: $(ECO_DESIGN)
 	$(MAKE) checks RTL_FILES="$(ECO_RTL)" SCAN_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
