@@ -249,7 +249,9 @@ followed by clk_core registers behind a lockup latch. The memories are held
 idle while scan_en is 1. The chain order comes from the layout flow, and
 ``make scan_shift`` traces it on the final layout, writes each chain's
 order and shift count, and shifts a pattern through every chain of the
-netlist. The spare flops of section 4.5 are not on the chains.
+netlist. The spare flops of section 4.5 are not on the chains, except the
+one that the release 1.4 change uses as the memory test's idle flop, which
+is a chain flop like any other.
 
 The chains are listed in this table, as the tracing of the release 1.3
 layout gave them after run full8, the same as on the release 1.1 and 1.2
@@ -357,11 +359,13 @@ them and the bits that they reach are masked at scan_out.
        unknown value after the capture edge. Its paths are timed in capture
        mode like the others.
    * - Spare flops
-     - The 48 spare flops (``spare_*_flop_*``) are scan flops off the
-       chains, clocked by the clk_core tree. D, SCD and SCE are tied low,
-       RESET_B is tied high and Q is not connected. They hold an unknown
-       value until the first scan_clk pulse and 0 after it, and no chained
-       flop or output sees them. They are declared as non-scan cells.
+     - The 47 unused spare flops (``spare_*_flop_*``, marked unused in
+       ``handoff/spare_cells.csv``) are scan flops off the chains, clocked
+       by the clk_core tree. D, SCD and SCE are tied low, RESET_B is tied
+       high and Q is not connected. They hold an unknown value until the
+       first scan_clk pulse and 0 after it, and no chained flop or output
+       sees them. They are declared as non-scan cells. The spare flop that
+       the release 1.4 change uses is on a chain and is not declared.
 
 Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
 transition test at speed needs two capture pulses at the functional period,
@@ -431,7 +435,12 @@ metal-only change, in clusters about 200 um apart over both logic bands.
 Their inputs are tied and the gates are dont_touch. The spare flops are
 clocked by clk_core like other registers and are off the scan chains.
 ``handoff/spare_cells.csv`` lists the name, cell and place of each, as
-``make spare_list`` writes it from the final layout.
+``make spare_list`` writes it from the final layout, and marks those that
+a metal-only change has used.
+
+Release 1.4 used the spare cells listed in this table for the memory
+test's idle operation (specification, section 10.5). The ECO script
+writes the list, and the scan check and the spare cell list read it.
 
 5. Limits that the Chip Must Keep
 =================================

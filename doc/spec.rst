@@ -977,7 +977,8 @@ one period instead of two, so chain 0 shifts in two cycles fewer than its
 length. The tester takes each chain's shift count from the chain order that
 the layout flow writes, and the Integration Notes list the counts. The
 flops of the memory test are on the chains like every other functional
-flop. The spare flops of section 10.3 are the only flops off the chains.
+flop. The spare flops of section 10.3 are the only flops off the chains,
+but for the one that release 1.4 uses as the idle flop (section 10.5).
 
 Clock gates are sg13g2_slgcp_1 behind ``plrx_clock_gate``, with scan_en on
 their test input, so that every gated register shifts. While scan_en is 1
@@ -1337,8 +1338,74 @@ Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
 transition test at speed needs on-chip clock control, which the block does
 not have. The memories are not scanned, so the read registers at their
 outputs capture values that the pattern generator cannot predict, and the
-48 spare flops are off the chains. The Integration Notes list both for the
+47 unused spare flops are off the chains. The Integration Notes list both for the
 pattern generator, with the capture procedure and the shift counts.
+
+10.5 Metal-only change (release 1.4)
+------------------------------------
+
+Release 1.4 adds the idle operation of section 10.2 as a metal-only change
+on the routed release 1.3 layout. The cells, their places, the fill, the
+clock tree, the pins and the outline stay those of release 1.3, as do
+TopMetal1 and TopVia1, which carry the grid. Spare cells of section 10.3
+are connected and only Metal1 to Metal5 and the vias between them change.
+The release 1.3 sources are kept as they are, so that make still builds the
+release 1.3 database, and the RTL and testbench changes are patches in
+``eco/`` that make applies to a copy. Its targets are given in this table,
+beside every target of release 1.3 (section 9.3), which stays in force.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - MEN stuck at 1 on each deinterleave_ram
+     - not detected
+     - detected, with the port, element 1 and address 0 in MBIST_DIAG
+   * - Memory test length, MBIST_CYCLES
+     - 24,580 and 12,292 cycles
+     - 24,581 and 12,293 cycles
+   * - Cells added, removed, moved or resized, fill included
+     - not applicable
+     - none
+   * - Layers changed
+     - not applicable
+     - Metal1 to Metal5 and their vias only
+   * - clk_core arrival at every sink, both corners
+     - release 1.3
+     - within 2 ps of release 1.3
+   * - AFE lanes, both corners
+     - inside budget
+     - each lane within 2 ps of release 1.3
+   * - Nets routed again
+     - not applicable
+     - only the nets whose pins changed
+   * - Scan
+     - 8 chains, 11,690 flops
+     - the idle flop on a chain, which grows by one bit, and both new scan
+       connections at least +0.030 ns of hold at fast in shift and capture
+
+The change needs one flop and eleven gates. The gates come from the two
+spare clusters nearest to the sequencer, alternately, because the nets
+from the sequencer's small drivers to a cluster further away break the
+slew limit, and a spare is used only where no Metal2 wire of another net
+crosses a pin that it needs, since the router then has no via onto that
+pin. The idle flop is the spare flop of the nearest cluster whose pins are
+clear in the same sense. It joins a scan chain between two flops that are
+adjacent on the chain and on its own clock leaf, so that neither new scan
+connection gains skew, and it takes the reset and scan enable of the
+nearest leaf nets of the sequencer's reset tree and of the scan enable
+tree. Its chain grows by one bit, and the Integration Notes give the new
+chain length.
+
+The nets whose pins changed lose their wires and are routed again in a
+session in which every other net is held as fixed special wiring, so that
+the router cannot move a neighbour, a clock net among them. Only the wires
+of the changed nets are taken into the layout. The used spares are listed
+with the layout, and the scan check, the capture procedure and the spare
+cell list take the used flop as a chain flop from that list.
 
 
 11. Sign-off
@@ -1451,3 +1518,9 @@ The changes made since freeze are listed in this table.
        1.2: its skew, insertion and hold met their limits with little
        room, and a later change that routed the clock trunk again could
        take the block over one of them.
+   * - None in rtl/ (release 1.4)
+     - Release 1.4 adds the idle operation of the memory test (sections
+       10.2 and 10.5) as the patch ``eco/rtl.patch`` to a copy of rtl/,
+       made as a metal-only change. The reason is the hand-off of release
+       1.3: its memory test left a MEN stuck at 1 on a deinterleave_ram
+       undetected, which the unit bench kept as a listed miss.

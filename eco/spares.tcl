@@ -364,9 +364,16 @@ proc touch {net} {
   dict set ::changed_nets [$net getName] $net
 }
 
+# Pins whose connection the change makes or breaks
+set changed_pins {}
+proc note_pin {iterm} {
+  lappend ::changed_pins "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
+
 # Connect one spare input, lifting it from its tie net
 proc wire_input {inst pin net} {
   set iterm [$inst findITerm $pin]
+  note_pin $iterm
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
@@ -379,6 +386,7 @@ proc wire_input {inst pin net} {
 proc wire_output {inst pin name} {
   set net [odb::dbNet_create $::block $name]
   [$inst findITerm $pin] connect $net
+  note_pin [$inst findITerm $pin]
   touch $net
   return $net
 }
@@ -386,6 +394,7 @@ proc wire_output {inst pin name} {
 # Move a register's D pin onto a new net
 proc move_d_pin {flop net} {
   set iterm [$flop findITerm D]
+  note_pin $iterm
   touch [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
@@ -466,13 +475,61 @@ proc tree_root {net} {
   return [list $net $inversions]
 }
 
-# A leaf that already drives the library's fanout limit of eight is passed
-# over.
+# The half perimeter that a net's pins gain with the flop's, so that the
+# leaf routed again stays short. A leaf that already drives the library's
+# fanout limit of eight is passed over.
+proc added_span {net flop} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  lassign [location $flop] x y
+  set before [expr {$x1 - $x0 + $y1 - $y0}]
+  set after [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+  return [expr {$after - $before}]
+}
+
+# Wires of a net that run within a micron of a clk_core wire on their own
+# layer. A leaf net that is routed again leaves that coupling, and the
+# clock net's arrivals move with it, so such a leaf is taken last.
+proc clock_neighbours {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set reach [expr {round(1.0 * $::dbu)}]
+  set count 0
+  $::shape_iterator begin $wire
+  while {[$::shape_iterator next $::shape]} {
+    if {[$::shape isVia]} continue
+    set layer [[$::shape getTechLayer] getName]
+    set box [$::shape getBox]
+    set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    foreach clock $::clock_shapes {
+      if {[lindex $clock 0] eq $layer && [overlaps $near [lrange $clock 1 4]]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
 proc nearest_leaf {example pin flop} {
   lassign [tree_root $example] root parity
   set wanted [expr {$parity % 2}]
   set best ""
   set best_distance 1e9
+  set best_beside 1e9
+  set candidates {}
   set queue [list [list $root 0]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -493,21 +550,45 @@ proc nearest_leaf {example pin flop} {
       }
     }
     if {!$leaf || $loads >= 8 || $inversions % 2 != $wanted} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gap [distance [$iterm getInst] $flop]
-        if {$gap < $best_distance} {
-          set best_distance $gap
-          set best $net
-        }
-      }
+    lappend candidates [list $net [added_span $net $flop]]
+  }
+  foreach entry [lsort -real -index 1 $candidates] {
+    lassign $entry net gap
+    set beside [clock_neighbours $net]
+    if {$beside < $best_beside || ($beside == $best_beside && $gap < $best_distance)} {
+      set best $net
+      set best_distance $gap
+      set best_beside $beside
     }
+    if {$best_beside == 0} break
   }
   if {$best eq ""} {
     error "eco: no leaf net of [$root getName] reaches a $pin pin"
   }
-  puts [format "eco: %s of the idle flop from %s, driver %.1f um away" $pin [$best getName] $best_distance]
+  puts [format "eco: %s of the idle flop from %s, which spans %.1f um more with it and runs beside %d clock wires" \
+    $pin [$best getName] $best_distance $best_beside]
   return $best
+}
+
+# clk_core wires within 300 um of the idle flop
+lassign [location $idle_flop] flop_x flop_y
+set region [list [expr {round(($flop_x - 300) * $dbu)}] [expr {round(($flop_y - 300) * $dbu)}] \
+  [expr {round(($flop_x + 300) * $dbu)}] [expr {round(($flop_y + 300) * $dbu)}]]
+set clock_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  if {![overlaps $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} continue
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} continue
+    set box [$shape getBox]
+    if {[overlaps $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      lappend clock_shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
 }
 
 set idle_clock [pin_net $idle_flop CLK]
@@ -575,6 +656,13 @@ set file [open $eco_dir/changed_nets.txt w]
 puts $file "# Nets whose pins the change moved, routed again"
 foreach name [lsort [dict keys $changed_nets]] {
   puts $file $name
+}
+close $file
+
+set file [open $eco_dir/changed_pins.txt w]
+puts $file "# Pins whose connection the change made or broke: instance, pin"
+foreach pin [lsort -unique $changed_pins] {
+  puts $file $pin
 }
 close $file
 

@@ -95,12 +95,31 @@ if {[llength $faults]} {
 #==============================================================================
 # List
 #==============================================================================
+# The spares that a metal-only change used, from the list that its script
+# wrote, are marked in the last column
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set used_file [open $::env(SPARE_USED)]
+  foreach line [split [read $used_file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} {
+      puts "FAIL spares: used spare $name is not in $layout"
+      exit 1
+    }
+    lappend used $name
+  }
+  close $used_file
+}
+
 # Places are the lower left corners of the cells, in um
 set out [open $list w]
 puts $out "# $stamp"
-puts $out "name,cell,x_um,y_um,cluster"
+puts $out "name,cell,x_um,y_um,cluster,used"
 foreach row [lsort -index 0 $rows] {
-  puts $out [join $row ,]
+  puts $out [join [concat $row [expr {[lindex $row 0] in $used ? "yes" : "no"}]] ,]
 }
 close $out
+puts "spares: [llength $used] marked as used"
 puts "spares: list in $list"
