@@ -239,11 +239,14 @@ $(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.odb scripts/gds_merge.py)
 layout_picture: doc/figures/layout.png
 
 # Drawn at full size, then cut down to a small palette for the documents.
-# The viewer draws a marker on each spare cluster.
-doc/figures/layout.png: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
+# The viewer draws a marker on each spare cluster. The picture is of the
+# current release's layout, the ECO of release 1.4.
+PICTURE_LAYOUT ?= $(BUILD)/eco/layout
+
+doc/figures/layout.png: $(PICTURE_LAYOUT)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$(FLOW_DIR)/layout_full.png $(VIEW_RUN) scripts/layout_picture.tcl
-	convert $(FLOW_DIR)/layout_full.png -resize 640x -colors 48 $@
+	PICTURE_DEF=$(PICTURE_LAYOUT)/final.def PICTURE_OUT=$(PICTURE_LAYOUT)/layout_full.png $(VIEW_RUN) scripts/layout_picture.tcl
+	convert $(PICTURE_LAYOUT)/layout_full.png -resize 640x -colors 48 $@
 
 #==============================================================================
 # Hand-off views

@@ -1387,22 +1387,28 @@ beside every target of release 1.3 (section 9.3), which stays in force.
      - the idle flop on a chain, which grows by one bit, and both new scan
        connections at least +0.030 ns of hold at fast in shift and capture
 
-The change needs one flop and eleven gates. The gates come from the two
-spare clusters nearest to the sequencer, alternately, because the nets
-from the sequencer's small drivers to a cluster further away break the
-slew limit, and a spare is used only where no Metal2 wire of another net
-crosses a pin that it needs, since the router then has no via onto that
-pin. The idle flop is the spare flop of the nearest cluster whose pins are
-clear in the same sense. It joins a scan chain between two flops that are
-adjacent on the chain and on its own clock leaf, so that neither new scan
-connection gains skew, and it takes the reset and scan enable of the
-nearest leaf nets of the sequencer's reset tree and of the scan enable
-tree. Its chain grows by one bit, and the Integration Notes give the new
-chain length.
+The change needs one flop and twelve gates. The idle start decode, with a
+copy of the NOR that gives the next element[0], sits in the spare cluster
+nearest to the sequencer, and the gates on the register inputs in the
+next, because the nets from the sequencer's small drivers to a cluster
+further away break the slew limit. A spare is used only where no Metal2
+wire of another net crosses a pin that it needs, since the router then
+has no via onto that pin. The idle flop is the spare flop of the nearest
+cluster whose pins are clear in the same sense. It joins a scan chain
+between two flops that are adjacent on the chain and on its own clock
+leaf, so that neither new scan connection gains skew. It takes its reset
+and scan enable from the leaf nets of the sequencer's reset tree and of
+the scan enable tree that its pin lengthens least and that run beside no
+clock wire, because a leaf routed again takes its coupling to a clock
+wire with it. Its chain grows by one bit, and the Integration Notes give
+the new chain length.
 
 The nets whose pins changed lose their wires and are routed again in a
 session in which every other net is held as fixed special wiring, so that
-the router cannot move a neighbour, a clock net among them. Only the wires
+the router cannot move a neighbour, a clock net among them. In that
+session every clock wire on Metal2 to Metal5 is kept two tracks clear, and
+the clock wires of up to 150 um may not be crossed on the layers beside
+them, so that no new wire adds its coupling to a clock net. Only the wires
 of the changed nets are taken into the layout. The used spares are listed
 with the layout, and the scan check, the capture procedure and the spare
 cell list take the used flop as a chain flop from that list.

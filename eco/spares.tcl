@@ -408,7 +408,11 @@ proc move_d_pin {flop net} {
 # decode is built in the nearest cluster, with its own copy of the NOR that
 # gives next element[0], so that the sequencer's net of seven loads gains
 # none far away.
-lassign $clusters decode_cluster change_cluster
+# The decode goes to the second nearest cluster, west of the sequencer,
+# whose nets cross no clock spine: routed to the nearest, east of it, the
+# nets from the sequencer's small NOR and XOR detour round the clock
+# wires kept clear below and broke the slew limit.
+lassign $clusters change_cluster decode_cluster
 
 set gate [spare $decode_cluster nor2 {A B Y}]
 wire_input $gate A $launch_net
@@ -613,6 +617,14 @@ wire_input $gate A2 $idle_net
 wire_input $gate B1 $element0_copy
 move_d_pin $element0_flop [wire_output $gate X eco_element0_next]
 
+# data[0] = idle_start | next, in the decode cluster, since the small
+# NAND of the next data bit cannot drive as far as the other cluster
+set gate [spare $decode_cluster a21o {A1 A2 B1 X}]
+wire_input $gate A1 $idle_start
+wire_input $gate A2 $idle_start
+wire_input $gate B1 $data_next
+move_d_pin $data_flop [wire_output $gate X eco_data0_next]
+
 # write = idle_start | next & ~(launch & idle): element 1 reads first
 set gate [spare $change_cluster nand2 {A B Y}]
 wire_input $gate A $launch_net
@@ -631,13 +643,6 @@ wire_input $gate A0 $valid_next
 wire_input $gate S $idle_start
 touch [pin_net $gate A1]
 move_d_pin $valid_flop [wire_output $gate X eco_valid_next]
-
-# data[0] = idle_start | next
-set gate [spare $change_cluster a21o {A1 A2 B1 X}]
-wire_input $gate A1 $idle_start
-wire_input $gate A2 $idle_start
-wire_input $gate B1 $data_next
-move_d_pin $data_flop [wire_output $gate X eco_data0_next]
 
 #==============================================================================
 # Wires of the changed nets
