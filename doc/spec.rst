@@ -1387,11 +1387,13 @@ beside every target of release 1.3 (section 9.3), which stays in force.
      - the idle flop on a chain, which grows by one bit, and both new scan
        connections at least +0.030 ns of hold at fast in shift and capture
 
-The change needs one flop and twelve gates. The idle start decode, with a
-copy of the NOR that gives the next element[0], sits in the spare cluster
-nearest to the sequencer, and the gates on the register inputs in the
-next, because the nets from the sequencer's small drivers to a cluster
-further away break the slew limit. A spare is used only where no Metal2
+The change needs one flop and twelve gates, all from the two spare
+clusters nearest to the sequencer, because the nets from the sequencer's
+small drivers to a cluster further away break the slew limit. The idle
+start decode, with a copy of the NOR that gives the next element[0], and
+the gates on the element[0] and data[0] inputs sit in the cluster west of
+the sequencer, whose routes from it cross no clock spine, and the rest in
+the other. A spare is used only where no Metal2
 wire of another net crosses a pin that it needs, since the router then
 has no via onto that pin. The idle flop is the spare flop of the nearest
 cluster whose pins are clear in the same sense. It joins a scan chain
