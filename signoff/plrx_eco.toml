@@ -17,12 +17,13 @@ gds   = "build/eco/layout/final.gds"
 # Metal-only change
 # Spare cells are connected and the nets whose pins moved are routed again.
 # Cells, their places, fill, the clock tree, the pins and the outline stay
-# those of the release 1.3 database, and only the signal layers and their
-# vias may change.
+# those of the release 1.3 database. The layers named here, TopVia1 and the
+# grid's TopMetal1, stay as they were too, so that only Metal1 to Metal5 and
+# the vias between them may change.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 
 [[goal]]
 figure = "cells_added"
