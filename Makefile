@@ -614,9 +614,14 @@ XCHECK_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach model,$(MEMORY_MODELS),$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
 
+# XCHECK_RTL names the sources under check: the release 1.3 RTL, or the
+# patched copy of an ECO. It is a variable of its own, since overriding
+# RTL_FILES would rebuild the release 1.3 database from other sources.
+XCHECK_RTL ?= $(RTL_FILES)
+
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(RTL_FILES) $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call sim_run,$(XCHECK_DIR)/files.f,plrx_xcheck_tb) > $(XCHECK_DIR)/sim.log 2>&1 \
 	  || (tail -8 $(XCHECK_DIR)/sim.log; false)
 	@grep "^xcheck:" $(XCHECK_DIR)/sim.log
@@ -822,10 +827,97 @@ eco_mbist_unit: $(ECO_DESIGN)
 # the patch changes (make eco_cones)
 include tools/eco.mk
 
-# The project's checks on an ECO export, with the used spare flop on its chain
+# The project's checks on an ECO export, with the used spare flop on its
+# chain, the hold of its two scan connections, and its clk_core arrivals and
+# lanes against release 1.3
 eco_checks: $(ECO_DESIGN)
-	$(MAKE) checks RTL_FILES="$(ECO_RTL)" SCAN_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
+	$(MAKE) checks scan_hold eco_compare XCHECK_RTL="$(ECO_RTL)" SCAN_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
 	  LAYOUT_DB=$(ECO_LAYOUT)/final.odb LAYOUT_DEF=$(LAYOUT_DEF) SPEF_DIR=$(SPEF_DIR)
+
+# Hold of the scan connections into and out of the used spare flops, at the
+# fast corner in shift and capture, on a layout and its extraction:
+#   make scan_hold LAYOUT_DEF=SIGNOFF/layout/final.def SPEF_DIR=SIGNOFF/parasitics
+SCAN_HOLD_SPARES ?= $(ECO_LAYOUT)/used_spares.txt
+
+.PHONY: scan_hold scan_hold_bad
+
+scan_hold: $(MEMORY_VIEWS)
+	@mkdir -p $(REPORT_DIR)
+	@status=0; for mode in shift capture; do \
+	  REPORT_CORNER=fast_1p32V_m40C REPORT_SDC=constraints/plrx_$$mode.sdc REPORT_DIR=$(REPORT_DIR) \
+	  SCAN_USED_SPARES=$(SCAN_HOLD_SPARES) FLOW_VIEWS=$(VIEW_DIR) $(LAYOUT_ENV) \
+	    $(CHECK_RUN) scripts/scan_hold.tcl > $(REPORT_DIR)/scan_hold_$$mode.log 2>&1 || status=1; \
+	  grep -hE "^(PASS|FAIL|Error)|^scan_hold:" $(REPORT_DIR)/scan_hold_$$mode.log; \
+	done; test $$status -eq 0
+
+# clk_core arrivals and AFE lanes of an ECO layout against release 1.3. The
+# release 1.3 layout is measured on its own extraction, the one that the ECO
+# script starts from, and the ECO layout on SPEF_DIR; every clk_core sink
+# must stay within 2 ps at both corners. The lanes are those of the lane
+# report that lane_report last wrote, which must be of the same layout,
+# against handoff/release1.3/lane_report.rst.
+ECO_COMPARE_DIR := $(CHECK_DIR)/eco_compare
+ECO_MOVE_LIMIT  := 2
+
+.PHONY: eco_compare eco_compare_bad eco_checks_bad
+
+eco_checks_bad: scan_hold_bad eco_compare_bad
+
+eco_compare: $(ECO_START_SPEFS) $(MEMORY_VIEWS)
+	@test -n "$(SPEF_DIR)" || (echo "eco_compare: SPEF_DIR must name the extraction of LAYOUT_DEF"; false)
+	@mkdir -p $(ECO_COMPARE_DIR)/start_parasitics
+	ln -sf $(abspath $(ECO_LAYOUT)/start_slow.spef) $(ECO_COMPARE_DIR)/start_parasitics/slow_1p08V_125C.spef
+	ln -sf $(abspath $(ECO_LAYOUT)/start_fast.spef) $(ECO_COMPARE_DIR)/start_parasitics/fast_1p32V_m40C.spef
+	@status=0; for corner in $(REPORT_CORNERS); do \
+	  for side in start eco; do \
+	    if [ $$side = start ]; then layout=$(FLOW_DIR)/final.def; spef=$(ECO_COMPARE_DIR)/start_parasitics; \
+	    else layout=$(LAYOUT_DEF); spef=$(SPEF_DIR); fi; \
+	    REPORT_TAG=$${side}_$$corner REPORT_CORNER=$$corner REPORT_LAYOUT=$$layout REPORT_SPEF_DIR=$$spef \
+	    REPORT_DIR=$(ECO_COMPARE_DIR) REPORT_THREADS=$(CHECK_THREADS) FLOW_VIEWS=$(VIEW_DIR) \
+	      $(CHECK_RUN) scripts/clock_measure.tcl > $(ECO_COMPARE_DIR)/measure_$${side}_$$corner.log 2>&1 \
+	      || { status=1; tail -3 $(ECO_COMPARE_DIR)/measure_$${side}_$$corner.log; }; \
+	  done; \
+	  python3 scripts/arrival_compare.py --limit-ps $(ECO_MOVE_LIMIT) $(ECO_COMPARE_DIR)/start_$${corner}_sinks.tsv \
+	    $(ECO_COMPARE_DIR)/eco_$${corner}_sinks.tsv > $(ECO_COMPARE_DIR)/arrivals_$$corner.txt 2>&1 || status=1; \
+	  sed "s/^/$$corner: /" $(ECO_COMPARE_DIR)/arrivals_$$corner.txt; \
+	done; \
+	python3 scripts/lane_compare.py handoff/release1.3/lane_report.rst $(REPORT_DIR)/lane_report.rst \
+	  --limit-ps $(ECO_MOVE_LIMIT) > $(ECO_COMPARE_DIR)/lanes.rst 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|lane_compare)" $(ECO_COMPARE_DIR)/lanes.rst; \
+	test $$status -eq 0
+
+# Copies of the ECO measurement with one slow sink 3 ps late, and of the
+# lane report with one slow lane 5 ps late: each comparison must fail.
+eco_compare_bad:
+	@test -f $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv || (echo "eco_compare_bad: run make eco_compare first"; false)
+	@mkdir -p $(ECO_COMPARE_DIR)/bad
+	awk -F'\t' 'BEGIN {OFS = FS} NR == 2 {$$8 = sprintf("%.4f", $$8 + 0.003)} {print}' \
+	  $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv > $(ECO_COMPARE_DIR)/bad/late_sinks.tsv
+	awk 'done == 0 && /^   \* - afe_data\[0\]/ {row = NR} row && NR == row + 5 {printf "     - %+.3f\n", substr($$0, 8) + 0.005; done = 1; row = 0; next} {print}' \
+	  $(REPORT_DIR)/lane_report.rst > $(ECO_COMPARE_DIR)/bad/late_lanes.rst
+	@! cmp -s $(REPORT_DIR)/lane_report.rst $(ECO_COMPARE_DIR)/bad/late_lanes.rst || (echo "eco_compare_bad: the lane case changed nothing"; false)
+	@python3 scripts/arrival_compare.py --limit-ps $(ECO_MOVE_LIMIT) $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv \
+	  $(ECO_COMPARE_DIR)/bad/late_sinks.tsv; status=$$?; test $$status -ne 0 \
+	  && echo "eco_compare_bad: the late sink was rejected"
+	@python3 scripts/lane_compare.py $(REPORT_DIR)/lane_report.rst $(ECO_COMPARE_DIR)/bad/late_lanes.rst \
+	  --limit-ps $(ECO_MOVE_LIMIT) > $(ECO_COMPARE_DIR)/bad/lanes.rst; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(ECO_COMPARE_DIR)/bad/lanes.rst; \
+	  test $$status -ne 0 && grep -q "^FAIL lane:slow_1p08V_125C:afe_data\[0\]:rise" $(ECO_COMPARE_DIR)/bad/lanes.rst \
+	  && echo "eco_compare_bad: the late lane was rejected"
+
+# The shift constraints with a hold uncertainty of 0.5 ns on scan_clk, ten
+# times the real one, on the layout under test: every new connection fails.
+scan_hold_bad: $(MEMORY_VIEWS)
+	@mkdir -p $(CHECK_DIR)/scan_hold_bad
+	sed -f tests/cases/bad/scan_hold_uncertain.sed constraints/plrx_shift.sdc > $(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc
+	@! cmp -s constraints/plrx_shift.sdc $(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc || (echo "scan_hold_bad: the case changed nothing"; false)
+	@REPORT_CORNER=fast_1p32V_m40C REPORT_SDC=$(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc REPORT_DIR=$(CHECK_DIR)/scan_hold_bad \
+	  SCAN_USED_SPARES=$(SCAN_HOLD_SPARES) FLOW_VIEWS=$(VIEW_DIR) $(LAYOUT_ENV) \
+	  $(CHECK_RUN) scripts/scan_hold.tcl > $(CHECK_DIR)/scan_hold_bad/scan_hold.log 2>&1; status=$$?; \
+	  grep -hE "^(PASS|FAIL|Error)" $(CHECK_DIR)/scan_hold_bad/scan_hold.log; \
+	  test $$status -ne 0 && test $$(grep -c "^FAIL hold:shift" $(CHECK_DIR)/scan_hold_bad/scan_hold.log) -eq 2 \
+	  && ! grep -q "^PASS" $(CHECK_DIR)/scan_hold_bad/scan_hold.log \
+	  && echo "scan_hold_bad: both connections were rejected"
 
 #==============================================================================
 # Continuous integration

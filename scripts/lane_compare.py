@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """AFE lanes of two lane reports, lane by lane.
 
-Usage: lane_compare.py BEFORE.rst AFTER.rst
+Usage: lane_compare.py BEFORE.rst AFTER.rst [--limit-ps LIMIT]
 
 Each file is a lane report written by scripts/lane_report.tcl (such as
 handoff/lane_report.rst). For each corner and each lane and edge, the
 offsets from the clock and the setup and hold slack of both reports are
 set side by side, in ns, with the change of the offset in ps. A report
 whose corners, lanes or edges differ from the other's, or a row that does
-not parse, stops the script.
+not parse, stops the script. With --limit-ps, a lane and edge whose
+offset moved by more than LIMIT ps is named on a FAIL line and the script
+exits with 1.
 """
 import re
 import sys
@@ -55,9 +57,17 @@ def load(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    limit = None
+    if len(arguments) == 4 and arguments[2] == "--limit-ps":
+        try:
+            limit = float(arguments[3])
+        except ValueError:
+            sys.exit(__doc__)
+        arguments = arguments[:2]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    before, after = load(sys.argv[1]), load(sys.argv[2])
+    before, after = load(arguments[0]), load(arguments[1])
     if set(before) != set(after):
         sys.exit("lane_compare: the reports hold different corners, lanes or edges")
     print(".. list-table::\n   :header-rows: 1\n")
@@ -73,6 +83,15 @@ def main():
         print(f"\n{corner}: offsets {min(old):+.3f} to {max(old):+.3f} before, "
               f"{min(spread):+.3f} to {max(spread):+.3f} after.", end="")
     print()
+    if limit is None:
+        return
+    moved = [key for key in before if abs(after[key][0] - before[key][0]) * 1e3 > limit + 1e-6]
+    for key in sorted(moved):
+        print(f"FAIL lane:{key[0]}:{key[1]}:{key[2]} offset moved "
+              f"{(after[key][0] - before[key][0]) * 1e3:+.0f} ps, at most {limit:g}")
+    if moved:
+        sys.exit(1)
+    print(f"PASS lanes: {len(before)} lanes and edges within {limit:g} ps")
 
 
 if __name__ == "__main__":
