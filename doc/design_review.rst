@@ -547,3 +547,94 @@ the export and extraction of each and the tables of
 The figures of this section are those of the release 1.3 layout (release
 commit 2e79978) as run full8 and the project's own checks on its export
 gave them; run release1.3 gave the same.
+
+6. Review of the Release 1.4 Change
+===================================
+
+The plan of release 1.4 (specification, sections 10.2 and 10.5: the idle
+operation of the memory test as a metal-only change on the spare cells)
+was read once against the rest of the design and the release 1.3 layout.
+Five faults were found, two high, two medium and one low, and the plan was
+changed as the fix column says. The review did not rank each one, so the
+severity column gives this project's reading. The runs that cover them
+are the baseline on the release 1.3 layout (``runs/baseline14.rst``), the
+deciding runs e1 to e8 and the recording and release runs of the ECO
+layout (``runs/release1_4.rst``), with the project's own checks on their
+exports. The findings are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - medium
+     - A patch taken from the cones of the sequencer registers alone
+       misses a change whose effect reaches a register or output
+       elsewhere, and the equivalence check of the ECO netlist against
+       the patched RTL then fails.
+     - The equivalence checker compares the release 1.3 netlist with the
+       patched RTL first (``make eco_cones``) and lists every register and
+       output whose next state differs, wherever it lies.
+     - Its list: ``u_mbist.bist_op`` bits 16 (valid), 15 (write) and 3
+       (data[0]) differ, ``u_mbist.element[0]`` is undecided and the new
+       ``u_mbist.idle`` has no partner; no output differs. The ECO script
+       changes exactly those four D pins and adds that flop. Sign-off's
+       equiv and rtl checks of plrx_eco pass in runs full10 and
+       release1.4
+   * - W2
+     - high
+     - A spare flop put between two chain flops on another clock leaf
+       gives one new scan connection the arrival difference as lost hold,
+       and no buffer may go on a scan connection.
+     - The spare flop and its chain position are chosen together: X and Y
+       are adjacent on a chain and on the spare flop's own clock leaf,
+       and both connections are timed at fast in shift and capture before
+       routing.
+     - Extracted arrivals of run full8: X 2.6191, spare 2.6198, Y 2.6198
+       ns (slow), all on one leaf (``runs/baseline14.rst``, section 3).
+       Before routing: +0.254 and +0.180 ns at fast in shift and capture.
+       After routing, on run full10's export and extraction: +0.285 and
+       +0.270 ns in both modes (``make scan_hold``). Sign-off hold in
+       every mode passes in runs full10 and release1.4
+   * - W3
+     - medium
+     - A decode of "element 0 ends" fires in the solid run and in the
+       port B pass too, so the test grows by more than one cycle.
+     - The idle operation follows element 0 of the port A pass only
+       (valid, port A, element 0 and its last address).
+     - The patched bench: MBIST_CYCLES 24,581 with an fft_ram and 12,293
+       without, and the unit bench's reference sequence with one idle
+       operation at cycle 514 (runs full10 and release1.4, bench; make
+       eco_mbist_unit)
+   * - W4
+     - high
+     - The idle flop's reset and scan enable join a reset leaf and a
+       scan_en leaf, whose pins change. Held, the new pins stay open;
+       routed again without care, the nets move beside the clock leaves.
+     - The two leaf nets are routed again with the other changed nets,
+       chosen as those that the new pin lengthens least and that run
+       beside no clock wire, and every other net is held. Clock wires are
+       kept two tracks clear in the routing session.
+     - LVS of plrx_eco and the recovery and removal checks in runs full10
+       and release1.4; the 36 rerouted nets in ``runs/release1_4.rst``;
+       every clk_core sink within -1.2 to +1.3 ps (slow) and -0.4 to +0.5
+       ps (fast) of release 1.3 on run full10's export (``make
+       eco_compare``)
+   * - W5
+     - low
+     - The used spare flop is still named as a spare, so the scan check
+       counts it apart, the pattern generator's list masks it and its
+       chain's shift count is wrong.
+     - The ECO script writes ``used_spares.txt``; the scan check, the spare
+       cell list and the integration notes read it and count the used
+       flop as a chain flop.
+     - The scan shift simulation of the ECO layout on run full10's
+       export: chain 4 holds 1,462 flops, 11,691 in all, every chain
+       shifted, 47 spare flops left off the chains;
+       ``handoff/spare_cells.csv`` marks the 13 used spares; the
+       integration notes' chain table and spare cell list

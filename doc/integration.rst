@@ -175,9 +175,10 @@ functional clocks are asynchronous to one another, and every crossing is
 built as an asynchronous converter, so no clock tree of the chip needs to
 be balanced against the block's. The chip times its own stream, bus and
 lane paths with the timing views, which include the insertion delays. The
-insertion delays measured by the project's clock report on the release 1.3
-layout (run full8) are given in this table, from the clock pin to every
-register and memory clock pin.
+insertion delays measured by the project's clock report on the release 1.4
+layout (run full10) are given in this table, from the clock pin to every
+register and memory clock pin. They are those of release 1.3 (run full8)
+to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +202,11 @@ register and memory clock pin.
 
 In test mode scan_clk reaches every register through the clock
 multiplexers. The mean late arrival of scan_clk at each tree's registers on
-the release 1.3 layout, from the capture report of run full8, is given in
-this table with each tree's offset from the clk_core mean. The port budgets
-of capture mode count from a register clock pin near the mean of all
-registers taken midway between early and late arrival, the last row.
+the release 1.4 layout, from the capture report of run full10 (the same as
+release 1.3's), is given in this table with each tree's offset from the
+clk_core mean. The port budgets of capture mode count from a register
+clock pin near the mean of all registers taken midway between early and
+late arrival, the last row.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +255,10 @@ netlist. The spare flops of section 4.5 are not on the chains, except the
 one that the release 1.4 change uses as the memory test's idle flop, which
 is a chain flop like any other.
 
-The chains are listed in this table, as the tracing of the release 1.3
-layout gave them after run full8, the same as on the release 1.1 and 1.2
-layouts. A shift count is the number of
+The chains are listed in this table, as the tracing of the release 1.4
+layout gave them on the export of run full10. Chain 4 holds the memory
+test's idle flop, one flop more than on the release 1.1 to 1.3 layouts,
+and the other chains are as they were. A shift count is the number of
 scan_clk pulses that carry a bit from scan_in to scan_out. Chain 0 shifts in
 two pulses fewer than its length, because its four falling-edge lane
 capture flops stand in two pairs and a bit crosses each pair in one period.
@@ -278,14 +281,20 @@ capture flops stand in two pairs and a bit crosses each pair in one period.
      - 0
      - 1
      - 1,462
-   * - 2 to 7
+   * - 2, 3, 5, 6, 7
      - 1,461 each
      - 0
      - 0
      - 1,461 each
+   * - 4
+     - 1,462
+     - 0
+     - 0
+     - 1,462
 
-The 11,690 chained flops are loaded and unloaded in 1,462 pulses, the count
-of chain 1, with the shorter chains padded at the start of their data.
+The 11,691 chained flops are loaded and unloaded in 1,462 pulses, the count
+of chains 1 and 4, with the shorter chains padded at the start of their
+data. The pulse count of the release 1.3 layout is unchanged.
 
 4.2 Capture procedure
 ---------------------
@@ -440,7 +449,36 @@ a metal-only change has used.
 
 Release 1.4 used the spare cells listed in this table for the memory
 test's idle operation (specification, section 10.5). The ECO script
-writes the list, and the scan check and the spare cell list read it.
+writes the list (``build/eco/layout/used_spares.txt``), and the scan check
+and the spare cell list read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare cell
+     - Cell
+     - Use
+   * - ``spare_16_flop_0``
+     - sg13g2_sdfrbpq_1
+     - The idle flop ``u_mbist.idle``, on chain 4 between
+       ``u_equalizer.loop_kp[3]`` and ``u_equalizer.position[5]``
+   * - ``spare_16_nor2_0``, ``_1``, ``_2``, ``spare_16_nand2_0``, ``_1``,
+       ``spare_16_o21ai_1``, ``spare_16_inv_0``
+     - NOR, NAND, OAI, inverter
+     - Idle start decode, with a copy of the NOR of next element[0]
+   * - ``spare_16_a21o_0``, ``spare_16_a21o_1``
+     - sg13g2_a21o_1
+     - Next element[0] and next data[0]
+   * - ``spare_17_nand2_0``, ``spare_17_a21o_0``
+     - sg13g2_nand2_1, sg13g2_a21o_1
+     - Next write
+   * - ``spare_16_mux2_0``
+     - sg13g2_mux2_1
+     - Next valid
+
+The other 46 clusters, and the other cells of clusters 16 and 17, are as
+release 1.1 placed them.
 
 5. Limits that the Chip Must Keep
 =================================
@@ -513,3 +551,7 @@ in the run records (``runs/drc_extra.rst``).
      - Release 1.3 layout (runs full8 and release1.3)
      - Clean: the main deck and all six parts of the extra rules with no
        marker, in 70 minutes
+   * - drc_extra14
+     - Release 1.4 ECO layout (runs full10 and release1.4)
+     - Clean: the main deck and all six parts of the extra rules with no
+       marker, in 49 minutes

@@ -187,7 +187,64 @@ started at 15:31, four at a time, and each started when another ended.
      - 16:10, 16:14, 16:19
      - 0
 
-5. Not Checked
+5. Run drc_extra14, release 1.4 ECO layout
+==========================================
+
+The run read a copy of the GDS and DEF of the release 1.4 ECO layout, the
+one that runs full10 and release1.4 signed off (GDS md5
+8e8204e9828596ce5789bfc5289b0a50, DEF md5
+181c8f272319a74133685fe5ccca375f, copied aside when ``make eco_gds`` had
+written them), from a copy of the ECO configuration
+(``signoff/plrx_eco.toml``) with the same two changes::
+
+   signoff run build/plrx_eco_extra14.toml --only drc --out build/signoff/drc_extra14 -j 4
+
+It ended after 49 minutes, beside run full10, with no marker in any of the
+six parts or in the main deck. Its lines are these.
+
+::
+
+   PASS  drc          3 of 3 items passed, 2959 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The end of each part is given in this table from the time of its marker
+database; the parts started at 22:33, four at a time, and each started
+when another ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Markers
+   * - extra1
+     - 22:41
+     - 0
+   * - extra2
+     - 22:48
+     - 0
+   * - extra3
+     - 22:55
+     - 0
+   * - extra4
+     - 22:56
+     - 0
+   * - extra5
+     - 22:57
+     - 0
+   * - extra0
+     - 23:17
+     - 0
+   * - Main deck (wells, front end, back end)
+     - 23:01, 23:03, 23:08
+     - 0
+
+A first start of this run stopped at once, because the ECO configuration's
+design file was being written by run full10's make at that moment; it was
+started again two minutes later.
+
+6. Not Checked
 ==============
 
 The memories are the kit's black boxes in every run, and density was not

@@ -34,3 +34,7 @@ t1,full RTL 70081 cells with memory test and spares,signoff --only (slack electr
 s13,full RTL 70081 cells with memory test and spares,signoff --only (slack electrical clocks),0.448,0.000,0.093,0,,1513126,release1_3.rst
 signoff_full8,full RTL 70081 cells with memory test and spares,signoff,0.448,0.000,0.093,0,0,1513126,release1_3.rst
 signoff_release1.3,full RTL 70081 cells with memory test and spares,signoff --release,0.448,0.000,0.093,0,0,1513126,release1_3.rst
+e2,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slack electrical clocks),-0.126,,,,,1513126,release1_4.rst
+e3,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slack electrical clocks),0.448,0.000,0.093,,,1513126,release1_4.rst
+e8,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slack electrical),0.448,0.000,0.093,,,1513126,release1_4.rst
+signoff_full10,release 1.4 ECO netlist on the release 1.3 layout,signoff,0.448,0.000,0.093,0,0,1513126,release1_4.rst
