@@ -38,3 +38,5 @@ e2,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slac
 e3,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slack electrical clocks),0.448,0.000,0.093,,,1513126,release1_4.rst
 e8,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slack electrical),0.448,0.000,0.093,,,1513126,release1_4.rst
 signoff_full10,release 1.4 ECO netlist on the release 1.3 layout,signoff,0.448,0.000,0.093,0,0,1513126,release1_4.rst
+signoff_release1.4,release 1.4 ECO netlist on the release 1.3 layout,signoff --release,0.448,0.000,0.093,0,0,1513126,release1_4.rst
+signoff_plrx14,full RTL 70081 cells with memory test and spares (release 1.3 database),signoff,0.448,0.000,0.093,0,0,1513126,release1_4.rst
