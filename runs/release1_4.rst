@@ -592,3 +592,18 @@ simulation of 11,690 flops in 8 chains with the 48 spare flops off them.
   and routing checks are sign-off's.
 - Five mutants of the patched RTL's draw survive the bench (section 4);
   none lies in the memory test.
+- ``make eco_compare`` compares the lane report that ``lane_report`` last
+  wrote and does not check that it is of LAYOUT_DEF; ``make eco_checks``
+  runs the two in that order on one export.
+- ``make scan_hold_bad`` is a bad constraint (a hold uncertainty of 0.5 ns),
+  not a bad layout: no layout with a short scan connection was built.
+- A stage reruns when the content of one of its inputs changes, but not
+  when the list of its inputs changes back: after the override of section
+  3.2 the release 1.3 netlist had to be removed by hand before ``make gds``
+  rebuilt it from the release 1.3 sources.
+- Runs e1 to e8, x7, x8 and full9 ran in an earlier build folder that is
+  no longer on the machine; their figures are those that the runs printed
+  then. The final layout was rebuilt from a clean build folder with the
+  scripts of run e8; the hand-off views committed from run e8's layout
+  equal those rebuilt from it (sign-off's rebuilt check, 13 of 13), but
+  the two DEFs were not compared byte for byte.
