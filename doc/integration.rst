@@ -171,10 +171,12 @@ to it; the block's own figure is given in the README's results.
 
 The four clocks enter on ports of the same name, and each functional clock
 passes a multiplexer that selects scan_clk while test_mode is 1. The
-functional clocks are asynchronous to one another, and every crossing is
-built as an asynchronous converter, so no clock tree of the chip needs to
-be balanced against the block's. The chip times its own stream, bus and
-lane paths with the timing views, which include the insertion delays. The
+functional clocks are asynchronous to one another, and every crossing
+between them is built as an asynchronous converter. The stream and AHB
+ports are synchronous to the chip's clk_core and hclk, so the chip
+balances its clk_core and hclk trees against the block's insertion delays
+or pads hold on those inputs. The chip times its own stream, bus and lane
+paths with the timing views, which include the insertion delays. The
 insertion delays measured by the project's clock report on the release 1.4
 layout (run full10) are given in this table, from the clock pin to every
 register and memory clock pin. They are those of release 1.3 (run full8)
@@ -199,6 +201,42 @@ to the last digit.
      - 113 registers
      - 2.302 to 2.321 (skew 0.019)
      - 0.977 to 0.986 (skew 0.010)
+
+The func views made from the layout of run release1.4 require the hold
+at the pins given in this table, counted after the clock pin edge, with
+ideal edges at both pins. Slower edges add up to 0.32 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m40C (ns)
+   * - dec_ready
+     - clk_core
+     - 1.68
+     - 0.78
+   * - hwdata
+     - hclk
+     - 1.38
+     - 0.60
+   * - haddr
+     - hclk
+     - 1.01
+     - 0.52
+   * - hsel, htrans, hwrite
+     - hclk
+     - 0.99
+     - 0.49
+   * - hready, hsize
+     - hclk
+     - 0.89
+     - 0.45
+   * - hresetn
+     - hclk
+     - 0.59
+     - 0.32
 
 In test mode scan_clk reaches every register through the clock
 multiplexers. The mean late arrival of scan_clk at each tree's registers on

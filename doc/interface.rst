@@ -276,11 +276,14 @@ section 2.
    * - rst_core_n
      - dec_valid is 0 and dec_ready is ignored. Every AHB transfer (any
        address) gets the ERROR response and has no effect. A host request
-       that the core side had already taken when rst_core_n was asserted
-       ends with ERROR. AFE words are discarded. irq falls within three hclk
-       cycles of the clearing of the interrupt status. Every register
-       returns to its reset value. Channel RAM contents are kept, except a
-       word that was being written when rst_core_n was asserted.
+       that the core side had completed before rst_core_n was asserted can
+       still end with OKAY up to two clk_core and three hclk cycles after
+       the assertion, its write done or its value read before the reset.
+       Every transfer that ends later gets ERROR. AFE words are discarded.
+       irq falls within three hclk cycles of the clearing of the interrupt
+       status. Every register returns to its reset value. Channel RAM
+       contents are kept, except a word that was being written when
+       rst_core_n was asserted.
    * - afe_rst_n
      - AFE words are discarded in both domains. After release, delivery of
        samples restarts at the first whole word framed by afe_frame after
@@ -292,8 +295,9 @@ section 2.
        it had not taken is not done. The first NONSEQ transfer in the cycle
        after release is accepted. Its data phase has wait states until the
        core side has completed a request left from before the reset, and a
-       response to that request never passes for it. At power-up rst_core_n
-       is asserted together with hresetn.
+       response to that request never passes for it. After release irq
+       follows INT_STATUS and INT_ENABLE within three hclk cycles. At
+       power-up rst_core_n is asserted together with hresetn.
 
 The core reset is released through a two-stage synchronizer, so the core
 logic leaves reset at the second clk_core edge after rst_core_n rises.
@@ -401,9 +405,10 @@ Each phase holds two blocks at most (its two deinterleaver bank halves). If
 dec_ready is held low so long that a phase has no free half when the first
 soft value of its next block arrives, that whole block is dropped. Its
 phase's lost-block counter (LOST_COUNT) is incremented and lost_block is set
-in INT_STATUS. The equalizer keeps tracking and the frame goes on. At 8PSK
-on every tone a phase completes a block about every 5.3 symbols (1.24 ms),
-so a stall longer than about 1.0 ms can lose a block.
+in INT_STATUS. The equalizer keeps tracking and the frame goes on. A dropped
+block counts toward frame_blocks. At 8PSK on every tone a phase completes a
+block about every 5.3 symbols (1.24 ms), so a stall longer than about 1.0 ms
+can lose a block.
 
 
 5. Host Interface
@@ -537,7 +542,8 @@ The global registers are listed in this table.
      - BLOCK_COUNT
      - RC
      - 0x00000000
-     - [15:0] codewords decoded (block_decoded), saturating
+     - [15:0] codewords that the RS decoder finished, uncorrectable ones
+       included (block_decoded), saturating
    * - 0x0034
      - CORRECTED_COUNT
      - RC
@@ -553,7 +559,8 @@ The global registers are listed in this table.
      - SWEEP_TONES
      - RC
      - 0x00000000
-     - Tones equalized in full sweeps, saturating at 2^32 - 1
+     - Tone slots of full sweeps, 768 a sweep, inactive tones included,
+       saturating at 2^32 - 1
    * - 0x0044
      - SWEEP_CYCLES
      - RC
@@ -593,7 +600,10 @@ Awaji-PLRX Specification, section 4.4, describes. loop_kp is the
 proportional shift and loop_ki the integral shift of the phase tracking
 loop. lms_step_train is the LMS step shift during the two training symbols
 and lms_step_data during data symbols. The equalizer uses the live values,
-so software changes them while no phase is running.
+so software changes them while no phase is running. The loop is specified
+only at the reset values (loop_kp 2, loop_ki 6, lms_step_train 3 and
+lms_step_data 6), at which it follows the clock offsets that section 9
+allows. Other values are not supported.
 
 The fields of STATUS are given in this table. The sticky flags are the same
 flops as the INT_STATUS bits of the same names, read here without clearing.
@@ -664,7 +674,8 @@ table. Offsets 0x14 to 0x1C of each phase block are not mapped.
      - [23:16]
      - RW
      - 0x1E (30)
-     - prefix_length, in decimated samples, legal 8 to 255
+     - prefix_length, in decimated samples, 8 to 255 (least usable value
+       in section 9)
    * -
      -
      - [31:24]
@@ -683,7 +694,8 @@ table. Offsets 0x14 to 0x1C of each phase block are not mapped.
      - RO
      - 0x00000
      - The first AFE word that the phase's sample FIFO delivered after
-       SAMPLE_COUNT was last cleared
+       SAMPLE_COUNT was last cleared. It keeps its value until that word
+       arrives.
    * - 0x10
      - SAMPLE_COUNT
      - [15:0]
@@ -929,7 +941,8 @@ this table.
 A soft value is 4-bit two's complement from -7 to +7. A positive value
 means that bit 0 is the more likely, and 0 carries no information. The code
 -8 is not produced. The tone's weight scales its soft values (16 is unity)
-before saturation to +-7.
+before saturation to +-7. A block whose soft values are all 0 comes out as
+the all-zero codeword with dec_error 0.
 
 8.4 Training symbols
 --------------------
@@ -1005,6 +1018,17 @@ A frame of phase p runs as follows:
 A bench that wants a fixed relation between AFE words and symbols arms the
 phase before the phase's first word arrives after reset. Sample 0 is then
 the filter output at word 3, and symbol 0 begins with sample start_offset.
+
+The transformed window starts 8 samples before the end of the cyclic
+prefix, and the decimator filter (65 taps at 4.8 MSPS) reaches 8 decimated
+samples to each side of a sample. A frame therefore decodes from
+prefix_length 16 plus the channel's delay spread in decimated samples (one
+sample is 0.833 us). Below that the window takes in the previous symbol, and
+at prefix_length 8 an 8PSK frame fails even without delay spread. The
+filter's outer taps still carry a little of the previous symbol at 16, and
+the reference model keeps full margin for 8PSK from 20 plus the delay
+spread.
+
 Clock offset between a meter and the concentrator must keep the symbol
 inside the cyclic prefix over the frame. It appears as a phase slope across
 the tones, which the tracking loop follows.
@@ -1051,7 +1075,7 @@ after the clk_core edge that made it.
 BLOCK_COUNT, CORRECTED_COUNT and UNCORRECTABLE_COUNT count once per
 codeword when the RS decoder has finished it, no later than the cycle in
 which the block's last word is accepted on the stream. A block dropped for
-want of a free half is counted only in LOST_COUNT.
+want of a free half is counted in LOST_COUNT and in none of these three.
 
 
 11. Requests That Meet
@@ -1094,8 +1118,11 @@ visible in the data.
        other half, and the Viterbi decoder, the copy and the RS decoder take
        that half in turn.
    * - rst_core_n against an AHB transfer
-     - ERROR response. A request taken by the core before the reset may or
-       may not have been done, and the registers are reset either way.
+     - A request that the core side had completed before the assertion can
+       end with OKAY up to two clk_core and three hclk cycles after it, its
+       write done or its value read before the reset. Every transfer that
+       ends later gets ERROR. A request that ends with ERROR may or may not
+       have been done, and the registers are reset either way.
    * - rst_core_n against a stream transfer
      - dec_valid falls with the reset. The block in progress is lost and
        not counted.

@@ -128,8 +128,7 @@ alone does.
        synchronously in afe_clk by a synchronized copy of the core reset.
        The AHB slave learns through a synchronized core-ready flag that the
        core is in reset, then answers every transfer with ERROR and starts
-       no request. A request that the core had already taken also ends with
-       ERROR. dec_valid is 0. A memory test stops and its status is
+       no request. dec_valid is 0. A memory test stops and its status is
        cleared. Macro contents are not cleared.
    * - afe_rst_n
      - Clears lane capture, the deserializers and the write sides of the
@@ -281,7 +280,8 @@ figures, and the testbench measures the ones that the ports show.
    * - Sample FIFOs
      - plrx_sample_fifo
      - Depth 8, 20-bit words
-     - 3 clk_core cycles through the Gray pointer synchronizer
+     - 4 or 5 clk_core cycles through the Gray pointer synchronizer and
+       two retiming registers
    * - Decimator
      - plrx_decimator
      - One output per phase per 100 cycles, 33 cycles of work each
@@ -312,7 +312,8 @@ figures, and the testbench measures the ones that the ports show.
      - About 1,000 cycles to the first output byte
    * - Stream output
      - plrx_stream_out
-     - One word per cycle while dec_ready is 1
+     - At most one word per cycle. A block leaves over about 620 to 670
+       cycles, as the RS decoder gives its bytes.
      - 2 cycles
    * - AHB-Lite slave
      - plrx_ahb_slave

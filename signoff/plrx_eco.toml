@@ -168,7 +168,7 @@ reason = "held by the core side with the acknowledge and taken by the bus side a
 scheme = "qualified"
 from = ["u_sample_fifo*.memory"]
 to = ["u_decimator.g_history[*].front", "u_registers.sample_first"]
-reason = "FIFO words written a cycle before the write pointer moves and read only below the synchronised write pointer"
+reason = "each FIFO word is written on the afe_clk edge that moves the write pointer, and read only below that pointer after its four clk_core stages (the two-stage synchroniser and two retiming registers), with the data path bounded at 8.333 ns"
 
 # Scan inserted by the layout flow
 [[inserted]]
