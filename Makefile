@@ -11,7 +11,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 STAMP_DIR := $(BUILD)/stamps
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/plrx_func.sdc
 NETLIST   := $(SYNTH_DIR)/$(TOP)_synth.v
 VIEW_DIR  := $(BUILD)/views
@@ -34,6 +34,32 @@ $(STAMP_DIR)/%.md5: % FORCE
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
+
+#==============================================================================
+# Sources
+#==============================================================================
+# rtl/, tb/ and tests/ hold the release 1.3 sources as they are. Every change
+# since is a patch in eco/, applied in the order below to a copy of rtl/ and
+# tb/ under the build folder, from which the block is built and simulated.
+SOURCE_DIR     := $(BUILD)/src
+SOURCE_PATCHES ?= eco/rtl.patch eco/bench.patch eco/rtl_frame_end.patch eco/rtl_mbist_start.patch \
+                  eco/rtl_gain_range.patch eco/rtl_bus_reset.patch eco/bench_receiver.patch eco/bench_units.patch
+SOURCE_DESIGN  := $(SOURCE_DIR)/design.json
+BENCH_FILES    := $(wildcard tb/*.sv tb/unit/*.sv)
+RTL_FILES      := $(addprefix $(SOURCE_DIR)/,$(BASE_RTL))
+
+.PHONY: sources
+
+sources: $(SOURCE_DESIGN)
+
+$(SOURCE_DESIGN): $(call stamps,$(BASE_RTL) $(BENCH_FILES) design.json $(SOURCE_PATCHES) scripts/eco_design.py)
+	rm -rf $(SOURCE_DIR)
+	@mkdir -p $(SOURCE_DIR)
+	cp -r rtl tb $(SOURCE_DIR)/
+	for patch in $(SOURCE_PATCHES); do patch -p1 -s -d $(SOURCE_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(SOURCE_DIR) > $@
+
+$(RTL_FILES): $(SOURCE_DESIGN) ;
 
 #==============================================================================
 # Synthesis
@@ -239,9 +265,8 @@ $(FLOW_DIR)/final.gds: $(call stamps,$(FLOW_DIR)/final.odb scripts/gds_merge.py)
 layout_picture: doc/figures/layout.png
 
 # Drawn at full size, then cut down to a small palette for the documents.
-# The viewer draws a marker on each spare cluster. The picture is of the
-# current release's layout, the ECO of release 1.4.
-PICTURE_LAYOUT ?= $(BUILD)/eco/layout
+# The viewer draws a marker on each spare cluster.
+PICTURE_LAYOUT ?= $(FLOW_DIR)
 
 doc/figures/layout.png: $(PICTURE_LAYOUT)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
@@ -258,7 +283,7 @@ doc/figures/layout.png: $(PICTURE_LAYOUT)/final.odb scripts/layout_picture.tcl
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift capture
-HANDOFF_RUN     ?= release1.3
+HANDOFF_RUN     ?= release1.5
 VIEWS_LAYOUT    ?= $(FLOW_DIR)
 HANDOFF_LIBS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner)_$(mode).lib))
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
@@ -321,36 +346,25 @@ $(HANDOFF_DIR)/$(TOP).gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The views that the chip reads as text are committed in handoff/, as built
-# from the current release's layout, the ECO of release 1.4. Those of the
-# release 1.3 layout stay in handoff/release1.3/.
-handoff: eco_views
+# The views that the chip reads as text are committed in handoff/. Those of
+# the release 1.3 layout stay in handoff/release1.3/.
+handoff: views
 	@mkdir -p handoff
-	cp $(addprefix $(ECO_DIR)/handoff/,$(HANDOFF_TEXT)) handoff/
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT)) handoff/
 
 #==============================================================================
 # Sign-off
 #==============================================================================
-SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)_eco
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-
-.PHONY: signoff_plrx
 
 # The project's own checks follow on sign-off's export and extraction, and
 # run even when sign-off fails. The views are built first, since sign-off
-# holds the committed ones to them. make signoff judges the current release,
-# the ECO on the release 1.3 layout, and make signoff_plrx the release 1.3
-# layout itself.
-signoff: gds views eco_source eco_synth eco_gds eco_views
+# holds the committed ones to them.
+signoff: gds views
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/$(TOP)_eco.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco_checks LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	exit $$status
-
-signoff_plrx: gds views
-	@status=0; out=$(BUILD)/signoff/$(TOP); \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $$out -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks LAYOUT_DEF=$$out/layout/final.def SPEF_DIR=$$out/parasitics || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks LAYOUT_DEF=$(SIGNOFF_OUT)/layout/final.def SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 #==============================================================================
@@ -614,12 +628,9 @@ XCHECK_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach model,$(MEMORY_MODELS),$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
 
-# XCHECK_RTL names the sources under check: the release 1.3 RTL, or the
-# patched copy of an ECO. It is a variable of its own, since overriding
-# RTL_FILES would rebuild the release 1.3 database from other sources.
 XCHECK_RTL ?= $(RTL_FILES)
 
-xcheck:
+xcheck: $(SOURCE_DESIGN)
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call sim_run,$(XCHECK_DIR)/files.f,plrx_xcheck_tb) > $(XCHECK_DIR)/sim.log 2>&1 \
@@ -630,11 +641,11 @@ xcheck:
 # never kept as RTL
 XCHECK_BAD := $(XCHECK_DIR)/reset_removed
 
-xcheck_bad:
+xcheck_bad: $(SOURCE_DESIGN)
 	@mkdir -p $(XCHECK_BAD)
-	sed -f tests/cases/bad/xcheck_reset_removed.sed rtl/plrx_stream_out.sv > $(XCHECK_BAD)/plrx_stream_out.sv
-	@! cmp -s rtl/plrx_stream_out.sv $(XCHECK_BAD)/plrx_stream_out.sv || (echo "xcheck_bad: the case changed nothing"; false)
-	@printf '%s\n' $(patsubst rtl/plrx_stream_out.sv,$(XCHECK_BAD)/plrx_stream_out.sv,$(RTL_FILES)) \
+	sed -f tests/cases/bad/xcheck_reset_removed.sed $(SOURCE_DIR)/rtl/plrx_stream_out.sv > $(XCHECK_BAD)/plrx_stream_out.sv
+	@! cmp -s $(SOURCE_DIR)/rtl/plrx_stream_out.sv $(XCHECK_BAD)/plrx_stream_out.sv || (echo "xcheck_bad: the case changed nothing"; false)
+	@printf '%s\n' $(patsubst $(SOURCE_DIR)/rtl/plrx_stream_out.sv,$(XCHECK_BAD)/plrx_stream_out.sv,$(RTL_FILES)) \
 	  $(XCHECK_MODELS) tb/plrx_xcheck_tb.sv > $(XCHECK_BAD)/files.f
 	@$(call sim_run,$(XCHECK_BAD)/files.f,plrx_xcheck_tb) > $(XCHECK_BAD)/sim.log 2>&1; status=$$?; \
 	  grep "xcheck:" $(XCHECK_BAD)/sim.log; \
@@ -644,19 +655,17 @@ xcheck_bad:
 #==============================================================================
 # Unit bench of the memory test
 #==============================================================================
-# One run of the sequencer and four collars through every planted-fault
-# case. It fails when the summary line is missing or when the failing cases
-# are not exactly the listed misses. A miss is a fault that the test does not
-# detect, and the specification says so (section 10.2): an enable stuck at 1
-# on a single-port memory of 512 words, which has no idle cycle in the test.
+# One run of the sequencer and six collars through every planted-fault case.
+# It fails when the summary line is missing or when the failing cases are
+# not exactly the listed misses, of which there are none.
 MBIST_DIR    := $(CHECK_DIR)/mbist_unit
-MBIST_FILES  := rtl/plrx_pkg.sv rtl/plrx_mbist.sv rtl/plrx_mbist_collar.sv \
-                tb/unit/plrx_mbist_memory.sv tb/unit/plrx_mbist_tb.sv
-MBIST_MISSES := enable_deinterleave_stuck_at_1
+MBIST_FILES  := $(addprefix $(SOURCE_DIR)/,rtl/plrx_pkg.sv rtl/plrx_mbist.sv rtl/plrx_mbist_collar.sv \
+                tb/unit/plrx_mbist_memory.sv tb/unit/plrx_mbist_tb.sv)
+MBIST_MISSES :=
 
 .PHONY: mbist_unit mbist_unit_bad
 
-mbist_unit:
+mbist_unit: $(SOURCE_DESIGN)
 	@mkdir -p $(MBIST_DIR)
 	@printf '%s\n' $(MBIST_FILES) > $(MBIST_DIR)/files.f
 	@$(call sim_run,$(MBIST_DIR)/files.f,plrx_mbist_tb) > $(MBIST_DIR)/sim.log 2>&1; status=$$?; \
@@ -670,7 +679,7 @@ mbist_unit:
 
 # The bench is told of a stuck cell that the model does not plant, then of
 # no fault while the model plants one. Each run must fail for that reason.
-mbist_unit_bad:
+mbist_unit_bad: $(SOURCE_DESIGN)
 	@mkdir -p $(MBIST_DIR)/bad
 	@printf '%s\n' $(MBIST_FILES) > $(MBIST_DIR)/bad/files.f
 	@status=0; \
@@ -683,6 +692,46 @@ mbist_unit_bad:
 	grep -h "^MBIST ERROR" $(MBIST_DIR)/bad/planted_not_told.log; \
 	grep -q "^MBIST ERROR case clean.*clean case failed" $(MBIST_DIR)/bad/planted_not_told.log || status=1; \
 	test $$status -eq 0 && echo "mbist_unit_bad: both runs with a wrong fault were rejected"
+
+#==============================================================================
+# Unit bench of the AHB slave and bridge
+#==============================================================================
+# hresetn falls at an edge of a launch, and the flops that the launch loads
+# are forced to split between the values that they take with hresetn high
+# and with it low, at four phases of clk_core and two reset lengths. The
+# core side's register requests are checked, and so are transfers in the
+# first hclk cycle after hresetn rises. The target fails when the summary
+# line is missing or when the failing cases are not exactly the listed
+# misses, of which there are none.
+AHB_DIR    := $(CHECK_DIR)/ahb_unit
+AHB_FILES  := $(addprefix $(SOURCE_DIR)/,rtl/plrx_sync.sv rtl/plrx_reset_sync.sv rtl/plrx_ahb_slave.sv \
+              rtl/plrx_ahb_bridge.sv tb/unit/plrx_ahb_tb.sv)
+AHB_MISSES :=
+
+.PHONY: ahb_unit ahb_unit_bad
+
+ahb_unit: $(SOURCE_DESIGN)
+	@mkdir -p $(AHB_DIR)
+	@printf '%s\n' $(AHB_FILES) > $(AHB_DIR)/files.f
+	@$(call sim_run,$(AHB_DIR)/files.f,plrx_ahb_tb) > $(AHB_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E "^AHB (FAIL|ERROR)" $(AHB_DIR)/sim.log; \
+	  grep "^ahb_unit:" $(AHB_DIR)/sim.log || tail -8 $(AHB_DIR)/sim.log; \
+	  failed=$$(sed -n 's/^AHB FAIL \([a-z0-9_]*\) .*/\1/p' $(AHB_DIR)/sim.log | sort | tr '\n' ' '); \
+	  listed=$$(printf '%s\n' $(AHB_MISSES) | grep . | sort | tr '\n' ' '); \
+	  grep -q "^ahb_unit: [0-9]* passed, $(words $(AHB_MISSES)) failed$$" $(AHB_DIR)/sim.log \
+	  && test "$$failed" = "$$listed" \
+	  && { test -n "$$listed" || test $$status -eq 0; } \
+	  && echo "ahb_unit: the failing cases are the listed misses: $${listed:-none}"
+
+# The release 1.3 slave and bridge, on which the bench must fail in exactly
+# the splits where request_level takes the launch at the edge that ends its
+# cycle
+AHB_RELEASE_MISSES := $(foreach split,edge0_level edge0_level_low_half edge0_level_after_read,\
+                        $(foreach phase,0 1 2 3,$(foreach low,40 100,$(split)_phase$(phase)_low$(low))))
+
+ahb_unit_bad: $(SOURCE_DESIGN)
+	$(MAKE) ahb_unit AHB_DIR=$(CHECK_DIR)/ahb_unit_bad AHB_MISSES="$(AHB_RELEASE_MISSES)" \
+	  AHB_FILES="rtl/plrx_sync.sv rtl/plrx_reset_sync.sv rtl/plrx_ahb_slave.sv rtl/plrx_ahb_bridge.sv $(SOURCE_DIR)/tb/unit/plrx_ahb_tb.sv"
 
 #==============================================================================
 # Scan shift simulation of the layout's netlist
@@ -736,188 +785,13 @@ include tools/equivalence.mk
 include tools/presence.mk
 
 #==============================================================================
-# Release 1.4: metal-only change on the release 1.3 layout
+# Metal-only change of release 1.4
 #==============================================================================
-# The release 1.3 sources stay as they are, so that the stages above still
-# build the release 1.3 database. The change is a patch in eco/ applied to a
-# copy of rtl/ and tb/, and a script on the routed database that connects
-# spare cells and routes only the nets whose pins changed.
-ECO_DIR       := $(BUILD)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_LAYOUT    := $(ECO_DIR)/layout
-ECO_PATCHES   := eco/rtl.patch eco/bench.patch
-ECO_DESIGN    := $(ECO_DIR)/design.json
-BENCH_FILES   := $(wildcard tb/*.sv tb/unit/*.sv)
-ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH     := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-ECO_NETLIST   := $(ECO_DIR)/synth/$(TOP)_synth.v
-ECO_SCRIPTS   := eco/spares.tcl eco/route.tcl eco/finish.tcl scripts/def_splice.py
-ECO_RUN       ?= release1.4
-
-.PHONY: eco_source eco_synth eco_layout eco_gds eco_views eco_mbist_unit eco_checks
-
-eco_source: $(ECO_DESIGN)
-eco_synth:  $(ECO_NETLIST)
-eco_layout: $(ECO_LAYOUT)/final.odb
-eco_gds:    $(ECO_LAYOUT)/final.gds
-
-$(ECO_DESIGN): $(call stamps,$(RTL_FILES) $(BENCH_FILES) design.json $(ECO_PATCHES) scripts/eco_design.py)
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
-
-$(ECO_RTL) $(ECO_BENCH): $(ECO_DESIGN) ;
-
-$(ECO_NETLIST): $(call stamps,$(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk)
-	@mkdir -p $(dir $@)
-	$(SYNTH_RUN) $@ $(TOP) $(SDC_FUNC) $(ECO_RTL) > $(dir $@)synth.log 2>&1 \
-	  || (tail -20 $(dir $@)synth.log; false)
-	@grep -h "^wns" $(dir $@)wns.rpt || true
-
-# The edits and the routing of the changed nets run in separate sessions:
-# the router holds every other net only as special wiring, read from a DEF.
-# Their wires are then spliced into the edited DEF, which is read back for
-# the database, the netlist and the timing summary.
-# The start layout's extraction times the new scan connections before
-# routing.
-ECO_START_SPEFS := $(ECO_LAYOUT)/start_slow.spef $(ECO_LAYOUT)/start_fast.spef
-
-$(ECO_START_SPEFS) &: $(call stamps,$(FLOW_DIR)/final.def $(SETUP) flow/extract.tcl)
-	@mkdir -p $(ECO_LAYOUT)
-	FLOW_VIEWS=$(VIEW_DIR) FLOW_IN=$(FLOW_DIR)/final.def FLOW_OUT=$(ECO_LAYOUT)/start \
-	$(FLOW_EXTRACT_RUN) flow/extract.tcl > $(ECO_LAYOUT)/start_extract.log 2>&1 \
-	  || (tail -20 $(ECO_LAYOUT)/start_extract.log; false)
-
-$(ECO_LAYOUT)/final.odb: $(call stamps,$(FLOW_DIR)/final.odb $(ECO_START_SPEFS) $(SETUP) $(ECO_SCRIPTS) $(SDC_FUNC) \
-                         constraints/plrx_shift.sdc constraints/plrx_capture.sdc)
-	@mkdir -p $(ECO_LAYOUT)
-	FLOW_IN=$(FLOW_DIR)/final.odb FLOW_VIEWS=$(VIEW_DIR) ECO_DIR=$(ECO_LAYOUT) \
-	ECO_SPEF_SLOW=$(ECO_LAYOUT)/start_slow.spef ECO_SPEF_FAST=$(ECO_LAYOUT)/start_fast.spef \
-	  $(LAYOUT_RUN) eco/spares.tcl > $(ECO_LAYOUT)/spares.log 2>&1 || (tail -20 $(ECO_LAYOUT)/spares.log; false)
-	@grep -h "^eco:" $(ECO_LAYOUT)/spares.log
-	FLOW_VIEWS=$(VIEW_DIR) ECO_DIR=$(ECO_LAYOUT) \
-	  $(LAYOUT_RUN) eco/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO_LAYOUT)/route.log; false)
-	@grep -h "^eco:" $(ECO_LAYOUT)/route.log
-	python3 scripts/def_splice.py $(ECO_LAYOUT)/edit.def $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/changed_nets.txt \
-	  --out $(ECO_LAYOUT)/final.def > $(ECO_LAYOUT)/splice.log 2>&1 || (tail -20 $(ECO_LAYOUT)/splice.log; false)
-	@tail -1 $(ECO_LAYOUT)/splice.log
-	FLOW_VIEWS=$(VIEW_DIR) ECO_DIR=$(ECO_LAYOUT) \
-	  $(LAYOUT_RUN) eco/finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || (tail -20 $(ECO_LAYOUT)/finish.log; false)
-	@grep -h "^eco:" $(ECO_LAYOUT)/finish.log
-
-$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/used_spares.txt: $(ECO_LAYOUT)/final.odb ;
-
-$(ECO_LAYOUT)/final.gds: $(call stamps,$(ECO_LAYOUT)/final.def scripts/gds_merge.py)
-	$(STREAM_RUN) scripts/gds_merge.py --def $(ECO_LAYOUT)/final.def --out $@ \
-	  > $(ECO_LAYOUT)/final_gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/final_gds.log; false)
-	@tail -3 $(ECO_LAYOUT)/final_gds.log
-
-# Hand-off views of the ECO layout, made by the rules above on its folder
-eco_views: $(ECO_LAYOUT)/final.gds
-	$(MAKE) views VIEWS_LAYOUT=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_RUN=$(ECO_RUN)
-
-# The unit bench of the patched copy, in which no case is a listed miss
-eco_mbist_unit: $(ECO_DESIGN)
-	$(MAKE) mbist_unit MBIST_DIR=$(CHECK_DIR)/eco_mbist_unit MBIST_MISSES= \
-	  MBIST_FILES="$(addprefix $(ECO_SRC)/,rtl/plrx_pkg.sv rtl/plrx_mbist.sv rtl/plrx_mbist_collar.sv tb/unit/plrx_mbist_memory.sv tb/unit/plrx_mbist_tb.sv)"
-
-# The equivalence checker's list of the registers and outputs whose cones
-# the patch changes (make eco_cones)
-include tools/eco.mk
-
-# The project's checks on an ECO export, with the used spare flop on its
-# chain, the hold of its two scan connections, and its clk_core arrivals and
-# lanes against release 1.3
-eco_checks: $(ECO_DESIGN)
-	$(MAKE) checks scan_hold eco_compare XCHECK_RTL="$(ECO_RTL)" SCAN_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
-	  LAYOUT_DB=$(ECO_LAYOUT)/final.odb LAYOUT_DEF=$(LAYOUT_DEF) SPEF_DIR=$(SPEF_DIR)
-
-# Hold of the scan connections into and out of the used spare flops, at the
-# fast corner in shift and capture, on a layout and its extraction:
-#   make scan_hold LAYOUT_DEF=SIGNOFF/layout/final.def SPEF_DIR=SIGNOFF/parasitics
-SCAN_HOLD_SPARES ?= $(ECO_LAYOUT)/used_spares.txt
-
-.PHONY: scan_hold scan_hold_bad
-
-scan_hold: $(MEMORY_VIEWS)
-	@mkdir -p $(REPORT_DIR)
-	@status=0; for mode in shift capture; do \
-	  REPORT_CORNER=fast_1p32V_m40C REPORT_SDC=constraints/plrx_$$mode.sdc REPORT_DIR=$(REPORT_DIR) \
-	  SCAN_USED_SPARES=$(SCAN_HOLD_SPARES) FLOW_VIEWS=$(VIEW_DIR) $(LAYOUT_ENV) \
-	    $(CHECK_RUN) scripts/scan_hold.tcl > $(REPORT_DIR)/scan_hold_$$mode.log 2>&1 || status=1; \
-	  grep -hE "^(PASS|FAIL|Error)|^scan_hold:" $(REPORT_DIR)/scan_hold_$$mode.log; \
-	done; test $$status -eq 0
-
-# clk_core arrivals and AFE lanes of an ECO layout against release 1.3. The
-# release 1.3 layout is measured on its own extraction, the one that the ECO
-# script starts from, and the ECO layout on SPEF_DIR; every clk_core sink
-# must stay within 2 ps at both corners. The lanes are those of the lane
-# report that lane_report last wrote, which must be of the same layout,
-# against handoff/release1.3/lane_report.rst.
-ECO_COMPARE_DIR := $(CHECK_DIR)/eco_compare
-ECO_MOVE_LIMIT  := 2
-
-.PHONY: eco_compare eco_compare_bad eco_checks_bad
-
-eco_checks_bad: scan_hold_bad eco_compare_bad
-
-eco_compare: $(ECO_START_SPEFS) $(MEMORY_VIEWS)
-	@test -n "$(SPEF_DIR)" || (echo "eco_compare: SPEF_DIR must name the extraction of LAYOUT_DEF"; false)
-	@mkdir -p $(ECO_COMPARE_DIR)/start_parasitics
-	ln -sf $(abspath $(ECO_LAYOUT)/start_slow.spef) $(ECO_COMPARE_DIR)/start_parasitics/slow_1p08V_125C.spef
-	ln -sf $(abspath $(ECO_LAYOUT)/start_fast.spef) $(ECO_COMPARE_DIR)/start_parasitics/fast_1p32V_m40C.spef
-	@status=0; for corner in $(REPORT_CORNERS); do \
-	  for side in start eco; do \
-	    if [ $$side = start ]; then layout=$(FLOW_DIR)/final.def; spef=$(ECO_COMPARE_DIR)/start_parasitics; \
-	    else layout=$(LAYOUT_DEF); spef=$(SPEF_DIR); fi; \
-	    REPORT_TAG=$${side}_$$corner REPORT_CORNER=$$corner REPORT_LAYOUT=$$layout REPORT_SPEF_DIR=$$spef \
-	    REPORT_DIR=$(ECO_COMPARE_DIR) REPORT_THREADS=$(CHECK_THREADS) FLOW_VIEWS=$(VIEW_DIR) \
-	      $(CHECK_RUN) scripts/clock_measure.tcl > $(ECO_COMPARE_DIR)/measure_$${side}_$$corner.log 2>&1 \
-	      || { status=1; tail -3 $(ECO_COMPARE_DIR)/measure_$${side}_$$corner.log; }; \
-	  done; \
-	  python3 scripts/arrival_compare.py --limit-ps $(ECO_MOVE_LIMIT) $(ECO_COMPARE_DIR)/start_$${corner}_sinks.tsv \
-	    $(ECO_COMPARE_DIR)/eco_$${corner}_sinks.tsv > $(ECO_COMPARE_DIR)/arrivals_$$corner.txt 2>&1 || status=1; \
-	  sed "s/^/$$corner: /" $(ECO_COMPARE_DIR)/arrivals_$$corner.txt; \
-	done; \
-	python3 scripts/lane_compare.py handoff/release1.3/lane_report.rst $(REPORT_DIR)/lane_report.rst \
-	  --limit-ps $(ECO_MOVE_LIMIT) > $(ECO_COMPARE_DIR)/lanes.rst 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|lane_compare)" $(ECO_COMPARE_DIR)/lanes.rst; \
-	test $$status -eq 0
-
-# Copies of the ECO measurement with one slow sink 3 ps late, and of the
-# lane report with one slow lane 5 ps late: each comparison must fail.
-eco_compare_bad:
-	@test -f $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv || (echo "eco_compare_bad: run make eco_compare first"; false)
-	@mkdir -p $(ECO_COMPARE_DIR)/bad
-	awk -F'\t' 'BEGIN {OFS = FS} NR == 2 {$$8 = sprintf("%.4f", $$8 + 0.003)} {print}' \
-	  $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv > $(ECO_COMPARE_DIR)/bad/late_sinks.tsv
-	awk 'done == 0 && /^   \* - afe_data\[0\]/ {row = NR} row && NR == row + 5 {printf "     - %+.3f\n", substr($$0, 8) + 0.005; done = 1; row = 0; next} {print}' \
-	  $(REPORT_DIR)/lane_report.rst > $(ECO_COMPARE_DIR)/bad/late_lanes.rst
-	@! cmp -s $(REPORT_DIR)/lane_report.rst $(ECO_COMPARE_DIR)/bad/late_lanes.rst || (echo "eco_compare_bad: the lane case changed nothing"; false)
-	@python3 scripts/arrival_compare.py --limit-ps $(ECO_MOVE_LIMIT) $(ECO_COMPARE_DIR)/eco_slow_1p08V_125C_sinks.tsv \
-	  $(ECO_COMPARE_DIR)/bad/late_sinks.tsv; status=$$?; test $$status -ne 0 \
-	  && echo "eco_compare_bad: the late sink was rejected"
-	@python3 scripts/lane_compare.py $(REPORT_DIR)/lane_report.rst $(ECO_COMPARE_DIR)/bad/late_lanes.rst \
-	  --limit-ps $(ECO_MOVE_LIMIT) > $(ECO_COMPARE_DIR)/bad/lanes.rst; status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(ECO_COMPARE_DIR)/bad/lanes.rst; \
-	  test $$status -ne 0 && grep -q "^FAIL lane:slow_1p08V_125C:afe_data\[0\]:rise" $(ECO_COMPARE_DIR)/bad/lanes.rst \
-	  && echo "eco_compare_bad: the late lane was rejected"
-
-# The shift constraints with a hold uncertainty of 0.5 ns on scan_clk, ten
-# times the real one, on the layout under test: every new connection fails.
-scan_hold_bad: $(MEMORY_VIEWS)
-	@mkdir -p $(CHECK_DIR)/scan_hold_bad
-	sed -f tests/cases/bad/scan_hold_uncertain.sed constraints/plrx_shift.sdc > $(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc
-	@! cmp -s constraints/plrx_shift.sdc $(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc || (echo "scan_hold_bad: the case changed nothing"; false)
-	@REPORT_CORNER=fast_1p32V_m40C REPORT_SDC=$(CHECK_DIR)/scan_hold_bad/plrx_shift.sdc REPORT_DIR=$(CHECK_DIR)/scan_hold_bad \
-	  SCAN_USED_SPARES=$(SCAN_HOLD_SPARES) FLOW_VIEWS=$(VIEW_DIR) $(LAYOUT_ENV) \
-	  $(CHECK_RUN) scripts/scan_hold.tcl > $(CHECK_DIR)/scan_hold_bad/scan_hold.log 2>&1; status=$$?; \
-	  grep -hE "^(PASS|FAIL|Error)" $(CHECK_DIR)/scan_hold_bad/scan_hold.log; \
-	  test $$status -ne 0 && test $$(grep -c "^FAIL hold:shift" $(CHECK_DIR)/scan_hold_bad/scan_hold.log) -eq 2 \
-	  && ! grep -q "^PASS" $(CHECK_DIR)/scan_hold_bad/scan_hold.log \
-	  && echo "scan_hold_bad: both connections were rejected"
+# The scripts of the release 1.4 change on the release 1.3 layout (eco/*.tcl,
+# scripts/def_splice.py, scan_hold.tcl, arrival_compare.py, lane_compare.py,
+# tools/eco.mk and signoff/plrx_eco.toml) are kept for reference. The
+# release 1.5 layout is laid out from the patched sources and needs none of
+# them; they run with the Makefile of commit 1780098.
 
 #==============================================================================
 # Continuous integration

@@ -34,9 +34,8 @@ run_step() {
 # A sign-off run exits 0 for PASS, OPEN and PARTIAL, and fails on FAIL or ERROR
 run_step model python3 model/selftest.py
 run_step mbist_unit make mbist_unit
+run_step ahb_unit make ahb_unit
 run_step function signoff run signoff/plrx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
-run_step eco_mbist_unit make eco_mbist_unit
-run_step eco_function signoff run signoff/plrx_eco.toml --only design,bench --out build/signoff/ci-eco-function -j "$threads"
 run_step place make place THREADS="$threads"
 run_step equivalence make equivalence THREADS="$threads"
 run_step early signoff run signoff/plrx.toml --early build/flow/3_place.def --out build/signoff/ci-early -j "$threads"

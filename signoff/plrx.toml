@@ -3,9 +3,11 @@
 # Sign-off configuration of the plrx block
 # ==============================================================================
 include = "signoff/plrx.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 patience = 3
 
+# The patched copy of the release 1.3 sources, its synthesis and layout,
+# built by make sources and make gds
 [files]
 synth = "build/synth/plrx_synth.v"
 def   = "build/flow/final.def"
@@ -138,7 +140,7 @@ reason = "held by the core side with the acknowledge and taken by the bus side a
 scheme = "qualified"
 from = ["u_sample_fifo*.memory"]
 to = ["u_decimator.g_history[*].front", "u_registers.sample_first"]
-reason = "FIFO words written a cycle before the write pointer moves and read only below the synchronised write pointer"
+reason = "each FIFO word is written on the afe_clk edge that moves the write pointer, and read only below that pointer after its four clk_core stages (the two-stage synchroniser and two retiming registers), with the data path bounded at 8.333 ns"
 
 # Scan inserted by the layout flow
 [[inserted]]
@@ -148,27 +150,46 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location, with lockup latches between domains"
 
 # Faults of the memory test
-# Each patch plants one memory fault, and the memory test run of the bench
-# must fail on it. The bench reads the RTL, so no build is needed.
+# Each patch plants one memory fault in rtl/, and the memory test run of the
+# patched bench must fail on it. The patched copy is made again from the
+# planted sources first.
 [[fault]]
 patch = "tests/faults/stuck_cell_channel_ram.patch"
+build = "make sources"
 fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/port_b_fft_ram.patch"
+build = "make sources"
 fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/aliased_addresses_deinterleave_ram.patch"
+build = "make sources"
 fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/open_address_net_fft_ram.patch"
+build = "make sources"
 fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/open_mask_net_survivor_ram.patch"
+build = "make sources"
 fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/men_stuck_deinterleave_ram.patch"
+build = "make sources"
+fails = "bench:run/test=mbist"
+
+# Equalizer sweep count
+# A sweep that stays active one cycle after its last tone must fail the
+# workload run's count of 768 tone slots a full sweep.
+[[fault]]
+patch = "eco/faults/eq_sweep_longer.patch"
+build = "make sources"
+fails = "bench:run/test=workload"
 
 # Design rules
 # The main deck runs in full. The kit's extra rules are left out, as a
@@ -178,32 +199,32 @@ fails = "bench:run/test=mbist"
 extra_rules = false
 
 # Hand-off views
-# The views of the release 1.3 layout that the chip reads as text are kept
-# in handoff/release1.3/, as built by make views.
+# The views that the chip reads as text are committed as built by make views
+# and copied by make handoff.
 [[rebuilt]]
-committed = "handoff/release1.3/plrx.lef"
+committed = "handoff/plrx.lef"
 built = "build/handoff/plrx.lef"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_*_func.lib"
+committed = "handoff/plrx_*_func.lib"
 built = "build/handoff/plrx_*_func.lib"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_*_shift.lib"
+committed = "handoff/plrx_*_shift.lib"
 built = "build/handoff/plrx_*_shift.lib"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_*_capture.lib"
+committed = "handoff/plrx_*_capture.lib"
 built = "build/handoff/plrx_*_capture.lib"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_func.sdc"
+committed = "handoff/plrx_func.sdc"
 built = "build/handoff/plrx_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_shift.sdc"
+committed = "handoff/plrx_shift.sdc"
 built = "build/handoff/plrx_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release1.3/plrx_capture.sdc"
+committed = "handoff/plrx_capture.sdc"
 built = "build/handoff/plrx_capture.sdc"
