@@ -290,14 +290,20 @@ section 2.
        both domains are out of reset. AHB access and the stream continue.
    * - hresetn
      - hreadyout is 1, hresp is 0 (OKAY), hrdata is 0 and irq is 0. No
-       transfer is accepted. The core domain keeps running. A write that the
-       core side had already taken is completed in full, and a write that
-       it had not taken is not done. The first NONSEQ transfer in the cycle
-       after release is accepted. Its data phase has wait states until the
-       core side has completed a request left from before the reset, and a
-       response to that request never passes for it. After release irq
-       follows INT_STATUS and INT_ENABLE within three hclk cycles. At
-       power-up rst_core_n is asserted together with hresetn.
+       transfer is accepted. The core domain keeps running. The core side
+       takes a write one hclk cycle after the slave passes it on, at the
+       earliest at the end of the write's second data-phase cycle. A write
+       that the core side had already taken is completed in full with the
+       address and data of its transfer, and any other write is not done.
+       An assertion at the edge where the core side would take a write has
+       one of these two outcomes, never part of a write and never another
+       write. The host cannot tell which, so software writes again any
+       register whose last write met a bus reset. The first NONSEQ transfer
+       in the cycle after release is accepted. Its data phase has wait
+       states until the core side has completed a request left from before
+       the reset, and a response to that request never passes for it. After
+       release irq follows INT_STATUS and INT_ENABLE within three hclk
+       cycles. At power-up rst_core_n is asserted together with hresetn.
 
 The core reset is released through a two-stage synchronizer, so the core
 logic leaves reset at the second clk_core edge after rst_core_n rises.
@@ -332,7 +338,9 @@ delivered until the next period in which both edges carry afe_frame.
 
 The gain code g tells the gain that the AFE applied. Codes 0 to 7 mean a
 gain of 2^g (6.02 g dB). Codes 8 to 15 are treated as 7. The decimator
-compensates the gain as x = sample * 2^(7-g), a 23-bit signed value.
+compensates the gain as x = sample * 2^(7-g), a 23-bit signed value, and
+keeps floor(x / 32) in 18 bits, so at codes 3 to 7 the low g - 2 bits of
+the sample are not used.
 
 3.2 Pin timing
 --------------
@@ -591,9 +599,10 @@ The addresses 0x0048 to 0x005C are not mapped.
 
 A full sweep is one in which all three phases had a symbol ready, as in
 the sustained workload. Sweeps that serve one or two phases are not
-counted. SWEEP_TONES divided by SWEEP_CYCLES is the equalizer's throughput in
-tones per cycle, which is 1.0 when every cycle of such a sweep equalizes a
-tone. A write to either register clears both.
+counted. Both registers count the same cycles, one tone slot each, so
+SWEEP_TONES divided by SWEEP_CYCLES is 1.0 by construction and does not show
+a sweep that starts late or stalls. SWEEP_TONES grows by exactly 768 for
+each full sweep. A write to either register clears both.
 
 The loop and LMS fields are right-shift amounts (gain 2^-n), used as the
 Awaji-PLRX Specification, section 4.4, describes. loop_kp is the
@@ -634,6 +643,11 @@ flops as the INT_STATUS bits of the same names, read here without clearing.
    * - [18:16]
      - deadline_miss
      - Copy of INT_STATUS[14:12]
+
+A phase whose frame has ended reads running until the equalizer has
+written back W for every symbol that the phase handed on. It then reads
+idle, and the equalizer does not write its channel RAM again until the
+phase is armed.
 
 6.3 Phase registers
 -------------------
@@ -713,11 +727,11 @@ taken therefore ends the frame at the end of the block under way, and a value
 above them extends the frame to that count.
 
 Writing 1 to arm while phase_enable is 1 (in the same write or before) and
-the phase is idle moves the phase to armed. In every other case the arm is
-ignored. Clearing phase_enable while the phase is armed returns it to idle.
-Clearing it while the phase is running does not stop the frame, which ends
-as usual, after which the phase stays idle. Section 9 gives the frame
-sequence.
+the phase reads idle in STATUS moves the phase to armed. In every other
+case the arm is ignored. Clearing phase_enable while the phase is armed
+returns it to idle. Clearing it while the phase is running does not stop
+the frame, which ends as usual, after which the phase stays idle. Section 9
+gives the frame sequence.
 
 6.4 Channel array window
 ------------------------
@@ -850,8 +864,14 @@ the lowest port index is given.
      - address
      - Word address of the first failing read
 
-A write of MBIST_CTRL with start 1, while no test runs and no phase is
-armed or running, stores the fields and starts a test. The start clears
+A write of MBIST_CTRL with start 1 stores the fields and starts a test
+only if no test runs, no phase is armed or running and no symbol or block
+is left in the datapath. A symbol or block is left in the datapath from
+the time its symbol is handed to the FFT until the last word of its block
+has been accepted on the stream. Any other start is refused, as section 11
+gives. Software that starts a test after a frame waits until the frame's
+last block has left on the stream, or repeats the write until it is
+served. The start clears
 done, pass, fail, MBIST_DIAG and MBIST_CYCLES, and busy reads 1 from the
 next cycle. The test takes exactly 24,581 clk_core cycles (204.8 us at
 120 MHz) when memory_select names an fft_ram and 12,293 cycles (102.4 us)
@@ -897,10 +917,22 @@ channel_ram p, with the fields in this table.
      - Signed Q6.14
 
 The equalized value of tone k is Z[k] = W[k] Y[k] / 2^14, where Y[k] is the
-FFT output. W is chosen so that a transmitted constellation point of unit
-magnitude gives Z[k] of magnitude 2048. The equalizer adapts W on every active tone and
-writes back only bits [39:0]. A tone that is inactive, or has modulation 3,
-gives no soft values, and its W is neither used nor changed.
+FFT output, the DFT of the symbol's 256 decimator outputs divided by 8. Z is
+rounded and saturated to +-8191 on each part. W is chosen so that a
+transmitted constellation point of unit magnitude gives Z[k] of magnitude
+2048. The equalizer adapts W on every active tone and writes back only bits
+[39:0]. A tone that is inactive, or has modulation 3, gives no soft
+values, and its W is neither used nor changed.
+
+For an OFDM frame on 193 tones whose AFE samples have an rms of 6000 and a
+flat channel, the magnitude of Y[k] is about 9,760 at gain code 0 and
+halves with each step of the code, so W is about 0.21 at code 0, 3.4 at
+code 4 and 27 at code 7. At code 7, W stays within its range while the
+samples have an rms of about 5,000 or more. W is loaded close to
+2048 / Y[k] for the expected channel. A W far from it is not corrected
+within the two training symbols, because Z saturates at about four times
+2048 and the update at lms_step_train 3 reduces W by at most one quarter
+per symbol.
 
 
 8. Modulation, Training and Coding
@@ -1012,8 +1044,13 @@ A frame of phase p runs as follows:
 #. Symbols 0 and 1 are training symbols. Data symbols follow.
 #. When the deinterleaver has taken frame_blocks blocks (or more, after a
    lower frame_blocks was written mid-frame), frame_done is set.
-   The decimator stops at the end of its current symbol period, the phase
-   becomes idle, and the rest of the frame's soft values are discarded.
+   The decimator stops at the end of its current symbol period. The
+   symbol of that period is not transformed, so it gives no soft values
+   and no W update, and the rest of the frame's soft values are
+   discarded. The phase becomes idle when the symbols that it handed on
+   before have been equalized, which is normally already the case at the
+   end of that period. From then on W of the phase does not change, and
+   the phase can be armed again in the next cycle.
 
 A bench that wants a fixed relation between AFE words and symbols arms the
 phase before the phase's first word arrives after reset. Sample 0 is then
@@ -1063,8 +1100,9 @@ after the clk_core edge that made it.
    * - [14:12]
      - deadline_miss
      - The decimator began to refill a half of fft_ram p whose symbol had
-       not been equalized in full. That symbol is lost and the frame's
-       blocks are likely to fail. It does not occur with legal settings.
+       not been equalized and written back in full. That symbol is lost and
+       the frame's blocks are likely to fail. It does not occur with legal
+       settings.
    * - [16]
      - uncorrectable
      - The RS decoder found a codeword it could not correct
@@ -1098,7 +1136,9 @@ visible in the data.
        W, and a host map write changes only the map byte, so a map write
        is never lost. A host W write during a sweep of that phase can be
        overwritten by the sweep's write-back of the same tone (the later
-       write wins). Software writes W only while the phase is idle.
+       write wins). Software writes W only while the phase is idle. The
+       equalizer does not write W of an idle phase, so every W written
+       then reads back as written.
    * - Host read of a word during a sweep
      - Returns the value in the RAM at the host slot. A W read during a
        sweep can return a value from before or after that tone's update.
@@ -1131,13 +1171,14 @@ visible in the data.
        reset, so their symbol timing slips and their blocks will in general
        be uncorrectable. Software re-arms the phases after an AFE reset.
    * - hresetn against an AHB transfer
-     - The transfer is dropped by the slave. A write already taken by the
-       core side is completed in full, never in part.
+     - The transfer is dropped by the slave. A write is done in full or not
+       at all, as section 2 gives, and no other write is done.
    * - Two hosts
      - AHB-Lite has one master, so no two host requests meet. The slave
        takes one transfer at a time.
    * - Arm while armed or running
-     - Ignored. The frame in progress is not changed.
+     - Ignored. The frame in progress is not changed. This includes a phase
+       whose frame has ended and which still reads running (section 6.2).
    * - Arm and clearing phase_enable in one write
      - Ignored, because the arm needs phase_enable to be 1.
    * - Host write to a counter and an increment in the same cycle
@@ -1151,8 +1192,11 @@ visible in the data.
    * - MBIST_CTRL write while a memory test runs
      - ERROR response and no effect, whatever the value. The test goes on
        and its length does not change.
-   * - MBIST_CTRL start while a phase is armed or running
+   * - MBIST_CTRL start while a phase is armed or running, or while a
+       symbol or block is left in the datapath (section 6.5)
      - ERROR response and no effect. No field is stored and no test starts.
+       A block that waits for dec_ready keeps every start refused until the
+       sink has taken it.
    * - PHASE_CTRL write with arm (bit 1) set while a memory test runs
      - ERROR response and no effect. phase_enable keeps its value and the
        phase stays idle. A PHASE_CTRL write with bit 1 at 0 is served as

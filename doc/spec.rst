@@ -139,13 +139,18 @@ alone does.
        of the reset. The rest of the core keeps running.
    * - hresetn
      - Clears the AHB slave and the transfer that the hclk side of the
-       bridge holds for it. A four-phase handshake under way is not cut:
-       both sides complete it on the request fields that it started with,
-       so a request that the core side has taken is done in full, and its
-       acknowledge answers no transfer. A transfer accepted after release
-       waits in its data phase until that handshake has ended. The
-       handshake state of the hclk side is cleared while the core is in
-       reset, which every power-up includes. The hclk side of the irq
+       bridge holds for it. The bridge loads the request fields at a
+       launch, and the request level rises at the next hclk edge only if
+       the launch flag, which hresetn clears, is still set. The request
+       level is the only flop outside hresetn that decides on a launch, so
+       an assertion at either edge either makes the request on fields
+       loaded before the reset or does not make it. A four-phase handshake
+       under way is not cut. Both sides complete it on the request fields
+       that it started with, so a request that the core side has taken is
+       done in full, and its acknowledge answers no transfer. A transfer
+       accepted after release waits in its data phase until that handshake
+       has ended. The request level is cleared while the core is in reset,
+       which every power-up includes. The hclk side of the irq
        synchronizer is cleared, so irq is 0.
 
 After any reset, delivery of samples restarts at the first whole word
@@ -322,7 +327,8 @@ figures, and the testbench measures the ones that the ports show.
    * - AHB bridge
      - plrx_ahb_bridge
      - Four-phase request and acknowledge
-     - 2 to 3 cycles each way
+     - One hclk cycle from launch to request, then 2 to 3 cycles each
+       way
    * - Register file
      - plrx_registers
      - One request at a time
@@ -350,20 +356,39 @@ words arrive, also while the phase is idle, so that no FIFO fills. It counts
 the start offset after an arm, skips the first prefix_length - 8 samples of
 every symbol period and writes the next 256 into the filling half of
 fft_ram p, sample n at address {half, bitrev8(n)}. When a symbol is
-complete it hands the half to the FFT and switches to the other half.
+complete it hands the half to the FFT and switches to the other half. The
+symbol of the period in which the frame ends is not handed on, and the
+half is filled again by the next frame. A phase whose frame has ended
+reads running until every half that it handed on has been released, and
+it takes no arm until then.
+
+For a fixed level of the AFE samples, the decimator output falls by one
+half for each step of the gain code. A full-scale sine gives about 16,384
+at code 0 and about 128 at code 7.
 
 4.3 FFT
 -------
 
 The FFT is a 256-point radix-2 decimation-in-time transform, computed in
-place in the phase's half, scaled by 1/2 at each of its 8 stages, with
-twiddles from a ROM of 16-bit values. It leaves tone k at address
-{half, k}. One butterfly per two cycles reads two words and writes two
-words, which fills both ports of the macro. Between stages the FFT waits
-for its pipeline to drain, so that no read overtakes the previous stage's
-write. Decimator writes (port A) and equalizer reads (port B) take
-precedence and stall the FFT for the cycle in which they use the macro.
-Symbols are transformed in the order in which they complete, one at a time.
+place in the phase's half, with twiddles from a ROM of 16-bit values. Its
+first, third and fifth stages scale by 1/2 and the other five do not, so it
+gives the DFT divided by 8, with one rounding, half up, and a saturation to
+16 bits at each butterfly output. It leaves tone k at address {half, k}.
+One butterfly per two cycles reads two words and writes two words, which
+fills both ports of the macro. Between stages the FFT waits for its
+pipeline to drain, so that no read overtakes the previous stage's write.
+Decimator writes (port A) and equalizer reads (port B) take precedence and
+stall the FFT for the cycle in which they use the macro. Symbols are
+transformed in the order in which they complete, one at a time.
+
+The first stages scale because a full-scale OFDM symbol has its highest
+peaks there, and the last three do not, so that the rounding of a weak
+symbol stays small. Frames on 193 and 256 tones whose AFE samples peak at
+full scale at gain code 0, over flat and multipath channels, stay below
+21,100 at every butterfly output in simulation. A spectral line at the
+decimator output above an amplitude of about 1,000 saturates its bin, and
+so does a frame on fewer than about 40 tones at full AFE scale at gain
+code 0.
 
 4.4 Equalizer and tracking loop
 -------------------------------
@@ -374,6 +399,8 @@ t is tone (t + 128) mod 256, so the tones are visited in frequency order,
 from the most negative frequency to the most positive. For each tone the
 equalizer reads Y[k] from fft_ram p (port B) and the channel word from
 channel_ram p in the same cycle, and computes Z[k] = W[k] Y[k] / 2^14.
+Z is rounded and saturated to +-8191 on each part from the full width of
+the product sum.
 
 The phase tracking loop is a second-order loop that runs from tone to tone
 along the sweep. Its state per phase is a phase estimate and a slope (phase
@@ -423,30 +450,34 @@ shift s is lms_step_train during the two training symbols and lms_step_data
 during data symbols. A tone whose Y[k] is zero gives no error, and its W is
 not written. The new W is written back through the macro's bit mask, which
 changes bits [39:0] only, in the write-back slot of the same phase.
-Training symbols give no soft values.
+The equalizer releases a half to the decimator in the write-back cycle of
+the tone at position 255 of that half's symbol, so no write-back of a
+symbol follows its release. Training symbols give no soft values.
 
 4.5 Sweep start and deadline
 ----------------------------
 
 A symbol is ready when its FFT has finished. A sweep starts when every
 running phase has a ready symbol, or when the oldest ready symbol reaches
-its deadline. A phase that is not ready at the start leaves its slots empty,
-and its loop state passes unchanged.
+its deadline. A phase that is not ready at the start leaves its slots
+empty, and its loop state passes unchanged.
 
 The deadline of a symbol lies 8 decimated samples, 800 cycles at the
 nominal sample rate, before the decimator begins to refill that symbol's
-half. That is at least the 768-cycle sweep plus the read pipeline, so every
-read of the symbol is done before the first sample of the refill is
-written. Because the in-place FFT leaves samples and tones at bit-reversed
-addresses of each other, a sweep that started later would read some tones
-(tone 128 shares an address with sample 1) after they were overwritten.
-With the reset prefix length the refill begins 300 samples (30,000 cycles)
-after the symbol's last sample, so the deadline is at 29,200 cycles. The FFT
-of the last of three queued phases ends within about 6,600 cycles, so the
-deadline is reached only when phases are far apart.
+half. That is more than the 768-cycle sweep and the 13 cycles to its last
+write-back, so every read and write-back of the symbol is done before the
+first sample of the refill is written. Because the in-place FFT leaves
+samples and tones at bit-reversed addresses of each other, a sweep that
+started later would read some tones (tone 128 shares an address with sample
+1) after they were overwritten. With the reset prefix length the refill
+begins 300 samples (30,000 cycles) after the symbol's last sample, so the
+deadline is at 29,200 cycles. The FFT of the last of three queued phases
+ends within about 6,600 cycles, so the deadline is reached only when phases
+are far apart.
 
-If the decimator begins a refill while the half's symbol has not been read
-in full, deadline_miss is set for the phase. This cannot happen with legal
+If the decimator begins a refill before the half has been released, that
+is before its symbol has been read and written back in full,
+deadline_miss is set for the phase. This cannot happen with legal
 settings, and the testbench checks that it stays 0 in every run.
 
 4.6 Demapper and deinterleaver
@@ -530,8 +561,15 @@ which is 17% of its time with three phases at that rate.
 
 The sustained workload of the testbench runs all three phases at 8PSK on
 every tone with aligned symbols, and prints ``FIGURE eq_tones_per_cycle``,
-the tones equalized divided by the cycles of the sweeps in which every phase
-had a symbol ready. It must be at least 1.0.
+SWEEP_TONES divided by SWEEP_CYCLES. Both count the cycles of full sweeps,
+so the figure is 1.0 by construction of the three-cycle rotation and is not
+a measurement. The workload run measures the sweeps instead. SWEEP_TONES
+must be 768 times the number of full sweeps that the frame's symbols give,
+which a sweep one cycle longer fails. SWEEP_TONES is also read during each
+sweep, and the bench's own clk_core edges around the first and last read
+bound the rate, whose upper bound must reach 1.0 tone per cycle. The bus
+reads resolve the rate to about 3%, and a sweep that starts late or pauses
+between sweeps changes neither count, so neither is seen at the ports.
 
 
 5. Memories
@@ -615,7 +653,9 @@ ordered by the schedule alone.
 
 A host W write during a sweep of the same phase can be overwritten by that
 sweep's write-back of the same tone, and the later write wins. Software
-writes W while the phase is idle, and map writes are safe at any time.
+writes W while the phase is idle, and map writes are safe at any time. The
+equalizer makes no access to channel_ram p or fft_ram p while phase p
+reads idle.
 
 
 6. Timing Budgets
@@ -1251,11 +1291,15 @@ below and leaves out those in the second.
 
 Requests that meet a running test are decided in the register file, as the
 Block Interface gives. A start is refused while any phase is armed or
-running, and an arm or a host array access is refused while the test runs,
-so no functional access reaches a memory under test. rst_core_n stops the
-test and clears its status. Memory contents are undefined after a test, so
-the host writes the tone map and W of every tone of a phase before it arms
-it again.
+running or any symbol or block is left in the datapath. That holds from the
+time a symbol is handed to the FFT until the last word of its block has
+been accepted on the stream, as the FFT, the equalizer, the demapper, the
+deinterleaver's bank halves and the stream output report it. An arm or a
+host array access is refused while the test runs. No functional access
+therefore reaches a memory under test, and no block is changed by a test.
+rst_core_n stops the test and clears its status. Memory contents are
+undefined after a test, so the host writes the tone map and W of every tone
+of a phase before it arms it again.
 
 10.3 Spare cells
 ----------------
@@ -1533,3 +1577,39 @@ The changes made since freeze are listed in this table.
        made as a metal-only change. The reason is the hand-off of release
        1.3: its memory test left a MEN stuck at 1 on a deinterleave_ram
        undetected, which the unit bench kept as a listed miss.
+   * - None in rtl/ (release 1.5)
+     - The decimator hands on no symbol in the period that ends a frame, a
+       stopped phase reads running until every half that it handed on has
+       been released, and the equalizer releases a half with the
+       write-back of its last tone (sections 4.2, 4.4 and 4.5). This is the
+       patch ``eco/rtl_frame_end.patch`` to a copy of rtl/, applied after
+       ``eco/rtl.patch``. The reason is a fault of release 1.4 seen at the
+       block's ports in simulation: the last symbol of a frame was
+       transformed and swept after the phase read idle, and its write-back
+       overwrote W that the host wrote then.
+   * - None in rtl/ (release 1.5)
+     - A memory test start is also refused while a symbol or block is left
+       in the datapath (section 10.2). This is the patch
+       ``eco/rtl_mbist_start.patch``, applied next. The reason is a fault
+       of release 1.4 seen at the block's ports in simulation: a start was
+       taken while decoded blocks were still in flight, and those blocks
+       left corrupted, some with dec_error 0.
+   * - None in rtl/ (release 1.5)
+     - The FFT scales by 1/2 in its first, third and fifth stages only, so
+       it gives the DFT divided by 8, and the equalizer saturates Z from
+       the full width of the product (sections 4.3 and 4.4). This is the
+       patch ``eco/rtl_gain_range.patch``, applied next. The reason is a
+       fault of release 1.4 seen at the block's ports in simulation: a
+       clean full-scale frame received at AFE gain codes 4 to 7 was not
+       decoded, because no W within Q6.14 brought its FFT output to the
+       unit circle.
+   * - None in rtl/ (release 1.5)
+     - The AHB bridge raises the request level one hclk cycle after a
+       launch, from a flag that hresetn clears, and keeps no handshake
+       state besides the request level (section 2.2). This is the patch
+       ``eco/rtl_bus_reset.patch``, applied last. The reason is a fault of
+       release 1.4 seen in a simulation of the slave and the bridge: an
+       hresetn assertion at a launch edge could split the launch among the
+       flops that hresetn does not clear, so that the core repeated the
+       previous write and the bus hung until rst_core_n, or wrote an
+       address and a value of neither transfer.

@@ -48,7 +48,8 @@ The ports are those of rtl/plrx.sv. Their use is summarized in this table.
      - Pulse from the deinterleaver: the frame's last block was taken
    * - phase_armed, phase_running
      - out
-     - Phase state, registered
+     - Phase state, registered. phase_running is also 1 while a symbol
+       that the phase handed over is not released
    * - deadline_miss
      - out
      - Pulse: a refill began in a half that was not released
@@ -382,8 +383,9 @@ its own zero flag, so the decision for an output compares no wide value.
 
 Each phase is idle, armed or running. The rules are these:
 
-- cfg_arm moves an idle phase with cfg_phase_enable = 1 to armed and loads
-  cfg_start_offset. An arm in any other state is ignored.
+- cfg_arm moves an idle phase with cfg_phase_enable = 1 and no pending
+  symbol (section 6) to armed and loads cfg_start_offset. An arm in any
+  other state is ignored.
 - An armed phase discards cfg_start_offset outputs. The next output is
   position 0 of the first symbol period, and the phase is running from then
   on. Clearing cfg_phase_enable while armed returns the phase to idle.
@@ -396,7 +398,9 @@ Each phase is idle, armed or running. The rules are these:
   half toggles and the next period starts. The kinds of a frame are 0, 1,
   2, then 3 for every further symbol.
 - frame_done while running ends the frame at the end of the current symbol
-  period, after its symbol_valid. Clearing cfg_phase_enable while running
+  period. That period's samples are written, but it gives no symbol_valid
+  and the half does not toggle, so the next frame fills the same half.
+  Clearing cfg_phase_enable while running
   does not end the frame. The filling half is not reset by an arm, so a
   frame starts in the half after the last one written.
 

@@ -23,6 +23,8 @@ A half passes through these states in order: filling, full (queued for the
 Viterbi decoder), read by the Viterbi decoder, waiting for its decoded
 words, decoded (queued for the RS decoder), held by the RS decoder, free.
 It is taken at the first value of a block and freed by rs_block_release.
+bank_busy is 1, one cycle late, while any half is taken or a record or a
+packing write is in hand.
 
 2. Packing
 ==========

@@ -44,7 +44,7 @@ with the metric and the constant K of this table.
    * - 8PSK
      - b0: max(S0) + min(S0), S0 = {x, p, y, -q};
        b1: max(S1) + min(S1), S1 = {x, p, -y, q};
-       b2: max(|x|, |q|) - max(|p|, |y|)
+       b2: max(\|x\|, \|q\|) - max(\|p\|, \|y\|)
      - 191
 
 Here p = (x + y)·181/256 and q = (x - y)·181/256 are the projections on the
@@ -87,7 +87,9 @@ soft_valid follows eq_valid by 6 cycles: input capture, projections, pair
 maxima and minima, metric and weight·K, product, and the rounding and limit
 into the output registers. The record fields travel in a reset pipeline
 alongside. The datapath registers have no reset, because each is written by
-its record before the valid flag reaches the output.
+its record before the valid flag reaches the output. demapper_busy is the
+registered OR of the valid flags of the input, the pipeline and the
+output.
 
 5. Verification
 ===============

@@ -59,7 +59,7 @@ synchronous to clk (clk_core).
    * - half_release
      - out
      - 3
-     - Pulse when the sweep's last read of the phase has returned
+     - Pulse in the write-back cycle of the phase's tone at position 255
    * - eq_read, eq_read_phase, eq_read_address
      - out
      - 1, 2, 9
@@ -96,6 +96,11 @@ synchronous to clk (clk_core).
      - out
      - 1, 1
      - Tone issued and sweep cycle, in sweeps that serve all three phases
+   * - equalizer_busy
+     - out
+     - 1
+     - Registered. A symbol waits or is swept, a tone is in the pipeline or
+       a write-back is pending
 
 3. Number Formats
 =================
@@ -111,13 +116,14 @@ The formats are given in this table. Angles are unsigned fractions of a turn.
      - Scale
    * - Y[k] (eq_read_data)
      - 16-bit signed I and Q
-     - FFT output, DFT / 256
+     - FFT output, DFT / 8
    * - W[k]
      - 20-bit signed, Q6.14
      - 16384 = 1.0
    * - Z = W·Y (ring input)
      - 14-bit signed
-     - round(W·Y / 2^14), limited to ±8191, unit circle 2048
+     - round(W·Y / 2^14), limited to ±8191 from the full product width,
+       unit circle 2048
    * - Phasor (cos, sin)
      - 11-bit register p
      - p + 0.5, unit 1024 (the multiplier takes 2p + 1, unit 2048)
@@ -221,8 +227,9 @@ The pipeline is listed in this table, in cycles after the read.
    * - 12
      - Write-back register, RAM write in cycle 13
 
-eq_valid therefore follows eq_read by 8 cycles. half_release[p] pulses 3
-cycles after the read of position 255 of phase p.
+eq_valid therefore follows eq_read by 8 cycles. half_release[p] pulses 13
+cycles after the read of position 255 of phase p, with that tone's RAM
+write, so a phase's W is final once its halves are released.
 
 5. Tracking Loop
 ================

@@ -15,9 +15,9 @@ plrx_fft transforms the symbols of all three phases with one shared
 butterfly. It is a 256-point radix-2 decimation-in-time FFT that works in
 place in the half of fft_ram p that the decimator has just filled. The
 decimator writes sample n at address {half, bitrev8(n)}, so the input is in
-bit-reversed order and the FFT leaves tone k at address {half, k}. Every
-stage halves its results with rounding, so the output is the DFT divided by
-256.
+bit-reversed order and the FFT leaves tone k at address {half, k}. Stages
+0, 2 and 4 halve their results and the other five do not, each with one
+rounding, so the output is the DFT divided by 8.
 
 One butterfly takes two cycles and uses both ports of the macro: one cycle
 reads its two words on ports A and B, and another writes its two results on
@@ -87,6 +87,11 @@ and rst_n is the synchronized active-low core reset.
      - out
      - 32
      - Read word {I, Q}, valid exactly two cycles after eq_read
+   * - transform_busy
+     - out
+     - 1
+     - Registered. A symbol arrives, waits, is transformed or is handed to
+       the equalizer
 
 3. Number formats
 =================
@@ -108,20 +113,26 @@ P = b (C - jS) is formed exactly as integers:
 - P_re = b_re C + b_im S
 - P_im = b_im C - b_re S
 
-Each output component is rounded once and then saturated:
+Each output component is rounded once and then saturated. Stages 0, 2 and
+4 give
 
 - x = sat(floor((16384 a + P + 16384) / 32768)), written to u,
 - y = sat(floor((16384 a - P + 16384) / 32768)), written to l,
 
-where sat clamps to -32768 .. 32767. This is (a +- b W) / 2 rounded to the
-nearest integer, half up. The hardware keeps floor(P / 16384) and a flag
-for a nonzero remainder, which give the same results. The flag turns the
-floor into the ceiling that y needs.
+and stages 1, 3, 5, 6 and 7 give
 
-The modulus of every stage's values stays within the largest input modulus
-plus rounding, so saturation occurs only for inputs whose modulus reaches
-about 32767 (towards the corners of the 16-bit square). The decimator saturates its outputs
-to 16 bits per component, so that case is possible but rare.
+- x = sat(floor((16384 a + P + 8192) / 16384)),
+- y = sat(floor((16384 a - P + 8192) / 16384)),
+
+where sat clamps to -32768 .. 32767. This is (a +- b W) / 2 or a +- b W
+rounded to the nearest integer, half up. The hardware keeps floor(P / 8192)
+and a flag for a nonzero remainder, which give the same results. The flag
+turns the floor into the ceiling that y needs.
+
+A stage that does not halve can double the modulus. The halving stages come
+first because a full-scale OFDM symbol has its highest peaks there. A
+spectral line above an amplitude of about 1,000 at the input saturates its
+bin, since the transform gives it 32 times its amplitude.
 
 4. Schedule and latency
 =======================
@@ -288,7 +299,7 @@ kit's SRAM model (FUNCTIONAL) and the cell models of
 tb/unit/cells_model.sv. The bench takes +seed=N.
 
 For every symbol it computes a bit-exact model of section 3 and the DFT
-divided by 256 in real arithmetic. The model's result is compared with the
+divided by 8 in real arithmetic. The model's result is compared with the
 DFT, and the unit's result is compared with the model word for word by
 reading all 256 tones through the equalizer read path. Inputs are tones,
 pairs of tones, random samples and corner-of-square tones that saturate.
@@ -302,8 +313,8 @@ The checks are listed in this table.
      - Rule
    * - Transformed data
      - Equal to the bit-exact model at all 256 tones
-   * - Model against DFT / 256
-     - At most 4 LSB per component and 1 LSB RMS, inputs without saturation
+   * - Model against DFT / 8
+     - At most 24 LSB per component and 3 LSB RMS, inputs without saturation
    * - Equalizer reads
      - Data two cycles after eq_read equal to the half's known contents,
        transformed or filled
