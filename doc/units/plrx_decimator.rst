@@ -451,7 +451,7 @@ and the symbol kind. The checks and results are listed in this table.
    * - Check
      - Result
    * - Every write of phases 0, 1, 2 (prefix 8, 30, 12; offsets 0, 5, 93)
-       against the reference, 4,493 writes in 16 symbols
+       against the reference, 4,493 writes, 15 symbols handed on
      - Bit-exact
    * - Full-scale passband tone at gain 0 (fs/8 + 100 kHz)
      - Peak 16,230 (about half of full scale)
@@ -462,7 +462,8 @@ and the symbol kind. The checks and results are listed in this table.
    * - An input pattern that drives I past full scale
      - Saturated output matches the reference
    * - frame_done during symbol 3 of phase 0
-     - Frame ends after symbol 3, no write while idle
+     - The period's 256 samples are written and no symbol_valid follows
+       (3 symbols handed on), the phase stops, no write while idle
    * - Arm while running, enable cleared while armed, re-arm
      - Ignored, back to idle, samples found again in sequence
    * - Phase 2 never released
@@ -474,10 +475,10 @@ and the symbol kind. The checks and results are listed in this table.
    * - FIFO fill
      - At most 3 words
 
-The bench passes in Verilator and in the four-state simulator, with the
-behavioural clock gate model of tb/unit/cells_model.sv. With one
-coefficient changed by one LSB the bench fails on the first affected
-output. scan_en is held at 0, so scan shift through the history clock
+The results are those of the four-state simulator (seed 1), with the
+behavioural clock gate model of tb/unit/cells_model.sv. With coefficient
+5 changed by one LSB (79 to 80) the bench fails on the first affected
+output, sample 5 of phase 0. scan_en is held at 0, so scan shift through the history clock
 gates is not simulated.
 
 Not tested in the unit bench: a reset of the decimator during traffic,

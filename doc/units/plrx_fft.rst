@@ -296,7 +296,11 @@ The unit testbench (tb/unit/plrx_fft_tb.sv) drives the unit as the
 decimator and the equalizer would and checks every output. It runs in
 Verilator (--binary --timing) and in the four-state simulator with the
 kit's SRAM model (FUNCTIONAL) and the cell models of
-tb/unit/cells_model.sv. The bench takes +seed=N.
+tb/unit/cells_model.sv. The bench takes +seed=N. It leaves bist_op,
+bist_select and bist_invert open, which Verilator reads as 0. In the
+four-state simulator the memories then read X and the bench fails, so the
+results below were taken with the three inputs forced to 0 from a second
+top module.
 
 For every symbol it computes a bit-exact model of section 3 and the DFT
 divided by 8 in real arithmetic. The model's result is compared with the
@@ -340,19 +344,19 @@ table.
 
    * - Item
      - Result
-   * - Seeds 1 to 10, Verilator
-     - BENCH PASS, 28 transforms each, 28,653 to 34,436 reads checked,
-       12,651 to 18,350 stall cycles, 349 to 1,040 saturated outputs
-   * - Seeds 1, 3, 5, four-state simulator
-     - BENCH PASS
-   * - Largest difference from DFT / 256
-     - 2.84 LSB (random), 1.09 LSB (tones), RMS at most 0.46 LSB
+   * - Seeds 1 to 10, four-state simulator
+     - BENCH PASS, 28 transforms each, 30,941 to 36,467 reads checked,
+       14,867 to 20,523 stall cycles, 1,724 to 2,139 saturated outputs
+   * - Largest difference from DFT / 8
+     - 16.9 LSB (random), 16.5 LSB (two tones), 5.6 LSB (tones), RMS at
+       most 2.05 LSB
    * - Faults injected by hand
-     - All 12 failed the bench: hold register always or never used, no
-       stall on equalizer reads, no stall on decimator writes, y rounded
-       like x, no saturation, equalizer data one cycle early, writes from
-       slot 5, stage of 260 slots, twiddle one butterfly late, queue phase
-       or kind read from a fixed entry
+     - All 12 failed the bench before the stage scaling of section 3:
+       hold register always or never used, no stall on equalizer reads,
+       no stall on decimator writes, y rounded like x, no saturation,
+       equalizer data one cycle early, writes from slot 5, stage of 260
+       slots, twiddle one butterfly late, queue phase or kind read from a
+       fixed entry. They were not repeated with the present bench.
 
 The testbench does not cover a decimator write into the half under
 transform (a deadline miss, result undefined), symbol_valid at a full queue
