@@ -1461,6 +1461,17 @@ with the layout, and the scan check, the capture procedure and the spare
 cell list take the used flop as a chain flop from that list.
 
 
+10.6 Layout of release 1.5
+--------------------------
+
+The release 1.5 patches (section 12) add registers and ports to the
+decimator, FFT, equalizer, demapper, deinterleaver and AHB bridge, which
+the spare cells of section 10.3 cannot take, so release 1.5 is laid out
+anew. Synthesis reads the patched copy, and the flow's stages, the fixed
+outline (section 7.1), the floorplan, the grid and the clock structure are
+those of release 1.3. Every target of section 9.3 stays in force, and the
+spare cells are placed again for a later metal-only change.
+
 11. Sign-off
 ============
 

@@ -40,3 +40,7 @@ e8,release 1.4 ECO netlist on the release 1.3 layout,signoff --only (frozen slac
 signoff_full10,release 1.4 ECO netlist on the release 1.3 layout,signoff,0.448,0.000,0.093,0,0,1513126,release1_4.rst
 signoff_release1.4,release 1.4 ECO netlist on the release 1.3 layout,signoff --release,0.448,0.000,0.093,0,0,1513126,release1_4.rst
 signoff_plrx14,full RTL 70081 cells with memory test and spares (release 1.3 database),signoff,0.448,0.000,0.093,0,0,1513126,release1_4.rst
+t15a,release 1.4 RTL 70118 cells laid out anew,signoff --only (slack electrical),0.657,0.000,0.102,,,,release1_5.rst
+t15c,release 1.5 RTL 70193 cells with the four mends,signoff --only (slack electrical),0.405,0.000,0.103,,,1517410,release1_5.rst
+signoff_full11,release 1.5 RTL 70193 cells with the four mends,signoff,0.405,0.000,0.103,0,0,1517410,release1_5.rst
+signoff_full12,release 1.5 RTL 70193 cells with the four mends,signoff --record,0.405,0.000,0.103,0,0,1517410,release1_5.rst
