@@ -177,10 +177,9 @@ ports are synchronous to the chip's clk_core and hclk, so the chip
 balances its clk_core and hclk trees against the block's insertion delays
 or pads hold on those inputs. The chip times its own stream, bus and lane
 paths with the timing views, which include the insertion delays. The
-insertion delays measured by the project's clock report on the release 1.4
-layout (run full10) are given in this table, from the clock pin to every
-register and memory clock pin. They are those of release 1.3 (run full8)
-to the last digit.
+insertion delays measured by the project's clock report on the release 1.5
+layout (run full12) are given in this table, from the clock pin to every
+register and memory clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -190,21 +189,21 @@ to the last digit.
      - slow_1p08V_125C (ns)
      - fast_1p32V_m40C (ns)
    * - clk_core
-     - 10,954 registers, 13 memory pins
-     - 2.229 to 2.654 (skew 0.425)
-     - 0.962 to 1.162 (skew 0.200)
+     - 10,966 registers, 13 memory pins
+     - 2.331 to 2.729 (skew 0.398)
+     - 1.009 to 1.216 (skew 0.207)
    * - afe_clk
      - 686 registers
-     - 1.262 to 1.329 (skew 0.068)
-     - 0.558 to 0.600 (skew 0.042)
+     - 1.311 to 1.390 (skew 0.079)
+     - 0.576 to 0.619 (skew 0.043)
    * - hclk
-     - 113 registers
-     - 2.302 to 2.321 (skew 0.019)
-     - 0.977 to 0.986 (skew 0.010)
+     - 111 registers
+     - 2.400 to 2.417 (skew 0.017)
+     - 1.024 to 1.040 (skew 0.017)
 
-The func views made from the layout of run release1.4 require the hold
-at the pins given in this table, counted after the clock pin edge, with
-ideal edges at both pins. Slower edges add up to 0.32 ns.
+The func views made from the layout of run full12 require the hold at the
+pins given in this table, counted after the clock pin edge, with ideal
+edges at both pins. Slower edges add up to 0.32 ns.
 
 .. list-table::
    :header-rows: 1
@@ -215,36 +214,43 @@ ideal edges at both pins. Slower edges add up to 0.32 ns.
      - fast_1p32V_m40C (ns)
    * - dec_ready
      - clk_core
-     - 1.68
+     - 1.64
      - 0.78
    * - hwdata
      - hclk
-     - 1.38
-     - 0.60
+     - 1.24
+     - 0.55
+   * - hwrite
+     - hclk
+     - 0.96
+     - 0.49
    * - haddr
      - hclk
-     - 1.01
-     - 0.52
-   * - hsel, htrans, hwrite
-     - hclk
-     - 0.99
+     - 0.93
      - 0.49
-   * - hready, hsize
+   * - hsize
      - hclk
-     - 0.89
-     - 0.45
+     - 0.84
+     - 0.47
    * - hresetn
      - hclk
-     - 0.59
-     - 0.32
+     - 0.74
+     - 0.41
+   * - htrans
+     - hclk
+     - 0.67
+     - 0.41
+   * - hready, hsel
+     - hclk
+     - 0.64
+     - 0.40
 
 In test mode scan_clk reaches every register through the clock
 multiplexers. The mean late arrival of scan_clk at each tree's registers on
-the release 1.4 layout, from the capture report of run full10 (the same as
-release 1.3's), is given in this table with each tree's offset from the
-clk_core mean. The port budgets of capture mode count from a register
-clock pin near the mean of all registers taken midway between early and
-late arrival, the last row.
+the release 1.5 layout, from the capture report of run full12, is given in
+this table with each tree's offset from the clk_core mean. The port budgets
+of capture mode count from a register clock pin near the mean of all
+registers taken midway between early and late arrival, the last row.
 
 .. list-table::
    :header-rows: 1
@@ -252,18 +258,18 @@ late arrival, the last row.
    * - Registers
      - slow_1p08V_125C (ns)
      - fast_1p32V_m40C (ns)
-   * - clk_core, 10,941
-     - 2.978 (2.740 to 3.077)
-     - 1.271 (1.172 to 1.320)
+   * - clk_core, 10,953
+     - 3.065 (2.926 to 3.147)
+     - 1.304 (1.244 to 1.371)
    * - afe_clk, 686
-     - 2.797, offset -0.181
-     - 1.222, offset -0.050
-   * - hclk, 113
-     - 3.126, offset +0.148
-     - 1.338, offset +0.067
+     - 2.945, offset -0.120
+     - 1.290, offset -0.014
+   * - hclk, 111
+     - 3.243, offset +0.178
+     - 1.397, offset +0.093
    * - Every register, reference of the port budgets
-     - 2.826
-     - 1.208
+     - 2.913
+     - 1.241
 
 afe_clk and the four AFE lanes must reach the block's pins with the
 relation that the specification gives: data valid from 3.0 ns before to
@@ -289,17 +295,14 @@ followed by clk_core registers behind a lockup latch. The memories are held
 idle while scan_en is 1. The chain order comes from the layout flow, and
 ``make scan_shift`` traces it on the final layout, writes each chain's
 order and shift count, and shifts a pattern through every chain of the
-netlist. The spare flops of section 4.5 are not on the chains, except the
-one that the release 1.4 change uses as the memory test's idle flop, which
-is a chain flop like any other.
+netlist. The spare flops of section 4.5 are not on the chains.
 
-The chains are listed in this table, as the tracing of the release 1.4
-layout gave them on the export of run full10. Chain 4 holds the memory
-test's idle flop, one flop more than on the release 1.1 to 1.3 layouts,
-and the other chains are as they were. A shift count is the number of
-scan_clk pulses that carry a bit from scan_in to scan_out. Chain 0 shifts in
-two pulses fewer than its length, because its four falling-edge lane
-capture flops stand in two pairs and a bit crosses each pair in one period.
+The chains are listed in this table, as the tracing of the release 1.5
+layout gave them on the export of run full12. A shift count is the number
+of scan_clk pulses that carry a bit from scan_in to scan_out. Chain 0
+shifts in three pulses fewer than its length, because three of its four
+falling-edge lane capture flops follow a rising-edge flop, and a bit
+crosses each such pair within one pulse.
 
 .. list-table::
    :header-rows: 1
@@ -310,29 +313,29 @@ capture flops stand in two pairs and a bit crosses each pair in one period.
      - Lockup latches
      - Shift count
    * - 0
-     - 1,462
+     - 1,463
      - 4
      - 1
      - 1,460
    * - 1
-     - 1,462
+     - 1,463
      - 0
      - 1
-     - 1,462
-   * - 2, 3, 5, 6, 7
-     - 1,461 each
+     - 1,463
+   * - 2, 3
+     - 1,463 each
      - 0
      - 0
-     - 1,461 each
-   * - 4
-     - 1,462
+     - 1,463 each
+   * - 4, 5, 6, 7
+     - 1,462 each
      - 0
      - 0
-     - 1,462
+     - 1,462 each
 
-The 11,691 chained flops are loaded and unloaded in 1,462 pulses, the count
-of chains 1 and 4, with the shorter chains padded at the start of their
-data. The pulse count of the release 1.3 layout is unchanged.
+The 11,700 chained flops are loaded and unloaded in 1,463 pulses, the count
+of chains 1 to 3, with the shorter chains padded at the start of their
+data.
 
 4.2 Capture procedure
 ---------------------
@@ -352,7 +355,7 @@ The Block Interface, section 12, gives the same windows at the pins.
        and clk_core, afe_clk and hclk at 0. They stay so through every
        shift and capture of the test.
    * - 2
-     - With scan_en at 1, apply 1,462 shift pulses at 40 ns, changing
+     - With scan_en at 1, apply 1,463 shift pulses at 40 ns, changing
        scan_in 0 to 10 ns after each rising edge. The response of the
        previous pattern is shifted out at the same time.
    * - 3
@@ -406,13 +409,12 @@ them and the bits that they reach are masked at scan_out.
        unknown value after the capture edge. Its paths are timed in capture
        mode like the others.
    * - Spare flops
-     - The 47 unused spare flops (``spare_*_flop_*``, marked unused in
+     - The 48 spare flops (``spare_*_flop_*``, marked unused in
        ``handoff/spare_cells.csv``) are scan flops off the chains, clocked
        by the clk_core tree. D, SCD and SCE are tied low, RESET_B is tied
        high and Q is not connected. They hold an unknown value until the
        first scan_clk pulse and 0 after it, and no chained flop or output
-       sees them. They are declared as non-scan cells. The spare flop that
-       the release 1.4 change uses is on a chain and is not declared.
+       sees them. They are declared as non-scan cells.
 
 Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
 transition test at speed needs two capture pulses at the functional period,
@@ -485,38 +487,8 @@ clocked by clk_core like other registers and are off the scan chains.
 ``make spare_list`` writes it from the final layout, and marks those that
 a metal-only change has used.
 
-Release 1.4 used the spare cells listed in this table for the memory
-test's idle operation (specification, section 10.5). The ECO script
-writes the list (``build/eco/layout/used_spares.txt``), and the scan check
-and the spare cell list read it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Spare cell
-     - Cell
-     - Use
-   * - ``spare_16_flop_0``
-     - sg13g2_sdfrbpq_1
-     - The idle flop ``u_mbist.idle``, on chain 4 between
-       ``u_equalizer.loop_kp[3]`` and ``u_equalizer.position[5]``
-   * - ``spare_16_nor2_0``, ``_1``, ``_2``, ``spare_16_nand2_0``, ``_1``,
-       ``spare_16_o21ai_1``, ``spare_16_inv_0``
-     - NOR, NAND, OAI, inverter
-     - Idle start decode, with a copy of the NOR of next element[0]
-   * - ``spare_16_a21o_0``, ``spare_16_a21o_1``
-     - sg13g2_a21o_1
-     - Next element[0] and next data[0]
-   * - ``spare_17_nand2_0``, ``spare_17_a21o_0``
-     - sg13g2_nand2_1, sg13g2_a21o_1
-     - Next write
-   * - ``spare_16_mux2_0``
-     - sg13g2_mux2_1
-     - Next valid
-
-The other 46 clusters, and the other cells of clusters 16 and 17, are as
-release 1.1 placed them.
+The release 1.5 layout holds 48 clusters with 864 spare gates and 48 spare
+flops, and no spare cell is used.
 
 5. Limits that the Chip Must Keep
 =================================

@@ -1383,7 +1383,7 @@ Only stuck-at patterns with one capture pulse at 25 MHz are supported. A
 transition test at speed needs on-chip clock control, which the block does
 not have. The memories are not scanned, so the read registers at their
 outputs capture values that the pattern generator cannot predict, and the
-47 unused spare flops are off the chains. The Integration Notes list both for the
+48 spare flops are off the chains. The Integration Notes list both for the
 pattern generator, with the capture procedure and the shift counts.
 
 10.5 Metal-only change (release 1.4)
