@@ -244,7 +244,60 @@ A first start of this run stopped at once, because the ECO configuration's
 design file was being written by run full10's make at that moment; it was
 started again two minutes later.
 
-6. Not Checked
+6. Run drc_extra15, release 1.5 layout
+======================================
+
+The run read a copy of the GDS and DEF of the release 1.5 layout, the one
+that runs full12 and release1.5 signed off (GDS md5
+128e15812b26adbe4af0198f4bd9ddeb, DEF md5
+0b8fb87213d4dc3773d762029dee4986, copied aside when ``make gds`` had
+written them), from a copy of ``signoff/plrx.toml`` with the same two
+changes::
+
+   signoff run build/plrx_extra15.toml --only drc --out build/signoff/drc_extra15 -j 4
+
+It ended after 58 minutes, beside runs full12 and release1.5, with no
+marker in any of the six parts or in the main deck. Its lines are these.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3457 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The end of each part is given in this table from the time of its marker
+database; the parts started at 23:16, four at a time, and each started
+when another ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Markers
+   * - extra1
+     - 23:24
+     - 0
+   * - extra2
+     - 23:30
+     - 0
+   * - extra3
+     - 23:38
+     - 0
+   * - extra4
+     - 23:39
+     - 0
+   * - extra5
+     - 23:39
+     - 0
+   * - extra0
+     - 00:07
+     - 0
+   * - Main deck (wells, front end, back end)
+     - 23:46, 23:48, 23:54
+     - 0
+
+7. Not Checked
 ==============
 
 The memories are the kit's black boxes in every run, and density was not

@@ -44,3 +44,4 @@ t15a,release 1.4 RTL 70118 cells laid out anew,signoff --only (slack electrical)
 t15c,release 1.5 RTL 70193 cells with the four mends,signoff --only (slack electrical),0.405,0.000,0.103,,,1517410,release1_5.rst
 signoff_full11,release 1.5 RTL 70193 cells with the four mends,signoff,0.405,0.000,0.103,0,0,1517410,release1_5.rst
 signoff_full12,release 1.5 RTL 70193 cells with the four mends,signoff --record,0.405,0.000,0.103,0,0,1517410,release1_5.rst
+signoff_release1.5,release 1.5 RTL 70193 cells with the four mends,signoff --release,0.405,0.000,0.103,0,0,1517410,release1_5.rst
